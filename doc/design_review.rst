@@ -1,0 +1,180 @@
+Design review
+=============
+
+Before any design work, the plan was worked through concrete cases with nothing but the requirements and the plan in
+hand. The cases covered area and pin counts against the floorplan, timing budgets across the ports and corners, the
+clock and power plans, and the design's own hazards. Each row below is a case that failed as first planned, with the
+fix now in the plan and the run that covers it. The second table keeps the later review of the revised plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A ready input sampled into a flip-flop reaches its output register a cycle late, so each beat shows twice or
+       valid falls every other cycle. That caps a lane at half a response per cycle (1.0 commits per cycle against
+       1.8) and ``seg_out`` at 0.5 beats against the miss log's 0.6, and AXI4-Stream does not allow TVALID to fall
+       before its handshake.
+     - high
+     - ``host_rsp_ready``, ``rel_rsp_ready`` and ``seg_out_tready`` drive the output register's load enable and the
+       queue pop through one mux level. Request ready comes from a flip-flop, with a 2-entry skid buffer behind it.
+     - ``+test=backpressure``, ``+test=workload``, and ``func`` setup on the ready paths in every timing run
+   * - DR2
+     - Five back-to-back requests to one single-port half overflow the 2-entry write buffer, because X1 sees it full
+       too late, and a write is lost about once in 200 cycles of random traffic. A stream of commits to one entry
+       reads every cycle, so its writes never drain and the lane stalls within four cycles.
+     - high
+     - X1 counts each half's requests from grant, a request that matches B0, the macro stage, B1 or the write buffer
+       takes the forwarded value without a read, and buffered writes to one entry merge. The credit count and buffer
+       depth were set again by SR5.
+     - map half model, ``+test=same_entry``, ``+test=half_stream``
+   * - DR3
+     - With both open superblocks in one count bank, that bank receives 1.8 increments and 0.225 decrements per cycle,
+       and a grant of two ahead of merging caps the block at 1.78 commits per cycle. After about 2,300 cycles the map
+       would hold only the lanes' own units, so the workload would stop exercising the case.
+     - high
+     - Each count bank is granted up to four operations a cycle and merges them into an 8-entry coalescing queue. The
+       workload fills every entry with a random address first and puts both open superblocks in one count bank.
+     - ``+test=workload``, ``+test=counts``
+   * - DR4
+     - A single bitmap queue per map bank blocks at its head, giving 1.76 commits per cycle at 8 banks and about 1.2
+       at 4.
+     - medium
+     - One queue for each destination bank at each map bank, for bitmap and count operations alike, with order kept
+       per unit and per superblock.
+     - ``+test=workload``, at 4 banks too if ``NUM_BANKS`` is set to 4
+   * - DR5
+     - The unmapped value 0xFFFFFFFF lies in superblock 1023. Every first write after the sweep would decrement that
+       count from zero into bucket 31, and every trim would increment it. A reference model written from the same
+       sentence would agree with the RTL.
+     - medium
+     - An unmapped old or new address posts neither its bitmap nor its count operation, and unit 0xFFFFFFFF is
+       reserved.
+     - ``+test=counts``, reading the count and buckets of superblock 1023 after first writes and trims
+   * - DR6
+     - After the sweep every bucket is empty although count 0 maps to bucket 0. A count load of 50,000 then stays in
+       bucket 0, posts no move and leaves its superblock in no bucket, and a superblock that decays to zero stays in
+       bucket 0 and is offered as a victim while it is being rewritten.
+     - high
+     - A superblock is in a bucket only while its count is not zero. Leaving zero adds it, reaching zero removes it
+       and posts the free event, and a count load moves it by the same rule.
+     - ``+test=counts``, ``+test=fills`` for count loads, and the message model's property that bucket membership
+       equals the nonzero counts
+   * - DR7
+     - A count or bucket read waits for the update queues to empty, which never happens while the relocation lane
+       commits every cycle, so a host read waits out a whole garbage-collection burst.
+     - medium
+     - A drain packet stops X1 from granting both lanes and the fill port until the queues drain and the packet
+       answers.
+     - ``+test=config``, a bucket read during a relocation burst with its latency printed
+   * - DR8
+     - With two reset stages, ready is still high at the edge where the internal reset takes hold, so a request is
+       taken in reset and never answered. The bucket shift register sits behind a clock gate that is closed in reset,
+       so it never takes its reset value and stays unknown in a four-state run.
+     - medium
+     - The ready outputs are cleared from the first reset stage, and requests taken at the two edges before the
+       internal reset are discarded without a response, as the interface specification states. The clock gates are
+       open while the internal reset is asserted.
+     - ``+test=reset``, and the four-state reset simulation from a random start
+   * - DR9
+     - Each of the 3,724 macro inputs has a 50 ps hold check at every corner and is about 30 ps short at FF with zero
+       skew. That means 11,000 to 18,600 hold buffers, 13 to 23% more cells and up to 2.2 points of utilization, with
+       no budget, and the 6 um channels, which get no taps, have no room for them.
+     - medium
+     - The macros are clocked about 30 ps ahead of their registers, five delay cells are budgeted for each macro input
+       at the register end, and the narrow channels carry routing only, under a placement blockage.
+     - hold at FF in the first routed run, with the hold cell count in the run table
+   * - DR10
+     - The south band's 24 macros put 48 mW into 191 x 63 um. Scaled from a measured case, bumps at a 40 um pitch
+       modeled as single source points give about 4.3% drop, and about 2.1% with their pad footprints, against 2%.
+     - medium
+     - Bumps are modeled by their pad footprints, the south band's M8 and M9 straps are sized from a 1.5% budget, and
+       the floorplan is rebalanced if the early analysis shows more.
+     - early static IR at placement with estimated power, then the sign-off IR check
+   * - DR11
+     - The outline was sized from the Liberty macro area (about 14,010 um2) instead of the LEF footprint, which made
+       the side 221 um instead of 223. The unit table summed to 85,000 cells. The relocation port was said to leave
+       320 ps inside the block, where uncertainty leaves 292.
+     - low
+     - The figures are corrected in the plan.
+     - floorplan stage, where the script computes the outline from the synthesized area
+
+The second review worked the revised plan through firmware's use of the block: superblock reuse, completions of
+fills and loads, the order of outbound packets, line fills, the map half credits and the bucket shift. Severity is
+high where data is lost and medium for stalls or stale state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR1
+     - Two commits on one superblock race from different map banks, its count passes through zero and posts a free
+       event, and after a drain the count is not zero again. Firmware that reuses the superblock after the event and
+       any drain packet erases valid units.
+     - high
+     - Firmware reuses a superblock only after its free event and then a count read of that superblock, sent after
+       the event, that returns zero. The count read is a drain packet, so it sees every commit accepted before it.
+       This changes the specification only.
+     - ``+test=counts``, the random runs, and the message model's operations on one superblock from two map banks
+   * - SR2
+     - A map fill or count load gives no sign of when it has taken effect. A commit that reaches the slot ahead of its
+       fill is then overwritten by the fill, and a count change applied ahead of a load is lost in the same way.
+     - high
+     - A map fill posts MAP_FILL_DONE with the slot and a count load posts COUNT_LOAD_DONE with the superblock on
+       ``seg_out`` once each has taken effect. Firmware releases the slot or superblock only after it.
+     - ``+test=fills``
+   * - SR3
+     - Miss records and line write-backs leave a bitmap bank by separate paths, so a record for a line can reach
+       firmware ahead of the write-back of that line's evicted copy. The write-back then overwrites the change the
+       record carried in the DRAM copy.
+     - high
+     - Each bitmap bank keeps its miss records, line write-backs and other outbound packets in one FIFO in the order
+       they arose, through to ``seg_out``. A miss-log beat packs up to three records from the head of one bank's FIFO
+       and goes out partly filled rather than wait behind a later write-back.
+     - ``+test=fills`` for dirty eviction, ``+test=backpressure``, ``+test=random +seed=1`` and ``+seed=2``
+   * - SR4
+     - Firmware reads a bitmap line from DRAM while miss records for that line are still on their way, and the fill
+       installs the line without them. Later operations hit the stale line, and its write-back overwrites the
+       records' changes.
+     - high
+     - A line fill needs a reservation. LINE_RESERVE is answered by RESERVE_ACK through the bank's FIFO behind every
+       earlier record. A bank holds one reservation and a new one replaces it, and an operation that misses on the
+       reserved line cancels it. LINE_FILL is installed only while its reservation is held and the line is not
+       cached, and is otherwise refused with LINE_FILL_REFUSED for firmware to retry. An installed fill answers
+       LINE_FILL_DONE after the write-back of a dirty victim line.
+     - ``+test=fills``, reserve, fill, refusal and dirty eviction
+   * - SR5
+     - Four credits per half do not cover the loop from grant to the returned credit once the return register is
+       counted, so a stream of commits to one entry, which needs no macro reads, still stalls for credits.
+     - medium
+     - X1 allows six requests per half from grant until the credit comes back, one return register included, and the
+       write buffer has four entries.
+     - map half model, ``+test=same_entry`` with request ready high throughout, ``+test=half_stream``
+   * - SR6
+     - A write of the bucket shift while superblocks are in buckets leaves them filed under the old shift. The next
+       change of such a count looks for it in the bucket given by the new shift, so the superblock stays in a stale
+       bucket and can be offered as a victim.
+     - medium
+     - A write of the shift is accepted only while no superblock is in any bucket, by the victim unit's population
+       count, and is otherwise rejected with the shift unchanged. Firmware sets the shift after reset, before
+       traffic. A rebuild of all buckets from the 1,024 counts was not taken, since it needs a full count scan and a
+       victim clear for a setting that firmware fixes at start.
+     - ``+test=config``, the bucket shift rule
+
+Checked and found sound: the request and response field widths, the bitmap, count and victim address splits and their
+coverage of all 1,024 superblocks at 8 and at 4 banks, forwarding at distances one to three, both lanes on one entry
+in one cycle, a host write followed by a stale relocation, the 7-cycle latency of every bank and the 8-entry response
+credit loop, the band widths and depths against the macro LEFs, the pin windows on all four edges, the far-bank path
+as two hops, the macro read path timing, the scan ports and the synchronous reset behind the scan mux, the 256-cycle
+sweep, and freedom from deadlock among ``seg_out`` backpressure, a response ready held low on one lane and full
+queues.

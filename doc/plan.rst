@@ -1,0 +1,622 @@
+Lampeter-L2P implementation plan
+================================
+
+Lampeter-L2P is the logical-to-physical map-update engine of the SSD controller. Host writes, trims and
+garbage-collection relocations arrive on two request lanes with their map slot already resolved. The block commits
+each of them to a cache of the map held in eight map banks, and keeps three derived structures in step with every
+commit: the unit valid bitmap, cached in eight bitmap banks with a miss log, the valid counts of all 1,024
+superblocks in eight count banks, and 32 victim buckets that sort superblocks by count.
+
+The block is one flat ASAP7 level, ``l2p``, with one clock ``clk``, about 82,000 cells and 42 SRAM macros. It has no
+hardened partition, so flat timing across a hierarchy has nothing to judge, and the static IR limit is not shared
+out between levels. The ports, packet encodings, registers, reset behaviour and ordering rules are given in the
+Lampeter-L2P interface specification and are not repeated here.
+
+Figures marked (estimate) rest on the typical-only SRAM models. Where a figure depends on a run that has not been
+made yet, we say so, and the measured value goes into the run table in runs/.
+
+Design and sizing parameter
+---------------------------
+
+``NUM_BANKS`` sets the number of map, bitmap and count banks together, and it is 8. Bitmap and count banks are
+selected by address bits, so only powers of two are built. If trial synthesis lands far from the planned cell count,
+we set ``NUM_BANKS`` to 4, the lowest that the requirements accept, with 1.2 commits per cycle sustained. The count
+banks then use 128x64 register files, so that they still cover every superblock. The trial synthesis cell count is
+not yet measured and will be recorded in the run table in runs/.
+
+The storage sizes follow from the address splits:
+
+- Map: 8 banks of 512 entries, 4,096 in all. An entry is a 32-bit physical address with two parity bits, so a bank is
+  two 256x34 macros, one for each half, selected by the entry's low bit.
+- Bitmap: each bank caches 128 lines of 64 units, direct mapped, so one 128x64 data file and one 128x64 tag macro.
+- Counts: each count bank holds 1,024 / 8 = 128 counts of 32 bits, two to each 64-bit word of its 64x64 file. At
+  4 banks a bank holds 256 counts in a 128x64 file.
+- Buckets: 32 buckets of 1,024 membership bits make 32,768 bits, which is two 256x64 macros (buckets 0 to 15 in the
+  first, 16 to 31 in the second).
+
+Units and cell budgets
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Macros
+     - Cells (planned)
+   * - request lanes, host and relocation
+     - ``l2p_lane`` x2
+     -
+     - 5,000
+   * - request crossbar and center register
+     - ``l2p_req_xbar``
+     -
+     - 5,000
+   * - map banks
+     - ``l2p_map_bank`` x8
+     - two 256x34 each
+     - 26,000
+   * - response crossbar and center register
+     - ``l2p_rsp_xbar``
+     -
+     - 3,000
+   * - update crossbar and per-destination queues
+     - ``l2p_upd_xbar``
+     -
+     - 18,000
+   * - bitmap banks
+     - ``l2p_bitmap_bank`` x8
+     - 128x64 tag, 128x64 two-port data
+     - 10,000
+   * - count banks
+     - ``l2p_count_bank`` x8
+     - 64x64 two-port
+     - 8,000
+   * - victim buckets
+     - ``l2p_victim``
+     - two 256x64
+     - 2,000
+   * - segment streams in and out
+     - ``l2p_seg_in``, ``l2p_seg_out``
+     -
+     - 4,000
+   * - configuration, reset and sweep
+     - ``l2p_cfg``, ``l2p_reset_ctrl``
+     -
+     - 1,000
+   * - total
+     -
+     -
+     - 82,000
+
+The total is counted before scan insertion, the clock tree and hold repair. Every macro and the clock gate sit behind
+a wrapper. The footprints below are the LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro
+     - Count
+     - LEF size (um)
+     - Footprint (um2)
+   * - ``l2p_sram_map``
+     - fakeram7_256x34
+     - 16
+     - 8.93 x 42.0
+     - 6,001
+   * - ``l2p_sram_tag``
+     - fakeram7_128x64
+     - 8
+     - 16.72 x 21.6
+     - 2,889
+   * - ``l2p_rf_bitmap``
+     - fakeregfile_128x64
+     - 8
+     - 8.36 x 33.6
+     - 2,247
+   * - ``l2p_rf_count``
+     - fakeregfile_64x64
+     - 8
+     - 8.36 x 28.0
+     - 1,873
+   * - ``l2p_sram_victim``
+     - fakeram_256x64
+     - 2
+     - 16.72 x 42.0
+     - 1,404
+   * - all macros
+     -
+     - 42
+     -
+     - 14,414
+
+``l2p_clock_gate`` wraps ICGx1. The map bank is the hardest unit and is written first, then the count bank.
+
+Map bank pipeline
+-----------------
+
+Each map bank has two halves, one for each macro. Each half takes one request per cycle into its own
+read-modify-write pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - lane input
+     - request captured in the port register
+   * - 1
+     - center, X1
+     - decode, credit check, lane arbitration for the half
+   * - 2
+     - bank input, B0
+     - request at the bank, macro read launched
+   * - 3
+     - macro
+     - macro clocked, read data valid about 240 ps later
+   * - 4
+     - bank result, B1
+     - forwarding, 32-bit compare, select, parity check, commit decision
+   * - 5
+     - center, X2
+     - response on its way back, write launched from B1
+   * - 6
+     - lane output
+     - ``rsp_valid`` from the port flip-flop
+
+The requester samples the response at edge 7, so the uncontended latency is 7 cycles against the specification's
+limit of 8, for every bank from either lane. The netlist figure comes from the latency run. It is recorded in the
+run table in runs/ and is not yet measured.
+
+After X1 the pipeline never stalls, so responses come back in order with no arbitration on the return path. X1 grants
+a request only when its credits allow it: the lane's 8-entry response queue, the half's credits and the bank's
+operation queues. When both lanes pick one half in the same cycle, X1 grants them in round-robin order. Map fills and
+entry write-back requests from ``seg_in`` enter X1 as a third requester. A drain packet stops X1 from granting either
+lane and the fill port until the update queues are empty and the packet has answered.
+
+The B1 cycle carries forwarding, the compare and the select. We budget it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - macro clock to read data, 218 in the typical Liberty with the 10% derate of a typical-only view (estimate)
+     - 240
+   * - wire to B1
+     - 30
+   * - forwarding mux
+     - 30
+   * - 32-bit compare
+     - 100
+   * - select
+     - 30
+   * - 5% derate on the wire and logic
+     - 10
+   * - setup of the B1 flip-flop
+     - 30
+   * - setup uncertainty
+     - 27
+   * - total, of the 909 ps cycle
+     - about 500
+
+The macro clock runs about 30 ps ahead of the registers (see Hold), which adds to the B1 margin. Placed timing of B1
+is recorded in the run table in runs/ and is not yet measured.
+
+A half's macro has one port. Commits to one entry must never stall, so the half keeps its port free for writes:
+
+- A request whose entry matches one in B0, the macro stage, B1 or the write buffer skips its macro read and takes the
+  forwarded value.
+- The write from B1 takes the port in the next cycle without a read, and until then waits in a 4-entry write
+  buffer. Buffered writes to one entry merge.
+- X1 allows six requests in flight for each half, counted from grant until the credit comes back through its return
+  register. Six covers that whole loop, so a stream of commits to one entry, which needs no reads, runs at one per
+  cycle.
+
+A stream of distinct entries on one half needs a read and a write for each request, so it is held by the credits to
+about one request every two cycles. Random traffic puts about 1.93 / 16 = 0.12 requests per cycle on a half, far
+below that.
+
+Update path
+-----------
+
+Each map bank keeps one queue for each bitmap bank and one for each count bank, so that a busy bank holds up only
+its own operations. Order matters only per unit and per superblock, and each unit and superblock has one destination.
+The update crossbar registers the operations in the center and grants each bitmap bank one operation per cycle and
+each count bank up to four. A commit whose old or new address is unmapped posts neither the bitmap nor the count
+operation of that address.
+
+Bitmap bank:
+
+- The bank reads its tag macro, compares, and writes the data file under a one-bit mask. The data file's read port
+  is kept for line write-backs.
+- Miss records, line write-backs, RESERVE_ACK, LINE_FILL_DONE, LINE_FILL_REFUSED and FLUSH_DONE go into one FIFO for
+  the bank in the order in which they arise, and stay in that order through to ``seg_out``. A miss-log beat packs up
+  to three records from the head of one bank's FIFO, and goes out partly filled rather than wait behind a later
+  packet of that bank.
+- The bank holds one line reservation. LINE_RESERVE replaces it, a miss on the reserved line cancels it, and a
+  LINE_FILL is installed only while it is held and the line is not cached. A dirty victim line is written back before
+  LINE_FILL_DONE.
+- A full FIFO stops the bank, and the backpressure reaches the lanes through the X1 credits.
+
+Count bank:
+
+- An 8-entry coalescing queue of (superblock, delta) pairs merges operations on one superblock as they enter, so that
+  the increments of both lanes' open superblocks merge even when both lie in one count bank.
+- The bank runs a read-modify-write with forwarding on its two-port file, one superblock per cycle, and detects zero
+  and bucket changes on the merged delta.
+- A COUNT_LOAD follows the same bucket rule from the old value to the loaded one, and answers COUNT_LOAD_DONE once it
+  has taken effect.
+
+Victim unit:
+
+- Bucket moves queue into the victim unit, which updates the two single-port bucket macros by read-modify-write with
+  forwarding.
+- It keeps the count of superblocks held in buckets (BUCKET_POPULATION), so that a write of the bucket shift can be
+  refused while any bucket is occupied.
+
+A map fill answers MAP_FILL_DONE from the map bank once the entry is written.
+
+Throughput
+----------
+
+The sustained rate is set by where the two lanes meet and by the load on each destination bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Basis
+   * - map side at 8 banks
+     - 1.93 commits per cycle
+     - the lanes meet on one half in one cycle of 16, with the credit rule above
+   * - map side at 4 banks
+     - 1.79 commits per cycle
+     - one cycle of 8
+   * - each bitmap bank at 1.8 commits per cycle
+     - 0.45 operations per cycle
+     - two operations a commit, 3.6 per cycle over 8 banks
+   * - each bitmap bank at 4 banks and 1.2 commits per cycle
+     - 0.6 operations per cycle
+     - 2.4 per cycle over 4 banks
+   * - one shared bitmap queue per map bank, depth 8
+     - 1.76 commits per cycle
+     - head-of-line blocking, the reason for per-destination queues
+   * - count bank holding both open superblocks
+     - about 2.0 operations per cycle
+     - 1.8 increments and 0.225 decrements, within its grant of four, merged to about one read-modify-write a cycle
+   * - miss log when every clear misses
+     - 0.6 beats per cycle
+     - 1.8 records at three a beat
+
+A beat carries records of one bank only, and each bank posts about 0.225 records per cycle. At light load beats leave
+partly filled, so ``seg_out`` is busier than 0.6 beats per cycle. Records wait only while ``seg_out`` is busy, and a
+waiting bank fills its beat, so the log keeps up as long as ``seg_out`` carries 1.8 records per cycle, against a
+capacity of three.
+
+The workload run drives both lanes every cycle with random slots over all banks. Every entry is first filled with a
+random mapped address, so the old addresses of the measured window are random and their clears mostly miss. Each lane
+writes new units in sequence into its own open superblock, whose bitmap lines are filled beforehand, and both open
+superblocks lie in one count bank. Responses and ``seg_out`` are always ready. The sustained rate is recorded in the
+run table in runs/ and is not yet measured.
+
+Clocks, reset and test
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``func``
+     - ``clk``
+     - 909 ps
+     - 27 ps
+     - 8 ps
+   * - ``shift``
+     - ``clk``
+     - 5 ns
+     - 27 ps
+     - 8 ps
+
+There is one clock, entering at the south edge. Sign-off adds 5% OCV derates on cells and nets.
+
+- ``rst_n`` goes through a two-stage pipeline and then fans out as a synchronous reset, so every flip-flop can be an
+  ordinary scan flip-flop. The ready outputs are cleared from the first stage, one edge ahead of the internal reset.
+- ``l2p_clock_gate`` is forced open while the internal reset is asserted, so gated register groups take their reset
+  values. Its test enable is ``scan_en``.
+- After reset, the sweep walks every macro address once. The deepest macros have 256 words, so it takes 256 cycles.
+- Scan is inserted after synthesis. Flip-flops are swapped for SDFH cells after the floorplan and stitched by location
+  into 24 chains after global placement, with lengths within 10% of each other. The scan ports stand in the RTL with
+  their outputs tied low until stitching. The flip-flop count, and with it the chain length, is not yet measured.
+- ``scan_en`` has its own buffer tree, and is held low in ``func`` by case analysis.
+
+Floorplan
+---------
+
+The core is square and sized at 57% utilization, counting macros. At the planned size, with about 13,900 um2 of
+cells after scan insertion (estimate until trial synthesis):
+
+- core area (13,900 + 14,414) / 0.57 = 49,670 um2,
+- side 223 um, and
+- macros 29% of the core.
+
+The floorplan script computes the outline from the synthesized area, and the outline is fixed at RTL freeze.
+
+The macros form a ring around the crossbar. Every macro has its signal pins on its left edge on M4 and obstructs M1
+to M4, so M5 to M7 pass over it. Each macro faces a channel or the center: west-column macros are mirrored (MY),
+east-column macros are not, and the bands stand in face-to-face pairs, one mirrored and one not, with 6 um channels
+between their pin edges. No macro is rotated by 90 degrees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Contents
+     - Macros
+     - Size
+   * - west column
+     - map banks 0 and 1, two macros above and two below the host pin window
+     - 4
+     - about 15 um deep, full height
+   * - east column
+     - map banks 6 and 7 around the relocation pin window
+     - 4
+     - about 15 um deep, full height
+   * - north band
+     - map banks 2 to 5 and both victim macros, the segment pin window in the middle
+     - 10
+     - 42 um deep
+   * - south band
+     - 8 update slices, each a bitmap data file over a count file, with the tag macros stacked in pairs beside them,
+       and the clock, reset and scan pins between two slices
+     - 24
+     - about 63 um deep
+   * - center
+     - lanes, crossbars, center registers and queues
+     -
+     - about 180 x 115 um
+
+The band sizes come from the LEF sizes:
+
+- Columns: an 8.93 um macro and its 6 um channel make about 15 um. Four macros of 42 um fill 168 um of the 223, which
+  leaves 55 um for the pin window between the two pairs.
+- Bands lie between the columns, 223 - 2 x 16 = 191 um wide, with about 1 um of clearance beside each column.
+- North band: four map pairs of 2 x 8.93 + 6 = 23.9 um and the victim pair of 2 x 16.72 + 6 = 39.4 um take
+  134.9 um, and with the segment window and the gaps between pairs the band needs about 175 um of the 191.
+- South band: a slice is 33.6 + 28.0 = 61.6 um tall, hence the 63 um depth. Four pairs of slices at
+  2 x 8.36 + 6 = 22.7 um and two pairs of tag stacks at 2 x 16.72 + 6 = 39.4 um take about 170 um of the 191.
+- Center: 223 - 42 - 63 = 118 um tall before margins.
+
+If every standard cell sat in the center, its density would be 13,900 / 20,700 = 67% before hold repair. Cells also
+fill the gaps in the bands and the 20 um above the tag stacks, but the center is where congestion shows first.
+
+Rows shorter than 14 um beside a macro get no tap cells, and a cell there could not meet the tap distance. Every such
+channel (the 6 um pin channels and the strips beside the column macros) therefore carries routing only, under a
+placement blockage. The B0 and B1 registers and any hold delays sit at the mouth of the channel, in the center.
+
+Pins are placed at a 0.144 um pitch, three tracks of M4 on the west and east edges and of M5 on the north and south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Signals
+     - Pins
+     - Window
+   * - west
+     - host request (98) and response (42)
+     - 140
+     - 20.2 um, in the 55 um between the map macro pairs
+   * - east
+     - relocation request (98) and response (42)
+     - 140
+     - 20.2 um, in the 55 um between the map macro pairs
+   * - north
+     - ``seg_in`` (131) and ``seg_out`` (131)
+     - 262
+     - 37.7 um, in the middle of the band
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 51
+     - 7.3 um, between two slices
+   * - all
+     -
+     - 593
+     -
+
+The relocation input and output flip-flops sit within a few microns of their pins. The center registers X1 and X2
+split every path between a lane and a far bank into two hops. The farthest case is from the host pins to a corner
+macro of the east column, about 208 um across the core and about 95 um up the column, so about 305 um. Each half's X1
+and X2 registers are placed between the lanes and that half's bank, so that no hop exceeds about 155 um. The
+relocation lane to the west column is the mirror case. The update crossbar registers its operations in the center, so
+a map bank also reaches a bitmap or count bank in two hops. Placed timing of these hops is recorded in the run table
+in runs/ and is not yet measured.
+
+Port budgets
+------------
+
+Every output comes straight from a flip-flop and every input goes straight into one. The three ready inputs are the
+exception, because a registered ready would halve every outbound stream. Each drives the load enable of its output
+register and the pop of the queue behind it through one mux level. The request readies and ``seg_in_tready`` come
+from flip-flops, so each of those inputs ends in a 2-entry skid buffer.
+
+The time left inside is the cycle less the outside delay and the setup uncertainty. The 5% derate and the capturing
+flip-flop's setup still come out of it. Budgets count from the mean clock arrival at the port registers, so the
+clock latency does not come out of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Edge
+     - Outside in / out (ps)
+     - Inside in / out (ps)
+     - Logic allowed inside
+   * - relocation request and response
+     - east
+     - 590 / 590
+     - 909 - 590 - 27 = 292 / 292
+     - port flip-flops within a few microns of the pins, and ``rel_rsp_ready`` through one mux level
+   * - host request and response
+     - west
+     - 365 / 410
+     - 517 / 472
+     - port flip-flops only, the margin covers the wire to the lane, and ``host_rsp_ready`` through one mux level
+   * - segment streams
+     - north
+     - 455 / 455
+     - 427 / 427
+     - port flip-flops only, and ``seg_out_tready`` through one mux level
+   * - ``rst_n``
+     - south
+     - none in the specification's limits
+     -
+     - straight into the first reset stage
+   * - scan
+     - south
+     - ``shift`` mode only
+     -
+     - ``scan_in`` straight into the first flip-flop of its chain, ``scan_out`` from the last
+
+The constraints give the reason for each budget beside it.
+
+Hold
+----
+
+Every macro input has a 50 ps hold check at every corner, since the SRAM Liberty is typical-only. With zero skew,
+register-to-macro paths at FF are about 30 ps short of it (estimate).
+
+- We clock the macros about 30 ps ahead of the registers around them. That gives the macro inputs 30 ps of hold and
+  takes 30 ps of setup from the paths into the macros, which have about 300 ps to spare (estimate).
+- We still budget up to five delay cells for each macro input, placed at the register end and never in a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Inputs each, without clocks
+     - Inputs
+   * - fakeram7_256x34
+     - 16
+     - 44 (34 data, 8 address, write and chip enable)
+     - 704
+   * - fakeram7_128x64
+     - 8
+     - 73 (64 data, 7 address, write and chip enable)
+     - 584
+   * - fakeregfile_128x64
+     - 8
+     - 144 (64 data, 64 mask, 7 read and 7 write address, read and write enable)
+     - 1,152
+   * - fakeregfile_64x64
+     - 8
+     - 142 (64 data, 64 mask, 6 read and 6 write address, read and write enable)
+     - 1,136
+   * - fakeram_256x64
+     - 2
+     - 74 (64 data, 8 address, write and chip enable)
+     - 148
+   * - all
+     - 42
+     -
+     - 3,724
+
+The budget is 5 x 3,724 = 18,620 delay cells at most. At 0.058 um2 for HB1xp67, the smallest delay cell, that is
+about 1,090 um2, 2.2 points of utilization. The number of hold cells is taken from the first routed run and is not
+yet measured.
+
+Power grid and IR
+-----------------
+
+- M1 and M2 rails follow the rows, M5 and M6 straps run over the core, and an M8 and M9 mesh sits on top. M5 straps
+  run over each macro's M4 supply pins.
+- Signals stay on M1 to M7, and M8 and M9 carry power only.
+- Bumps sit at a 40 um pitch for each rail. Each is modeled by source points spread over its 16 um pad on the M9
+  straps, because a single point overstates the drop near it.
+- Static drop is judged with 2 mW for each macro, 84 mW in all, plus the cells' power from the workload activity. It
+  must stay within the specification's 2% on each rail.
+
+The south band holds 24 macros, 48 mW in 191 x 63 um, about 4.0 W/mm2 from the macros alone, with about eight bump
+sites of each rail above it. Its M8 and M9 straps are sized from a drop budget of 1.5%, and the floorplan is
+rebalanced if the early analysis at placement shows more. The early IR figure is recorded in the run table in runs/
+and is not yet measured.
+
+Vt
+--
+
+LVT is the main flavor. SLVT is used only where timing repair needs it and stays under the specification's 25% of
+cells. The SLVT share of each routed netlist is recorded in the run table.
+
+Verification plan
+-----------------
+
+The specification and a Python reference model come before the RTL. Two Murphi models check ordering before the map
+bank RTL is written:
+
+- a message model, with both lanes, fills and write-backs on one entry and its units, and operations on one unit or
+  superblock from two map banks, including the property that bucket membership equals the nonzero counts, and
+- a model of one map bank half, cycle by cycle, with its write buffer, forwarding and credits, checking that no write
+  is lost and that a stream of commits to one entry never stalls.
+
+``make model`` runs them outside CI. Each counterexample becomes a test in tests/cases/. A model that runs past five
+minutes is cut down, and the specification says what it leaves out.
+
+The self-checking testbench is written from the specification by an author other than the RTL's and compares every
+response and ``seg_out`` packet with the reference model. The macro simulation models are our own, written from the
+LEF pins, because the kit's register-file models do not match their LEF. The testbench runs on the RTL and on the
+netlists, with these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``+test=workload``
+     - sustained rate, printing ``FIGURE sustained_commits_per_kcycle`` (only this run), and the activity for power
+   * - ``+test=latency``
+     - uncontended latency of every bank from both lanes, printing ``FIGURE uncontended_latency_cycles`` (only this
+       run), taken from netlist simulation
+   * - ``+test=same_entry``
+     - 200 back-to-back commits to one entry from each lane and from both with request ready high throughout, and both
+       lanes on one entry in one cycle
+   * - ``+test=half_stream``
+     - distinct entries back to back on one half, nothing lost, responses in order
+   * - ``+test=compare``
+     - relocation compare failures, a host write followed by a stale relocation, parity errors through fills with bad
+       parity
+   * - ``+test=backpressure``
+     - random ``rsp_ready`` and ``seg_out_tready`` patterns and miss-log backpressure, no beat lost or repeated
+   * - ``+test=fills``
+     - map fills and their completions, entry write-backs, line reserve, fill, refusal and flush, dirty eviction, count
+       loads
+   * - ``+test=counts``
+     - count and bucket boundaries, merged deltas across bucket boundaries and zero, free events, superblock 1023,
+       first writes after reset, trims
+   * - ``+test=config``
+     - configuration registers, the bucket shift rule, a bucket read during a relocation burst with its latency
+       printed, rejected requests
+   * - ``+test=reset``
+     - reset alone in mid-traffic, at its minimum length, from a random start, and an access in the first cycle after
+       the sweep
+   * - ``+test=random +seed=1``
+     - random mixed traffic against the reference model
+   * - ``+test=random +seed=2``
+     - the same with another seed
+
+Mutants run from the first landing whose testbench passes, and a surviving mutant gets a better test. Coverage is
+collected from RTL freeze on. Beside the testbench we run:
+
+- a scan shift simulation through every chain,
+- a four-state simulation from reset in which no control output is unknown after reset,
+- an equivalence check of the last routed netlist against the RTL, and
+- a check in CI that holds the placed design and the flow settings to the floorplan and scan targets (utilization,
+  keep-outs, pin sides, macro orientation, chains, routing layers).
