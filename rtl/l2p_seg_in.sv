@@ -1,0 +1,183 @@
+// Inbound segment stream: skid buffer and dispatch to the map fill port, the bitmap banks and the count banks.
+module l2p_seg_in
+  import l2p_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic port_reset,
+  input  logic ports_open,
+  input  logic test_enable,
+
+  // SEGMENT STREAM
+  input  logic         seg_in_tvalid,
+  output logic         seg_in_tready,
+  input  logic [127:0] seg_in_tdata,
+
+  // MAP FILL PORT
+  output logic        fill_valid,
+  input  logic        fill_ready,
+  output logic        fill_write,
+  output logic [11:0] fill_slot,
+  output logic [33:0] fill_word,
+
+  // BANK PACKET
+  // Held in the skid head until the bank that takes it pulses its done. Its type and addresses are registered here,
+  // so that the banks' control paths start at a register; the data bits are read from the skid head.
+  output logic [7:0]  bitmap_packet_valid,
+  output logic [7:0]  count_packet_valid,
+  output logic [3:0]  packet_type,
+  output logic [22:0] packet_line,         // line address bits 31:9
+  output logic [6:0]  packet_superblock,   // superblock bits 9:3
+  output logic [63:0] packet_data,
+  input  logic [7:0]  bitmap_done,
+  input  logic [7:0]  count_done
+);
+
+  // SKID BUFFER
+  // Bits 111:106 and 72:67 are never used on input: the first are outside every field, the second are bits 8:3 of a
+  // line address, which are ignored.
+  logic         write_pointer;
+  logic         read_pointer;
+  logic [1:0]   count;
+  logic [115:0] skid [2];
+  logic         accept;
+  logic         pop;
+  logic [115:0] beat;
+  logic [11:0]  unused_bits;
+
+  assign beat = {seg_in_tdata[127:112], seg_in_tdata[105:73], seg_in_tdata[66:0]};
+  assign unused_bits = {seg_in_tdata[111:106], seg_in_tdata[72:67]};
+  assign accept = seg_in_tvalid & seg_in_tready & !port_reset;
+
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    logic         entry_clock;
+    logic [115:0] entry_q;
+
+    l2p_clock_gate u_gate (
+      .clk(clk),
+      .enable((accept & (write_pointer == 1'(e))) | reset),
+      .test_enable(test_enable),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_q <= beat;
+    end
+
+    assign skid[e] = entry_q;
+  end
+
+  // HEAD
+  logic [115:0] head;
+  logic [3:0]   head_type;
+  logic [11:0]  head_slot;
+  logic [9:0]   head_superblock;
+  logic [22:0]  head_line;
+  logic [2:0]   head_line_bank;
+  logic [63:0]  head_data;
+  logic         head_valid;
+  logic         to_fill;
+  logic         to_bitmap;
+  logic         to_count;
+  logic         bus_busy;
+  logic         bus_done;
+  logic         bus_load;
+  logic         fill_load;
+
+  assign head = skid[read_pointer];
+  assign head_type = head[115:112];
+  assign head_slot = head[111:100];
+  assign head_superblock = head[99:90];
+  assign head_line = head[89:67];
+  assign head_line_bank = head[66:64];
+  assign head_data = head[63:0];
+  assign head_valid = (count != 2'd0) & !port_reset;
+
+  assign to_fill = (head_type == SEG_IN_MAP_FILL) | (head_type == SEG_IN_ENTRY_WRITEBACK_REQUEST);
+  assign to_bitmap = (head_type == SEG_IN_LINE_RESERVE) | (head_type == SEG_IN_LINE_FILL) | (head_type == SEG_IN_LINE_FLUSH);
+  assign to_count = head_type == SEG_IN_COUNT_LOAD;
+
+  assign bus_busy = (|bitmap_packet_valid) | (|count_packet_valid);
+  assign bus_done = (|bitmap_done) | (|count_done);
+  assign bus_load = head_valid & (to_bitmap | to_count) & !bus_busy;
+  assign fill_load = head_valid & to_fill & !fill_valid;
+  assign pop = (bus_busy & bus_done) | fill_load | (head_valid & !to_fill & !to_bitmap & !to_count);
+
+  // The ready output is registered, so it is computed from the count after this cycle and leaves room for the beat
+  // that may arrive at the next edge.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      count <= '0;
+      seg_in_tready <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer ^ accept;
+      read_pointer <= port_reset ? write_pointer : read_pointer ^ pop;
+      count <= port_reset ? 2'd0 : count + 2'(accept) - 2'(pop);
+      seg_in_tready <= ports_open & !port_reset & ((count + 2'(accept) - 2'(pop)) != 2'd2);
+    end
+  end
+
+  // MAP FILL REGISTER
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= fill_load | (fill_valid & !fill_ready);
+    end
+  end
+
+  logic fill_clock;
+
+  l2p_clock_gate u_fill_gate (
+    .clk(clk),
+    .enable(fill_load | reset),
+    .test_enable(test_enable),
+    .gated_clk(fill_clock)
+  );
+
+  always_ff @(posedge fill_clock) begin
+    fill_write <= head_type == SEG_IN_MAP_FILL;
+    fill_slot <= head_slot;
+    fill_word <= head_data[33:0];
+  end
+
+  // BANK PACKET
+  always_ff @(posedge clk) begin
+    if (reset || port_reset) begin
+      bitmap_packet_valid <= '0;
+      count_packet_valid <= '0;
+    end else if (bus_load) begin
+      bitmap_packet_valid <= to_bitmap ? 8'(1) << head_line_bank : '0;
+      count_packet_valid <= to_count ? 8'(1) << head_superblock[2:0] : '0;
+    end else if (bus_done) begin
+      bitmap_packet_valid <= '0;
+      count_packet_valid <= '0;
+    end
+  end
+
+  logic packet_clock;
+
+  l2p_clock_gate u_packet_gate (
+    .clk(clk),
+    .enable(bus_load | reset),
+    .test_enable(test_enable),
+    .gated_clk(packet_clock)
+  );
+
+  always_ff @(posedge packet_clock) begin
+    packet_type <= head_type;
+    packet_line <= head_line;
+    packet_superblock <= head_superblock[9:3];
+  end
+
+  assign packet_data = head_data;
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (reset) !(accept && (count == 2'd2)));
+  assert property (@(posedge clk) disable iff (reset) (({bitmap_packet_valid, count_packet_valid} & ({bitmap_packet_valid, count_packet_valid} - 16'd1)) == 16'd0));
+  assert property (@(posedge clk) disable iff (reset) !(bus_done && !bus_busy));
+  assert property (@(posedge clk) disable iff (reset) !(bus_busy && (count == 2'd0)));
+
+endmodule

@@ -1,0 +1,353 @@
+// Outbound segment stream: arbitration over the bank queues and the entry events, packing and the output register.
+module l2p_seg_out
+  import l2p_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic port_reset,
+  input  logic test_enable,
+
+  // SEGMENT STREAM
+  output logic         seg_out_tvalid,
+  input  logic         seg_out_tready,
+  output logic [127:0] seg_out_tdata,
+  output logic         seg_out_tlast,
+
+  // BITMAP BANK QUEUES
+  input  logic [7:0]             bitmap_valid,
+  input  logic [7:0][1:0]        bitmap_records,
+  input  logic [7:0]             bitmap_complete,
+  input  logic [7:0][2:0][33:0]  bitmap_entry,
+  input  logic [7:0][63:0]       bitmap_writeback,
+  output logic [7:0][1:0]        bitmap_pop,
+
+  // COUNT BANK EVENTS
+  input  logic [7:0]      event_valid,
+  input  logic [7:0][6:0] event_superblock,
+  input  logic [7:0]      event_free,
+  input  logic [7:0]      event_done,
+  output logic [7:0][1:0] event_pop,
+
+  // ENTRY EVENTS FROM THE MAP HALVES
+  input  logic        entry_event_valid,
+  input  logic        entry_event_writeback,
+  input  logic [11:0] entry_event_slot,
+  input  logic [33:0] entry_event_word,
+  output logic        entry_event_credit
+);
+
+  localparam int SOURCES = 10;
+  localparam int ENTRY_SOURCE = 8;
+  localparam int COUNT_SOURCE = 9;
+
+  // ROUND ROBIN
+  // The first request at or after the pointer, else the first of all.
+  function automatic logic [SOURCES-1:0] lowest(input logic [SOURCES-1:0] request);
+    logic [SOURCES-1:0] grant;
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < SOURCES; i++) begin
+      grant[i] = request[i] & !seen;
+      seen = seen | request[i];
+    end
+    return grant;
+  endfunction
+
+  function automatic logic [SOURCES-1:0] source_round_robin(input logic [SOURCES-1:0] request, input logic [3:0] pointer);
+    logic [SOURCES-1:0] upper;
+    upper = request & ({SOURCES{1'b1}} << pointer);
+    return (upper != '0) ? lowest(upper) : lowest(request);
+  endfunction
+
+  function automatic logic [7:0] round_robin(input logic [7:0] request, input logic [2:0] pointer);
+    logic [7:0] upper;
+    logic [7:0] candidates;
+    logic [7:0] grant;
+    logic seen;
+    upper = request & (8'hFF << pointer);
+    candidates = (upper != 8'd0) ? upper : request;
+    seen = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      grant[i] = candidates[i] & !seen;
+      seen = seen | candidates[i];
+    end
+    return grant;
+  endfunction
+
+  // ENTRY EVENT BUFFER
+  logic [1:0]  entry_write_pointer;
+  logic [1:0]  entry_read_pointer;
+  logic [2:0]  entry_count;
+  logic [46:0] entry_buffer [ENTRY_EVENT_CREDITS];
+  logic [46:0] entry_head;
+  logic        entry_pop;
+
+  for (genvar e = 0; e < ENTRY_EVENT_CREDITS; e++) begin : g_entry
+    logic        entry_clock;
+    logic [46:0] entry_q;
+
+    l2p_clock_gate u_gate (
+      .clk(clk),
+      .enable((entry_event_valid & (entry_write_pointer == 2'(e))) | reset),
+      .test_enable(test_enable),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_q <= {entry_event_writeback, entry_event_slot, entry_event_word};
+    end
+
+    assign entry_buffer[e] = entry_q;
+  end
+
+  assign entry_head = entry_buffer[entry_read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_write_pointer <= '0;
+      entry_read_pointer <= '0;
+      entry_count <= '0;
+      entry_event_credit <= 1'b0;
+    end else begin
+      entry_write_pointer <= entry_write_pointer + 2'(entry_event_valid);
+      entry_read_pointer <= entry_read_pointer + 2'(entry_pop);
+      entry_count <= entry_count + 3'(entry_event_valid) - 3'(entry_pop);
+      entry_event_credit <= entry_pop;
+    end
+  end
+
+  // OUTPUT STAGES
+  // stage holds the beat just fetched, skid the one behind the output register. A fetch needs only that stage can
+  // move on whatever seg_out_tready does, so the fetch never waits on the ready input. Bits 111:106 belong to no
+  // field and are not stored.
+  logic         stage_valid;
+  logic         skid_valid;
+  logic         out_valid;
+  logic [121:0] stage_data;
+  logic [121:0] skid_data;
+  logic [127:0] out_data;
+  logic         out_load;
+  logic         skid_load;
+  logic         stage_move;
+  logic         fetch_allowed;
+
+  assign fetch_allowed = !(stage_valid & skid_valid) & !port_reset;
+
+  // ARBITRATION
+  // Beats that are full, or that cannot grow, go first. A partly filled miss-log beat is sent only in a cycle that
+  // nothing else wants. A bank sees its pop one cycle late, so it is skipped in the cycle after it is picked.
+  logic [3:0]         pointer;
+  logic [2:0]         count_pointer;
+  logic [7:0]         bitmap_masked;
+  logic [7:0]         count_masked;
+  logic [7:0]         count_eligible;
+  logic [7:0]         count_choice;
+  logic [SOURCES-1:0] full_request;
+  logic [SOURCES-1:0] partial_request;
+  logic [SOURCES-1:0] pick;
+  logic               fetch;
+
+  for (genvar b = 0; b < 8; b++) begin : g_mask
+    assign bitmap_masked[b] = bitmap_pop[b] != 2'd0;
+    assign count_masked[b] = event_pop[b] != 2'd0;
+  end
+
+  assign count_eligible = event_valid & ~count_masked;
+  assign count_choice = round_robin(count_eligible, count_pointer);
+  assign full_request = {|count_eligible, entry_count != 3'd0, bitmap_valid & bitmap_complete & ~bitmap_masked};
+  assign partial_request = {2'b00, bitmap_valid & ~bitmap_complete & ~bitmap_masked};
+  assign pick = !fetch_allowed ? '0 : source_round_robin((|full_request) ? full_request : partial_request, pointer);
+  assign fetch = |pick;
+  assign entry_pop = pick[ENTRY_SOURCE];
+
+  // BEAT FROM A BITMAP BANK
+  logic [2:0][33:0] chosen_entry;
+  logic [1:0]       chosen_records;
+  logic [63:0]      chosen_writeback;
+  logic [2:0]       chosen_bank;
+  logic [127:0]     bitmap_beat;
+  logic [3:0]       chosen_type;
+
+  always_comb begin
+    chosen_entry = '0;
+    chosen_records = '0;
+    chosen_writeback = '0;
+    chosen_bank = '0;
+    for (int b = 0; b < 8; b++) begin
+      chosen_entry = chosen_entry | ({102{pick[b]}} & bitmap_entry[b]);
+      chosen_records = chosen_records | ({2{pick[b]}} & bitmap_records[b]);
+      chosen_writeback = chosen_writeback | ({64{pick[b]}} & bitmap_writeback[b]);
+      chosen_bank = chosen_bank | ({3{pick[b]}} & 3'(b));
+    end
+  end
+
+  assign chosen_type = chosen_entry[0][33:30];
+
+  always_comb begin
+    bitmap_beat = '0;
+    if (chosen_records != 2'd0) begin
+      bitmap_beat[127:124] = SEG_OUT_MISS_LOG;
+      bitmap_beat[123:122] = chosen_records;
+      for (int i = 0; i < 3; i++) begin
+        if (2'(i) < chosen_records) begin
+          bitmap_beat[33*i +: 33] = {chosen_entry[i][29:0], chosen_bank};
+        end
+      end
+    end else begin
+      bitmap_beat[127:124] = chosen_type;
+      bitmap_beat[95:64] = {chosen_entry[0][22:0], 6'b0, chosen_bank};
+      bitmap_beat[63:0] = (chosen_type == SEG_OUT_LINE_WRITEBACK) ? chosen_writeback : 64'd0;
+    end
+  end
+
+  // BEAT FROM THE ENTRY EVENTS
+  logic [127:0] entry_beat;
+
+  always_comb begin
+    entry_beat = '0;
+    entry_beat[127:124] = entry_head[46] ? SEG_OUT_ENTRY_WRITEBACK : SEG_OUT_MAP_FILL_DONE;
+    entry_beat[123:112] = entry_head[45:34];
+    entry_beat[33:0] = entry_head[46] ? entry_head[33:0] : 34'd0;
+  end
+
+  // BEAT FROM THE COUNT EVENTS
+  // A count load that freed its superblock sends FREE_SUPERBLOCK first and leaves its entry for COUNT_LOAD_DONE.
+  logic [6:0]   count_superblock;
+  logic         count_free;
+  logic         count_done;
+  logic [2:0]   count_bank;
+  logic [127:0] count_beat;
+
+  always_comb begin
+    count_superblock = '0;
+    count_free = 1'b0;
+    count_done = 1'b0;
+    count_bank = '0;
+    for (int b = 0; b < 8; b++) begin
+      count_superblock = count_superblock | ({7{count_choice[b]}} & event_superblock[b]);
+      count_free = count_free | (count_choice[b] & event_free[b]);
+      count_done = count_done | (count_choice[b] & event_done[b]);
+      count_bank = count_bank | ({3{count_choice[b]}} & 3'(b));
+    end
+  end
+
+  always_comb begin
+    count_beat = '0;
+    count_beat[127:124] = count_free ? SEG_OUT_FREE_SUPERBLOCK : SEG_OUT_COUNT_LOAD_DONE;
+    count_beat[105:96] = {count_superblock, count_bank};
+  end
+
+  // SOURCE POINTERS AND POPS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pointer <= '0;
+      count_pointer <= '0;
+      bitmap_pop <= '0;
+      event_pop <= '0;
+    end else begin
+      pointer <= fetch ? next_source(pick) : pointer;
+      count_pointer <= pick[COUNT_SOURCE] ? encode(count_choice) + 3'd1 : count_pointer;
+      for (int b = 0; b < 8; b++) begin
+        bitmap_pop[b] <= !pick[b] ? 2'd0 : ((bitmap_records[b] != 2'd0) ? bitmap_records[b] : 2'd1);
+        event_pop[b] <= !(pick[COUNT_SOURCE] & count_choice[b]) ? 2'd0 : ((event_free[b] & event_done[b]) ? 2'b10 : 2'b01);
+      end
+    end
+  end
+
+  function automatic logic [3:0] next_source(input logic [SOURCES-1:0] onehot);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 0; i < SOURCES; i++) begin
+      if (onehot[i]) begin
+        index = (i == SOURCES - 1) ? 4'd0 : 4'(i + 1);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [2:0] encode(input logic [7:0] onehot);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (onehot[i]) begin
+        index = index | 3'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // STAGE REGISTER
+  logic [127:0] fetch_beat;
+  logic         stage_clock;
+
+  assign fetch_beat = ((|pick[7:0]) ? bitmap_beat : 128'd0) | (pick[ENTRY_SOURCE] ? entry_beat : 128'd0) | (pick[COUNT_SOURCE] ? count_beat : 128'd0);
+
+  l2p_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(fetch | reset),
+    .test_enable(test_enable),
+    .gated_clk(stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    stage_data <= {fetch_beat[127:112], fetch_beat[105:0]};
+  end
+
+  // OUTPUT REGISTER AND SKID
+  // seg_out_tready reaches only the load enables here, through one gate each.
+  logic skid_clock;
+  logic out_clock;
+
+  assign out_load = !out_valid | seg_out_tready;
+  assign skid_load = stage_valid & (skid_valid ? out_load : !out_load);
+  assign stage_move = stage_valid & !(skid_valid & !out_load);
+
+  always_ff @(posedge clk) begin
+    if (reset || port_reset) begin
+      stage_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      stage_valid <= fetch | (stage_valid & !stage_move);
+      skid_valid <= skid_valid ? (!out_load | stage_valid) : (stage_valid & !out_load);
+      out_valid <= out_load ? (skid_valid | stage_valid) : 1'b1;
+    end
+  end
+
+  l2p_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(skid_load | reset),
+    .test_enable(test_enable),
+    .gated_clk(skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= stage_data;
+  end
+
+  l2p_clock_gate u_out_gate (
+    .clk(clk),
+    .enable((out_load & (skid_valid | stage_valid)) | reset),
+    .test_enable(test_enable),
+    .gated_clk(out_clock)
+  );
+
+  logic [121:0] out_next;
+  logic [5:0]   unused_gap;
+
+  assign out_next = skid_valid ? skid_data : stage_data;
+  assign unused_gap = fetch_beat[111:106];
+
+  always_ff @(posedge out_clock) begin
+    out_data <= {out_next[121:106], 6'b0, out_next[105:0]};
+  end
+
+  assign seg_out_tvalid = out_valid;
+  assign seg_out_tlast = out_valid;
+  assign seg_out_tdata = out_data;
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (reset) !(entry_event_valid && (entry_count == 3'(ENTRY_EVENT_CREDITS))));
+  assert property (@(posedge clk) disable iff (reset) ((pick & (pick - 10'd1)) == 10'd0));
+
+endmodule

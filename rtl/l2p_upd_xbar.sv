@@ -1,0 +1,488 @@
+// Update crossbar: commit landing, per-destination operation queues and bank grants.
+module l2p_upd_xbar
+  import l2p_pkg::*;
+#(
+  parameter int BITMAP_CREDITS = 3,
+  parameter int COUNT_CREDITS = 4
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic test_enable,
+
+  // COMMITS FROM THE MAP HALVES
+  input  logic [15:0]       commit_valid,
+  input  logic [15:0][31:0] commit_previous,
+  input  logic [15:0][31:0] commit_next,
+  output logic [7:0][1:0]   commit_credit,
+
+  // BITMAP BANKS
+  output logic [7:0]        bitmap_valid,
+  output logic [7:0]        bitmap_set,
+  output logic [7:0][28:0]  bitmap_address,    // unit address bits 31:3
+  input  logic [7:0]        bitmap_taken,
+
+  // COUNT BANKS
+  output logic [7:0]           count_valid,
+  output logic [7:0][3:0]      count_pair_valid,
+  output logic [7:0][3:0][6:0] count_pair_superblock,    // superblock bits 9:3
+  output logic [7:0][3:0][3:0] count_pair_delta,
+  input  logic [7:0]           count_taken,
+
+  output logic idle
+);
+
+  // OPERATION SLOTS, ONE PER MAP BANK AND DESTINATION
+  logic [7:0][7:0]       slot_valid;           // [map bank][bitmap bank]
+  logic [7:0][7:0]       slot_set;
+  logic [7:0][7:0][28:0] slot_address;
+  logic [7:0][7:0]       slot_grant;           // [bitmap bank][map bank]
+  logic [7:0][7:0]       count_slot_valid;     // [map bank][count bank]
+  logic [7:0][7:0]       count_slot_up;
+  logic [7:0][7:0][6:0]  count_slot_superblock;
+  logic [7:0][7:0]       count_slot_grant;     // [count bank][map bank]
+  logic [7:0]            map_idle;
+
+  // ROUND ROBIN OVER EIGHT REQUESTERS
+  // The first request at or after the pointer, else the first of all.
+  function automatic logic [7:0] lowest(input logic [7:0] request);
+    logic [7:0] grant;
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      grant[i] = request[i] & !seen;
+      seen = seen | request[i];
+    end
+    return grant;
+  endfunction
+
+  function automatic logic [7:0] round_robin(input logic [7:0] request, input logic [2:0] pointer);
+    logic [7:0] upper;
+    upper = request & (8'hFF << pointer);
+    return (upper != 8'd0) ? lowest(upper) : lowest(request);
+  endfunction
+
+  // Operations of a commit: clear, set, decrement, increment, and whether the two bitmap and the two count
+  // operations share a bank.
+  function automatic logic [5:0] commit_operations(input logic [31:0] previous, input logic [31:0] next);
+    logic previous_mapped;
+    logic next_mapped;
+    logic same_superblock;
+    previous_mapped = previous != UNMAPPED;
+    next_mapped = next != UNMAPPED;
+    same_superblock = previous[31:22] == next[31:22];
+    return {previous_mapped, next_mapped, previous_mapped & !(next_mapped & same_superblock), next_mapped & !(previous_mapped & same_superblock), previous[2:0] == next[2:0], previous[24:22] == next[24:22]};
+  endfunction
+
+  function automatic logic [2:0] encode(input logic [7:0] onehot);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (onehot[i]) begin
+        index = index | 3'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  for (genvar m = 0; m < 8; m++) begin : g_map
+
+    // ARRIVAL ORDER, HALF 0 FIRST
+    logic        first_valid;
+    logic        second_valid;
+    logic [63:0] first_commit;
+    logic [63:0] second_commit;
+
+    assign first_valid = commit_valid[2*m] | commit_valid[2*m+1];
+    assign second_valid = commit_valid[2*m] & commit_valid[2*m+1];
+    assign first_commit = commit_valid[2*m] ? {commit_previous[2*m], commit_next[2*m]} : {commit_previous[2*m+1], commit_next[2*m+1]};
+    assign second_commit = {commit_previous[2*m+1], commit_next[2*m+1]};
+
+    // LANDING QUEUE
+    // Every arriving commit is written here, even one that goes straight to the head, so that the write side never
+    // waits for the head's late retire decision. The head then skips the entry.
+    logic [2:0]  write_pointer;
+    logic [2:0]  read_pointer;
+    logic [3:0]  queue_count;
+    logic [63:0] even_bus;
+    logic [63:0] odd_bus;
+    logic [7:0]  entry_write;
+    logic [63:0] landing [COMMIT_CREDITS];
+    logic [2:0]  second_pointer;
+
+    assign even_bus = write_pointer[0] ? second_commit : first_commit;
+    assign odd_bus = write_pointer[0] ? first_commit : second_commit;
+    assign second_pointer = write_pointer + 3'd1;
+
+    for (genvar e = 0; e < COMMIT_CREDITS; e++) begin : g_entry
+      logic        entry_clock;
+      logic [63:0] entry_q;
+
+      assign entry_write[e] = (first_valid & (write_pointer == 3'(e))) | (second_valid & (second_pointer == 3'(e)));
+
+      l2p_clock_gate u_gate (
+        .clk(clk),
+        .enable(entry_write[e] | reset),
+        .test_enable(test_enable),
+        .gated_clk(entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        entry_q <= (e % 2 == 0) ? even_bus : odd_bus;
+      end
+
+      assign landing[e] = entry_q;
+    end
+
+    // HEAD COMMIT
+    logic        head_valid;
+    logic [28:0] head_previous;         // previous address bits 31:3
+    logic [28:0] head_next;             // next address bits 31:3
+    logic [7:0]  clear_bank;            // one-hot destinations, zero once sent
+    logic [7:0]  set_bank;
+    logic [7:0]  decrement_bank;
+    logic [7:0]  increment_bank;
+    logic        same_bitmap_bank;
+    logic        same_count_bank;
+    logic        head_load;
+    logic        retire;
+    logic [63:0] head_source;
+    logic [31:0] source_previous;
+    logic [31:0] source_next;
+    logic [5:0]  source_operations;
+    logic [5:0]  first_operations;
+    logic [5:0]  queued_operations;
+
+    // Each half's commit is decoded before the arrival-order multiplexers, to keep the decode off the input path.
+    assign first_operations = commit_valid[2*m] ? commit_operations(commit_previous[2*m], commit_next[2*m]) : commit_operations(commit_previous[2*m+1], commit_next[2*m+1]);
+    assign queued_operations = commit_operations(landing[read_pointer][63:32], landing[read_pointer][31:0]);
+    assign head_source = (queue_count == 4'd0) ? first_commit : landing[read_pointer];
+    assign source_operations = (queue_count == 4'd0) ? first_operations : queued_operations;
+    assign source_previous = head_source[63:32];
+    assign source_next = head_source[31:0];
+    assign head_load = (!head_valid | retire) & ((queue_count != 4'd0) | first_valid);
+
+    // SENDING THE HEAD'S OPERATIONS
+    logic [7:0] bitmap_free;
+    logic [7:0] count_free;
+    logic       clear_go;
+    logic       set_go;
+    logic       decrement_go;
+    logic       increment_go;
+    logic       clear_left;
+    logic       set_left;
+    logic       decrement_left;
+    logic       increment_left;
+
+    for (genvar j = 0; j < 8; j++) begin : g_free
+      assign bitmap_free[j] = !slot_valid[m][j] | slot_grant[j][m];
+      assign count_free[j] = !count_slot_valid[m][j] | count_slot_grant[j][m];
+    end
+
+    // A depth-one slot takes one operation a cycle, so the second of two to one bank waits a cycle.
+    assign clear_go = |(clear_bank & bitmap_free);
+    assign set_go = |(set_bank & bitmap_free) & !(same_bitmap_bank & |clear_bank);
+    assign decrement_go = |(decrement_bank & count_free);
+    assign increment_go = |(increment_bank & count_free) & !(same_count_bank & |decrement_bank);
+    assign clear_left = |clear_bank & !clear_go;
+    assign set_left = |set_bank & !set_go;
+    assign decrement_left = |decrement_bank & !decrement_go;
+    assign increment_left = |increment_bank & !increment_go;
+    assign retire = head_valid & !clear_left & !set_left & !decrement_left & !increment_left;
+
+    // LANDING POINTERS
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        queue_count <= '0;
+      end else begin
+        write_pointer <= write_pointer + 3'(first_valid) + 3'(second_valid);
+        read_pointer <= read_pointer + 3'(head_load);
+        queue_count <= queue_count + 4'(first_valid) + 4'(second_valid) - 4'(head_load);
+      end
+    end
+
+    // HEAD REGISTER
+    logic head_clock;
+
+    l2p_clock_gate u_head_gate (
+      .clk(clk),
+      .enable(head_load | reset),
+      .test_enable(test_enable),
+      .gated_clk(head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      head_previous <= source_previous[31:3];
+      head_next <= source_next[31:3];
+      same_bitmap_bank <= source_operations[1];
+      same_count_bank <= source_operations[0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        head_valid <= 1'b0;
+        clear_bank <= '0;
+        set_bank <= '0;
+        decrement_bank <= '0;
+        increment_bank <= '0;
+      end else if (head_load) begin
+        head_valid <= 1'b1;
+        clear_bank <= source_operations[5] ? 8'(1) << source_previous[2:0] : '0;
+        set_bank <= source_operations[4] ? 8'(1) << source_next[2:0] : '0;
+        decrement_bank <= source_operations[3] ? 8'(1) << source_previous[24:22] : '0;
+        increment_bank <= source_operations[2] ? 8'(1) << source_next[24:22] : '0;
+      end else begin
+        head_valid <= head_valid & !retire;
+        clear_bank <= clear_go ? '0 : clear_bank;
+        set_bank <= set_go ? '0 : set_bank;
+        decrement_bank <= decrement_go ? '0 : decrement_bank;
+        increment_bank <= increment_go ? '0 : increment_bank;
+      end
+    end
+
+    // COMMIT CREDITS
+    // The head register is a ninth place, so the credit of a commit that finds the landing empty goes back at once
+    // and the others go back as the head retires. At most one credit is held per commit beyond the first.
+    logic credit_return;
+    logic credit_q;
+
+    assign credit_return = !head_valid ? first_valid : (retire & ((queue_count != 4'd0) | first_valid));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        credit_q <= 1'b0;
+      end else begin
+        credit_q <= credit_return;
+      end
+    end
+
+    assign commit_credit[m] = {1'b0, credit_q};
+
+    // OPERATION SLOTS
+    for (genvar j = 0; j < 8; j++) begin : g_slot
+      logic        bitmap_write;
+      logic        count_write;
+      logic        bitmap_clock;
+      logic        count_clock;
+      logic        bitmap_valid_q;
+      logic        bitmap_set_q;
+      logic [28:0] bitmap_address_q;
+      logic        count_valid_q;
+      logic        count_up_q;
+      logic [6:0]  count_superblock_q;
+
+      assign bitmap_write = (clear_go & clear_bank[j]) | (set_go & set_bank[j]);
+      assign count_write = (decrement_go & decrement_bank[j]) | (increment_go & increment_bank[j]);
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          bitmap_valid_q <= 1'b0;
+          count_valid_q <= 1'b0;
+        end else begin
+          bitmap_valid_q <= bitmap_write | (bitmap_valid_q & !slot_grant[j][m]);
+          count_valid_q <= count_write | (count_valid_q & !count_slot_grant[j][m]);
+        end
+      end
+
+      l2p_clock_gate u_bitmap_gate (
+        .clk(clk),
+        .enable(bitmap_write | reset),
+        .test_enable(test_enable),
+        .gated_clk(bitmap_clock)
+      );
+
+      always_ff @(posedge bitmap_clock) begin
+        bitmap_set_q <= !clear_bank[j];
+        bitmap_address_q <= clear_bank[j] ? head_previous : head_next;
+      end
+
+      l2p_clock_gate u_count_gate (
+        .clk(clk),
+        .enable(count_write | reset),
+        .test_enable(test_enable),
+        .gated_clk(count_clock)
+      );
+
+      always_ff @(posedge count_clock) begin
+        count_up_q <= !decrement_bank[j];
+        count_superblock_q <= decrement_bank[j] ? head_previous[28:22] : head_next[28:22];
+      end
+
+      assign slot_valid[m][j] = bitmap_valid_q;
+      assign slot_set[m][j] = bitmap_set_q;
+      assign slot_address[m][j] = bitmap_address_q;
+      assign count_slot_valid[m][j] = count_valid_q;
+      assign count_slot_up[m][j] = count_up_q;
+      assign count_slot_superblock[m][j] = count_superblock_q;
+    end
+
+    assign map_idle[m] = !head_valid & !(|slot_valid[m]) & !(|count_slot_valid[m]);
+
+    // The front holds at most COMMIT_CREDITS commits of this bank beyond those held here.
+    assert property (@(posedge clk) disable iff (reset) queue_count <= 4'(COMMIT_CREDITS));
+    assert property (@(posedge clk) disable iff (reset) head_valid || (queue_count == 4'd0));
+  end
+
+  // BITMAP GRANTS
+  // Each bitmap bank takes one operation a cycle from the slot that the round robin picks, while it has credit for
+  // its input queue.
+  for (genvar j = 0; j < 8; j++) begin : g_bitmap_grant
+    logic [7:0]  request;
+    logic [2:0]  pointer;
+    logic [1:0]  credit;
+    logic        any_grant;
+    logic        center_clock;
+    logic        grant_set;
+    logic [28:0] grant_address;
+    logic        valid_q;
+    logic        set_q;
+    logic [28:0] address_q;
+
+    for (genvar m = 0; m < 8; m++) begin : g_request
+      assign request[m] = slot_valid[m][j];
+    end
+
+    assign slot_grant[j] = (credit != 2'd0) ? round_robin(request, pointer) : '0;
+    assign any_grant = |slot_grant[j];
+
+    always_comb begin
+      grant_set = 1'b0;
+      grant_address = '0;
+      for (int m = 0; m < 8; m++) begin
+        grant_set = grant_set | (slot_grant[j][m] & slot_set[m][j]);
+        grant_address = grant_address | ({29{slot_grant[j][m]}} & slot_address[m][j]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pointer <= '0;
+        credit <= 2'(BITMAP_CREDITS);
+        valid_q <= 1'b0;
+      end else begin
+        pointer <= any_grant ? encode(slot_grant[j]) + 3'd1 : pointer;
+        credit <= credit - 2'(any_grant) + 2'(bitmap_taken[j]);
+        valid_q <= any_grant;
+      end
+    end
+
+    l2p_clock_gate u_center_gate (
+      .clk(clk),
+      .enable(any_grant | reset),
+      .test_enable(test_enable),
+      .gated_clk(center_clock)
+    );
+
+    always_ff @(posedge center_clock) begin
+      set_q <= grant_set;
+      address_q <= grant_address;
+    end
+
+    assign bitmap_valid[j] = valid_q;
+    assign bitmap_set[j] = set_q;
+    assign bitmap_address[j] = address_q;
+  end
+
+  // COUNT GRANTS
+  // A count bank takes up to four operations a cycle, port k choosing between map banks k and k + 4. Operations of
+  // the group on one superblock are merged into one pair before the group is registered.
+  for (genvar j = 0; j < 8; j++) begin : g_count_grant
+    logic [2:0]      credit;
+    logic            group_open;
+    logic [3:0]      prefer_high;
+    logic [3:0]      take_low;
+    logic [3:0]      take_high;
+    logic [3:0]      port_valid;
+    logic [3:0]      port_up;
+    logic [3:0][6:0] port_superblock;
+    logic [3:0]      pair_valid;
+    logic [3:0][3:0] pair_delta;
+    logic            any_port;
+    logic            center_clock;
+    logic            valid_q;
+    logic [3:0]      pair_valid_q;
+    logic [3:0][6:0] superblock_q;
+    logic [3:0][3:0] delta_q;
+
+    assign group_open = credit != 3'd0;
+
+    for (genvar k = 0; k < 4; k++) begin : g_port
+      logic low_request;
+      logic high_request;
+
+      assign low_request = count_slot_valid[k][j];
+      assign high_request = count_slot_valid[k+4][j];
+      assign take_high[k] = group_open & high_request & (!low_request | prefer_high[k]);
+      assign take_low[k] = group_open & low_request & !take_high[k];
+      assign count_slot_grant[j][k] = take_low[k];
+      assign count_slot_grant[j][k+4] = take_high[k];
+      assign port_valid[k] = take_low[k] | take_high[k];
+      assign port_up[k] = take_high[k] ? count_slot_up[k+4][j] : count_slot_up[k][j];
+      assign port_superblock[k] = take_high[k] ? count_slot_superblock[k+4][j] : count_slot_superblock[k][j];
+    end
+
+    assign any_port = |port_valid;
+
+    // MERGE WITHIN THE GROUP
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        logic earlier;
+        logic [3:0] sum;
+        earlier = 1'b0;
+        for (int i = 0; i < k; i++) begin
+          earlier = earlier | (port_valid[i] & (port_superblock[i] == port_superblock[k]));
+        end
+        sum = '0;
+        for (int i = k; i < 4; i++) begin
+          if (port_valid[i] && (port_superblock[i] == port_superblock[k])) begin
+            sum = port_up[i] ? sum + 4'd1 : sum - 4'd1;
+          end
+        end
+        pair_delta[k] = sum;
+        pair_valid[k] = port_valid[k] & !earlier & (sum != 4'd0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        credit <= 3'(COUNT_CREDITS);
+        prefer_high <= '0;
+        valid_q <= 1'b0;
+        pair_valid_q <= '0;
+      end else begin
+        credit <= credit - 3'(any_port) + 3'(count_taken[j]);
+        prefer_high <= (prefer_high & ~take_high) | take_low;
+        valid_q <= any_port;
+        pair_valid_q <= pair_valid;
+      end
+    end
+
+    l2p_clock_gate u_center_gate (
+      .clk(clk),
+      .enable(any_port | reset),
+      .test_enable(test_enable),
+      .gated_clk(center_clock)
+    );
+
+    always_ff @(posedge center_clock) begin
+      superblock_q <= port_superblock;
+      delta_q <= pair_delta;
+    end
+
+    assign count_valid[j] = valid_q;
+    assign count_pair_valid[j] = pair_valid_q;
+    assign count_pair_superblock[j] = superblock_q;
+    assign count_pair_delta[j] = delta_q;
+  end
+
+  // IDLE
+  assign idle = &map_idle & !(|bitmap_valid) & !(|count_valid);
+
+  // CHECKS
+  for (genvar j = 0; j < 8; j++) begin : g_check
+    assert property (@(posedge clk) disable iff (reset) g_bitmap_grant[j].credit <= 2'(BITMAP_CREDITS));
+    assert property (@(posedge clk) disable iff (reset) g_count_grant[j].credit <= 3'(COUNT_CREDITS));
+  end
+
+endmodule
