@@ -28,8 +28,8 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "l2p_tb",
-    "files": ["tb/l2p_tb.sv"],
-    "inc": [],
+    "files": ["tb/l2p_tb_pkg.sv", "tb/l2p_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -1,0 +1,1267 @@
+    // TEST ROUTINES
+    bit [31:0] host_cursor;
+    bit [31:0] rel_cursor;
+    bit [31:0] fill_cursor;
+
+    function automatic int slot_of(int bank, int entry);
+      return bank * 512 + entry;
+    endfunction
+
+    function automatic bit [31:0] take(ref bit [31:0] cursor);
+      bit [31:0] unit = cursor;
+      cursor++;
+      return unit;
+    endfunction
+
+    function automatic void push_lane(int lane, bit [3:0] opcode, int slot, bit [31:0] old_address,
+                                      bit [31:0] new_address);
+      lane_queue[lane].push_back(lane_word(lane, opcode, slot, old_address, new_address, 0));
+      if (opcode == OP_WRITE || opcode == OP_RELOCATE) predicted[slot] = new_address;
+      if (opcode == OP_TRIM) predicted[slot] = UNMAPPED;
+    endfunction
+
+    function automatic void push_host(bit [3:0] opcode, int slot, bit [31:0] old_address, bit [31:0] new_address);
+      push_lane(HOST, opcode, slot, old_address, new_address);
+    endfunction
+
+    function automatic void push_rel(bit [3:0] opcode, int slot, bit [31:0] old_address, bit [31:0] new_address);
+      push_lane(RELOCATION, opcode, slot, old_address, new_address);
+    endfunction
+
+    function automatic void push_drain(bit [3:0] opcode, bit [31:0] old_address, bit [31:0] new_address);
+      lane_queue[HOST].push_back(lane_word(HOST, opcode, 0, old_address, new_address, 0));
+    endfunction
+
+    function automatic void read_count(int superblock);
+      push_drain(OP_READ_COUNT, 0, 32'(superblock));
+    endfunction
+
+    function automatic void read_bucket(int bucket, int word);
+      push_drain(OP_READ_BUCKET, 0, 32'(bucket * 32 + word));
+    endfunction
+
+    // Reads the bucket word that holds the superblock, in every bucket.
+    function automatic void read_buckets_of(int superblock);
+      for (int b = 0; b < 32; b++) read_bucket(b, superblock / 32);
+    endfunction
+
+    function automatic void read_register(bit [7:0] register_number);
+      push_drain(OP_CONFIG_READ, {24'd0, register_number}, 0);
+    endfunction
+
+    function automatic void write_register(bit [7:0] register_number, bit [31:0] value);
+      push_drain(OP_CONFIG_WRITE, {24'd0, register_number}, value);
+    endfunction
+
+    function automatic void map_fill(int slot, bit [33:0] entry);
+      seg_queue.push_back(seg_map_fill(slot[11:0], entry));
+      slot_filling[slot] = 1;
+      predicted[slot] = entry[31:0];
+    endfunction
+
+    function automatic void count_load(int superblock, bit [31:0] count);
+      seg_queue.push_back(seg_count_load(superblock, count));
+    endfunction
+
+    function automatic void want_line(bit [31:0] unit);
+      fill_wanted[bitmap_bank_of(unit)].push_back(line_of(unit));
+    endfunction
+
+    // Present a seg_in line request by hand, bypassing the fill engines.
+    function automatic void send_line(bit [3:0] kind, bit [31:0] line, bit [63:0] bits);
+      seg_queue.push_back(seg_line(kind, line_of(line), bits));
+    endfunction
+
+    function automatic int recent_mark();
+      return recent_base + recent.size();
+    endfunction
+
+    // Waits for a packet of the kind and address that arrived after the mark.
+    task automatic wait_packet(int mark, bit [3:0] kind, bit [31:0] address, string what);
+      int limit = 2000;
+      forever begin
+        for (int i = mark - recent_base; i < recent.size(); i++) begin
+          if (i >= 0 && recent[i].kind == kind && recent[i].address == address) return;
+        end
+        tick();
+        limit--;
+        if (limit == 0) begin
+          fail($sformatf("%s: packet type %0d for %08h not seen", what, kind, address));
+          return;
+        end
+      end
+    endtask
+
+    function automatic bit saw_packet(int mark, bit [3:0] kind, bit [31:0] address);
+      for (int i = mark - recent_base; i < recent.size(); i++) begin
+        if (i >= 0 && recent[i].kind == kind && recent[i].address == address) return 1;
+      end
+      return 0;
+    endfunction
+
+    // Waits for the free event of the superblock that arrived after the mark.
+    task automatic wait_free(int mark, int superblock, string what);
+      wait_packet(mark, SO_FREE_SUPERBLOCK, 32'(superblock), what);
+    endtask
+
+    task automatic start_run(int reset_edges);
+      int limit = 600;
+      reset_left = reset_edges;
+      tick();
+      while (reset_low || sweep_pending) begin
+        tick();
+        limit--;
+        if (limit == 0) begin
+          fail("block did not leave reset");
+          finish_run();
+        end
+      end
+    endtask
+
+    task automatic fill_lines_now(string what);
+      int installed = fills_installed;
+      int wanted = 0;
+      for (int b = 0; b < 8; b++) wanted += fill_wanted[b].size();
+      wait_quiet(what);
+      if (fills_installed - installed != wanted) begin
+        fail($sformatf("%s: %0d of %0d line fills installed", what, fills_installed - installed, wanted));
+      end
+    endtask
+
+    function automatic void set_ready_modes(int rsp_pattern, int rsp_pct, int out_pattern, int out_pct);
+      rsp_mode = '{rsp_pattern, rsp_pattern};
+      rsp_percent = '{rsp_pct, rsp_pct};
+      out_mode = out_pattern;
+      out_percent = out_pct;
+    endfunction
+
+    function automatic int random_slot_on_half(int bank, int half);
+      return slot_of(bank, rand_below(256) * 2 + half);
+    endfunction
+
+    // Fresh units of a superblock, starting at a line index so that open superblocks do not collide.
+    function automatic bit [31:0] unit_base(int superblock, int line_index);
+      return {superblock[9:0], 22'd0} + 32'(line_index) * 512;
+    endfunction
+
+    // RANDOM TRAFFIC
+    typedef struct {
+      int host_percent;
+      int rel_percent;
+      int seg_percent;
+      int hot_percent;
+      bit drains;
+      bit rejects;
+      bit trims;
+    } traffic_t;
+
+    int  hot_slots[$];
+    int  old_superblock;
+    bit  used_fill_unit[bit [31:0]];
+
+    function automatic int pick_slot(int hot_percent);
+      if (hot_slots.size() != 0 && chance(hot_percent)) return hot_slots[rand_below(hot_slots.size())];
+      return rand_below(ENTRIES);
+    endfunction
+
+    function automatic bit slot_idle(int slot);
+      for (int s = 0; s < 3; s++) if (pending[slot][s].size() != 0) return 0;
+      if (hypotheses.exists(slot) || slot_filling[slot]) return 0;
+      for (int l = 0; l < 2; l++) begin
+        if (lane_hold_valid[l] && int'(lane_hold[l][85:74]) == slot && lane_hold[l][95:92] <= OP_READ_ENTRY) return 0;
+        foreach (lane_queue[l][i]) if (int'(lane_queue[l][i][85:74]) == slot) return 0;
+      end
+      return 1;
+    endfunction
+
+    function automatic void random_host(traffic_t t);
+      int r = rand_below(100);
+      int slot;
+      bit [31:0] unit;
+      if (t.drains && r < 5) begin
+        int which = rand_below(6);
+        case (which)
+          0: read_count(rand_below(2) == 0 ? superblock_of(host_cursor) : old_superblock + rand_below(4));
+          1: read_bucket(rand_below(32), rand_below(32));
+          2: read_register(rand_below(4) == 0 ? 8'(3 + rand_below(253)) : 8'(rand_below(3)));
+          3: write_register(rand_below(3) == 0 ? REG_IDENTITY : REG_BUCKET_SHIFT, rand32());
+          4: write_register(8'(rand_below(256)), rand32());
+          default: read_count(superblock_of(rel_cursor));
+        endcase
+        return;
+      end
+      if (t.rejects && r < 9) begin
+        bit [9:0] flags = rand_below(2) == 0 ? 10'(1 << rand_below(10)) : 10'd0;
+        bit [3:0] opcode = flags != 0 ? 4'(rand_below(4)) : 4'(8 + rand_below(8));
+        lane_queue[HOST].push_back(lane_word(HOST, opcode, rand_below(ENTRIES), rand32(), rand32(), flags));
+        return;
+      end
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        slot = pick_slot(t.hot_percent);
+        if (r < 55) begin
+          unit = host_cursor;
+          if (!request_allowed(slot, OP_WRITE, unit)) continue;
+          host_cursor++;
+          push_host(OP_WRITE, slot, 0, unit);
+        end else if (r < 63 && t.trims) begin
+          if (!request_allowed(slot, OP_TRIM, UNMAPPED)) continue;
+          push_host(OP_TRIM, slot, 0, 0);
+        end else if (r < 78) begin
+          bit [31:0] old = chance(75) ? predicted[slot] : entry_value[slot][31:0] ^ 32'(1 << rand_below(32));
+          unit = host_cursor;
+          if (!request_allowed(slot, OP_RELOCATE, unit)) continue;
+          host_cursor++;
+          push_host(OP_RELOCATE, slot, old, unit);
+        end else begin
+          push_host(OP_READ_ENTRY, slot, 0, 0);
+        end
+        return;
+      end
+    endfunction
+
+    function automatic void random_rel(traffic_t t);
+      int r = rand_below(100);
+      int slot;
+      bit [31:0] unit;
+      if (t.rejects && r < 6) begin
+        bit [3:0] opcode = 4'(3 + rand_below(13));
+        lane_queue[RELOCATION].push_back(lane_word(RELOCATION, opcode, rand_below(ENTRIES), rand32(), rand32(), 0));
+        return;
+      end
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        slot = pick_slot(t.hot_percent);
+        unit = rel_cursor;
+        if (r < 75) begin
+          bit [31:0] old = chance(85) ? predicted[slot] : entry_value[slot][31:0];
+          if (!request_allowed(slot, OP_RELOCATE, unit)) continue;
+          rel_cursor++;
+          push_rel(OP_RELOCATE, slot, old, unit);
+        end else if (r < 92 || !t.trims) begin
+          if (!request_allowed(slot, OP_WRITE, unit)) continue;
+          rel_cursor++;
+          push_rel(OP_WRITE, slot, 0, unit);
+        end else begin
+          if (!request_allowed(slot, OP_TRIM, UNMAPPED)) continue;
+          push_rel(OP_TRIM, slot, 0, 0);
+        end
+        return;
+      end
+    endfunction
+
+    function automatic bit [31:0] fresh_fill_unit();
+      bit [31:0] unit;
+      do begin
+        unit = {10'(old_superblock + rand_below(4)), rand32()[21:0]};
+      end while (used_fill_unit.exists(unit) || unit == UNMAPPED);
+      used_fill_unit[unit] = 1;
+      return unit;
+    endfunction
+
+    function automatic void random_segment();
+      int r = rand_below(100);
+      if (r < 30) begin
+        int slot = rand_below(ENTRIES);
+        if (!slot_idle(slot)) return;
+        if (chance(6)) map_fill(slot, entry_of(fresh_fill_unit()) ^ {2'(1 + rand_below(3)), 32'd0});
+        else map_fill(slot, entry_of(fresh_fill_unit()));
+      end else if (r < 50) begin
+        int slot = pick_slot(50);
+        if (pending[slot][HOST].size() + pending[slot][RELOCATION].size() <= 2 && pending[slot][SRC_SEGMENT].size() == 0) begin
+          seg_queue.push_back(seg_writeback_request(12'(slot)));
+        end
+      end else if (r < 70) begin
+        bit [31:0] unit = chance(50) ? host_cursor + 32'(rand_below(1024)) : rel_cursor + 32'(rand_below(1024));
+        if (chance(20)) unit = {10'(old_superblock + rand_below(4)), rand32()[21:0]};
+        if (fill_wanted[bitmap_bank_of(unit)].size() < 2) want_line(unit);
+      end else if (r < 90) begin
+        int b = rand_below(8);
+        int i = rand_below(128);
+        if (firmware_valid[b][i] && !frozen.exists(firmware_line[b][i]) && line_quiet(firmware_line[b][i]) &&
+            !drivers_touch(firmware_line[b][i]) && fill_state[b] == 0) begin
+          flush_line(firmware_line[b][i]);
+        end
+      end else begin
+        bit [127:0] word = rand128();
+        word[127:124] = rand_below(2) == 0 ? 4'd0 : 4'(7 + rand_below(9));
+        seg_queue.push_back(word);
+      end
+    endfunction
+
+    function automatic bit load_open(int superblock);
+      foreach (loads[i]) if (loads[i].superblock == superblock) return 1;
+      foreach (seg_queue[i]) begin
+        if (seg_queue[i][127:124] == SI_COUNT_LOAD && int'(seg_queue[i][105:96]) == superblock) return 1;
+      end
+      return 0;
+    endfunction
+
+    function automatic void traffic_step(traffic_t t);
+      if (lane_queue[HOST].size() == 0 && chance(t.host_percent)) random_host(t);
+      if (lane_queue[RELOCATION].size() == 0 && chance(t.rel_percent)) random_rel(t);
+      if (seg_queue.size() == 0 && chance(t.seg_percent)) random_segment();
+    endfunction
+
+    task automatic run_traffic(traffic_t t, int edges);
+      for (int i = 0; i < edges; i++) begin
+        traffic_step(t);
+        tick();
+      end
+    endtask
+
+    // Loads of the superblocks used by fills, so that their counts track the map.
+    function automatic void load_fill_counts(int count[int]);
+      foreach (count[sb]) count_load(sb, 32'(count[sb]));
+    endfunction
+
+    // TESTS
+
+    task automatic test_workload();
+      int pool[int];
+      bit used[bit [31:0]];
+      bit [31:0] host_base = unit_base(8, 0);
+      bit [31:0] rel_base = unit_base(16, 64);
+      int warmup = 300;
+      int window = 2000;
+      longint window_start;
+      int rate;
+
+      start_run(8);
+
+      // every entry holds a random mapped address of the old superblocks
+      for (int slot = 0; slot < ENTRIES; slot++) begin
+        bit [31:0] unit;
+        do begin
+          unit = {10'(100 + rand_below(256)), rand32()[21:0]};
+        end while (used.exists(unit));
+        used[unit] = 1;
+        pool[superblock_of(unit)] = pool.exists(superblock_of(unit)) ? pool[superblock_of(unit)] + 1 : 1;
+        map_fill(slot, entry_of(unit));
+      end
+      wait_quiet("workload map fill");
+      load_fill_counts(pool);
+      wait_quiet("workload count load");
+
+      // bitmap lines of both open superblocks, at line indexes 0 to 5 and 64 to 69
+      for (int index = 0; index < 6; index++) begin
+        for (int b = 0; b < 8; b++) begin
+          want_line(host_base + 32'(index * 512 + b));
+          want_line(rel_base + 32'(index * 512 + b));
+        end
+      end
+      fill_lines_now("workload line fill");
+
+      host_cursor = host_base;
+      rel_cursor = rel_base;
+      for (int i = 0; i < warmup + window; i++) begin
+        while (lane_queue[HOST].size() < 2) push_host(OP_WRITE, rand_below(ENTRIES), 0, take(host_cursor));
+        while (lane_queue[RELOCATION].size() < 2) begin
+          int slot = rand_below(ENTRIES);
+          push_rel(OP_RELOCATE, slot, predicted[slot], take(rel_cursor));
+        end
+        if (i == warmup) begin
+          window_open = 1;
+          window_commits = 0;
+          window_start = edge_count;
+        end
+        tick();
+      end
+      window_open = 0;
+      rate = window_commits * 1000 / window;
+      $display("NOTE workload window of %0d cycles from edge %0d: %0d commits", window, window_start, window_commits);
+      $display("FIGURE sustained_commits_per_kcycle %0d", rate);
+      if (rate < RATE_LIMIT) fail($sformatf("sustained rate %0d commits per 1000 cycles, limit %0d", rate, RATE_LIMIT));
+
+      sync(1);
+      read_count(8);
+      read_count(16);
+      read_buckets_of(8);
+      for (int i = 0; i < 8; i++) read_count(100 + rand_below(256));
+      for (int w = 3; w < 12; w++) read_bucket(0, w);
+      read_register(REG_BUCKET_POPULATION);
+      sync(0);
+    endtask
+
+    task automatic test_latency();
+      bit [31:0] unit = unit_base(200, 0);
+      int expected = 0;
+      start_run(8);
+      latency_watch = 1;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          for (int half = 0; half < 2; half++) begin
+            for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+              int slot = random_slot_on_half(bank, half);
+              if (repeat_index == 0) push_lane(lane, OP_WRITE, slot, 0, take(unit));
+              else if (lane == HOST) push_host(OP_READ_ENTRY, slot, 0, 0);
+              else push_rel(OP_RELOCATE, slot, predicted[slot], take(unit));
+              expected++;
+              wait_lanes();
+              wait_edges(16);
+            end
+          end
+        end
+        for (int i = 0; i < 2; i++) begin
+          lane_queue[lane].push_back(lane_word(lane, 4'(8 + rand_below(8)), rand_below(ENTRIES), rand32(), rand32(), 0));
+          expected++;
+          wait_lanes();
+          wait_edges(16);
+        end
+      end
+      latency_watch = 0;
+      if (latency_count != expected) fail($sformatf("latency run measured %0d of %0d requests", latency_count, expected));
+      $display("FIGURE uncontended_latency_cycles %0d", latency_worst);
+      if (latency_worst > LATENCY_LIMIT) fail($sformatf("uncontended latency %0d, limit %0d", latency_worst, LATENCY_LIMIT));
+    endtask
+
+    task automatic watch_stream(int lane, int transfers);
+      ready_watch[lane] = transfers;
+      rsp_watch_count[lane] = transfers;
+      rsp_watch_first[lane] = -1;
+    endtask
+
+    // Responses of a stream with its response lane always ready leave one per edge.
+    function automatic void check_stream_rate(int lane, int transfers, int spacing, string what);
+      longint span = rsp_watch_last[lane] - rsp_watch_first[lane] + 1;
+      if (ready_watch[lane] != 0) fail($sformatf("%s: %0d requests not taken", what, ready_watch[lane]));
+      if (rsp_watch_count[lane] != 0) fail($sformatf("%s: %0d responses missing", what, rsp_watch_count[lane]));
+      else if (span > spacing * (transfers - 1) + 3) begin
+        fail($sformatf("%s: %0d responses took %0d edges with the response lane always ready", what, transfers, span));
+      end
+    endfunction
+
+    task automatic test_same_entry();
+      int slot;
+      bit [31:0] host_base = unit_base(30, 0);
+      bit [31:0] rel_base = unit_base(38, 8);
+      start_run(8);
+      slot = rand_below(ENTRIES);
+
+      // the units of both streams hit cached lines
+      for (int index = 0; index < 2; index++) begin
+        for (int b = 0; b < 8; b++) begin
+          want_line(host_base + 32'(index * 512 + b));
+          want_line(rel_base + 32'(index * 512 + b));
+        end
+      end
+      fill_lines_now("same-entry line fill");
+      host_cursor = host_base;
+      rel_cursor = rel_base;
+
+      // host lane alone
+      watch_stream(HOST, 200);
+      for (int i = 0; i < 200; i++) push_host(OP_WRITE, slot, 0, take(host_cursor));
+      wait_lanes();
+      check_stream_rate(HOST, 200, 1, "host same-entry stream");
+
+      // relocation lane alone, each relocation expecting the one before
+      watch_stream(RELOCATION, 200);
+      for (int i = 0; i < 200; i++) push_rel(OP_RELOCATE, slot, predicted[slot], take(host_cursor));
+      wait_lanes();
+      check_stream_rate(RELOCATION, 200, 1, "relocation same-entry stream");
+
+      // both lanes taking turns on the entry, one commit per edge, the superblocks in one count bank
+      watch_stream(HOST, 100);
+      watch_stream(RELOCATION, 100);
+      for (int i = 0; i < 200; i++) begin
+        if (i % 2 == 0) push_host(OP_WRITE, slot, 0, take(host_cursor));
+        else push_rel(OP_WRITE, slot, 0, take(rel_cursor));
+        tick();
+      end
+      wait_lanes();
+      check_stream_rate(HOST, 100, 2, "host stream taking turns with the relocation lane");
+      check_stream_rate(RELOCATION, 100, 2, "relocation stream taking turns with the host lane");
+      sync(0);
+      read_count(30);
+      read_count(38);
+
+      // single pairs on one entry in one cycle, either order allowed
+      for (int i = 0; i < 24; i++) begin
+        int pair_slot = i < 12 ? slot : rand_below(ENTRIES);
+        bit [31:0] current = predicted[pair_slot];
+        case (i % 4)
+          0: begin
+            push_host(OP_WRITE, pair_slot, 0, take(host_cursor));
+            push_rel(OP_WRITE, pair_slot, 0, take(rel_cursor));
+          end
+          1: begin
+            push_host(OP_WRITE, pair_slot, 0, take(host_cursor));
+            push_rel(OP_RELOCATE, pair_slot, current, take(rel_cursor));
+          end
+          2: begin
+            push_host(OP_READ_ENTRY, pair_slot, 0, 0);
+            push_rel(OP_RELOCATE, pair_slot, current, take(rel_cursor));
+          end
+          default: begin
+            push_host(OP_TRIM, pair_slot, 0, 0);
+            push_rel(OP_RELOCATE, pair_slot, current, take(rel_cursor));
+          end
+        endcase
+        wait_lanes();
+        wait_edges(i % 5);
+      end
+      sync(1);
+      read_count(30);
+      read_count(38);
+      read_buckets_of(30);
+      read_buckets_of(38);
+    endtask
+
+    task automatic half_pass(int bank, int half);
+      int used[int];
+      int slots[$];
+      while (slots.size() < 96) begin
+        int slot = random_slot_on_half(bank, half);
+        if (!used.exists(slot)) begin
+          used[slot] = 1;
+          slots.push_back(slot);
+        end
+      end
+
+      // host lane, then relocation lane, then both on the half
+      for (int i = 0; i < 32; i++) push_host(OP_WRITE, slots[i], 0, take(host_cursor));
+      wait_lanes();
+      for (int i = 0; i < 32; i++) push_rel(OP_RELOCATE, slots[i], predicted[slots[i]], take(rel_cursor));
+      wait_lanes();
+      for (int i = 0; i < 32; i++) begin
+        push_host(OP_WRITE, slots[32 + i], 0, take(host_cursor));
+        push_rel(OP_WRITE, slots[64 + i], 0, take(rel_cursor));
+      end
+      wait_lanes();
+
+      // repeats at distances one to six among other entries of the half
+      for (int distance = 1; distance <= 6; distance++) begin
+        push_host(OP_WRITE, slots[distance], 0, take(host_cursor));
+        for (int k = 1; k < distance; k++) push_host(OP_WRITE, slots[40 + k], 0, take(host_cursor));
+        push_host(OP_RELOCATE, slots[distance], predicted[slots[distance]], take(host_cursor));
+        push_rel(OP_READ_ENTRY, slots[distance], 0, 0);
+        push_rel(OP_RELOCATE, slots[distance + 8], predicted[slots[distance + 8]], take(rel_cursor));
+        for (int k = 1; k < distance; k++) push_rel(OP_WRITE, slots[70 + k], 0, take(rel_cursor));
+        push_rel(OP_WRITE, slots[distance + 8], 0, take(rel_cursor));
+      end
+      wait_lanes();
+
+      foreach (slots[i]) push_host(OP_READ_ENTRY, slots[i], 0, 0);
+      wait_lanes();
+
+      // both lanes back to back on four entries of the half, so that every forwarding distance occurs
+      for (int i = 0; i < 160; i++) begin
+        int host_slot = slots[rand_below(4)];
+        int rel_slot = slots[rand_below(4)];
+        case (rand_below(4))
+          0: push_host(OP_WRITE, host_slot, 0, take(host_cursor));
+          1: push_host(OP_RELOCATE, host_slot, predicted[host_slot], take(host_cursor));
+          2: push_host(OP_READ_ENTRY, host_slot, 0, 0);
+          default: push_host(OP_TRIM, host_slot, 0, 0);
+        endcase
+        if (rand_below(3) == 0) push_rel(OP_WRITE, rel_slot, 0, take(rel_cursor));
+        else push_rel(OP_RELOCATE, rel_slot, chance(70) ? predicted[rel_slot] : UNMAPPED, take(rel_cursor));
+      end
+      wait_lanes();
+    endtask
+
+    task automatic test_half_stream();
+      start_run(8);
+      host_cursor = unit_base(40, 0);
+      rel_cursor = unit_base(48, 0);
+      half_pass(3, 0);
+      half_pass(6, 1);
+      half_pass(0, 1);
+      half_pass(7, 0);
+      sync(0);
+      set_ready_modes(1, 50, 1, 60);
+      half_pass(2, 1);
+      half_pass(5, 0);
+      set_ready_modes(0, 100, 0, 100);
+      sync(1);
+      read_count(40);
+      read_count(48);
+    endtask
+
+    task automatic test_compare();
+      int a = slot_of(4, 17);
+      int b = slot_of(1, 300);
+      int c = slot_of(6, 41);
+      int bad[4];
+      bit [31:0] u;
+      bit [31:0] v;
+      bit [31:0] w;
+      start_run(8);
+      host_cursor = unit_base(60, 0);
+      rel_cursor = unit_base(61, 0);
+      u = unit_base(62, 0) + 5;
+
+      // relocation compare, success and failure
+      map_fill(a, entry_of(u));
+      wait_quiet("compare fill");
+      push_rel(OP_RELOCATE, a, u ^ 32'h10, take(rel_cursor));
+      wait_lanes();
+      v = take(rel_cursor);
+      push_rel(OP_RELOCATE, a, u, v);
+      wait_lanes();
+
+      // host write, then a stale relocation once the write has answered
+      w = take(host_cursor);
+      push_host(OP_WRITE, a, 0, w);
+      wait_lanes();
+      push_rel(OP_RELOCATE, a, v, take(rel_cursor));
+      wait_lanes();
+
+      // a host write and a stale relocation close together, in either order
+      for (int gap = 0; gap < 4; gap++) begin
+        bit [31:0] current = predicted[a];
+        push_host(OP_WRITE, a, 0, take(host_cursor));
+        wait_edges(gap);
+        push_rel(OP_RELOCATE, a, current, take(rel_cursor));
+        wait_lanes();
+      end
+
+      // unmapped expectations
+      push_rel(OP_RELOCATE, b, UNMAPPED, take(rel_cursor));
+      wait_lanes();
+      push_rel(OP_RELOCATE, b, UNMAPPED, take(rel_cursor));
+      push_rel(OP_RELOCATE, a, UNMAPPED, take(rel_cursor));
+      push_rel(OP_RELOCATE, c, take(host_cursor), take(rel_cursor));
+      wait_lanes();
+      push_host(OP_TRIM, b, 0, 0);
+      wait_lanes();
+      push_rel(OP_RELOCATE, b, rel_cursor - 4, take(rel_cursor));
+      push_host(OP_TRIM, c, 0, 0);
+      wait_lanes();
+
+      // entries filled with bad parity answer parity error and stay as they are
+      bad = '{slot_of(0, 3), slot_of(2, 200), slot_of(5, 77), slot_of(7, 510)};
+      map_fill(bad[0], entry_of(unit_base(63, 1)) ^ 34'h1_0000_0000);
+      map_fill(bad[1], entry_of(unit_base(63, 2)) ^ 34'h2_0000_0000);
+      map_fill(bad[2], entry_of(unit_base(63, 3)) ^ 34'h3_0000_0000);
+      map_fill(bad[3], entry_of(UNMAPPED) ^ 34'h1_0000_0000);
+      wait_quiet("parity fill");
+      foreach (bad[i]) begin
+        bit [31:0] stored = predicted[bad[i]];
+        push_host(OP_WRITE, bad[i], 0, take(host_cursor));
+        push_host(OP_TRIM, bad[i], 0, 0);
+        push_host(OP_RELOCATE, bad[i], stored, take(host_cursor));
+        push_host(OP_READ_ENTRY, bad[i], 0, 0);
+        push_rel(OP_RELOCATE, bad[i], stored, take(rel_cursor));
+        push_rel(OP_WRITE, bad[i], 0, take(rel_cursor));
+        push_rel(OP_TRIM, bad[i], 0, 0);
+        predicted[bad[i]] = stored;
+      end
+      wait_lanes();
+      foreach (bad[i]) seg_queue.push_back(seg_writeback_request(bad[i][11:0]));
+      wait_quiet("parity write-back");
+
+      // a fill with good parity puts the entry back in service
+      map_fill(bad[0], entry_of(unit_base(63, 9)));
+      wait_quiet("parity repair");
+      push_host(OP_WRITE, bad[0], 0, take(host_cursor));
+      push_rel(OP_RELOCATE, bad[0], predicted[bad[0]], take(rel_cursor));
+      wait_lanes();
+      sync(1);
+      for (int sb = 60; sb < 64; sb++) read_count(sb);
+      read_register(REG_BUCKET_POPULATION);
+    endtask
+
+    task automatic test_backpressure();
+      traffic_t t = '{host_percent: 90, rel_percent: 90, seg_percent: 10, hot_percent: 20, drains: 0, rejects: 1,
+                      trims: 1};
+      int pool[int];
+      start_run(8);
+      host_cursor = unit_base(70, 0);
+      rel_cursor = unit_base(78, 0);
+      old_superblock = 80;
+      for (int i = 0; i < 384; i++) begin
+        bit [31:0] unit = fresh_fill_unit();
+        int slot = rand_below(ENTRIES);
+        if (slot_filling[slot]) continue;
+        pool[superblock_of(unit)] = pool.exists(superblock_of(unit)) ? pool[superblock_of(unit)] + 1 : 1;
+        map_fill(slot, entry_of(unit));
+      end
+      wait_quiet("backpressure fill");
+      load_fill_counts(pool);
+      for (int b = 0; b < 8; b++) want_line(host_cursor + 32'(b));
+      fill_lines_now("backpressure line fill");
+
+      // random readies
+      set_ready_modes(1, 50, 1, 50);
+      run_traffic(t, 500);
+
+      // seg_out held low while the lanes push misses
+      set_ready_modes(0, 100, 3, 0);
+      run_traffic(t, 300);
+      $display("NOTE backpressure: %0d host and %0d relocation requests taken by edge %0d with seg_out held",
+               next_seq[HOST], next_seq[RELOCATION], edge_count);
+      set_ready_modes(0, 100, 0, 100);
+      run_traffic(t, 50);
+
+      // readies that alternate every edge
+      set_ready_modes(2, 0, 2, 0);
+      run_traffic(t, 300);
+
+      // one response lane held while the other runs
+      rsp_mode = '{3, 0};
+      out_mode = 4;
+      out_percent = 10;
+      run_traffic(t, 250);
+      rsp_mode = '{0, 3};
+      run_traffic(t, 250);
+
+      // long bursts of ready and not ready
+      set_ready_modes(4, 8, 4, 5);
+      run_traffic(t, 400);
+      set_ready_modes(0, 100, 0, 100);
+      sync(1);
+      for (int sb = 80; sb < 84; sb++) read_count(sb);
+      read_count(70);
+      read_count(78);
+      read_register(REG_BUCKET_POPULATION);
+    endtask
+
+    task automatic line_flow(bit [31:0] line, bit [3:0] expect_answer, string what);
+      int mark = recent_mark();
+      send_line(SI_LINE_RESERVE, line, '0);
+      wait_packet(mark, SO_RESERVE_ACK, line_of(line), what);
+      send_line(SI_LINE_FILL, line, dram.exists(line_of(line)) ? dram[line_of(line)] : 64'd0);
+      wait_packet(mark, expect_answer, line_of(line), what);
+      wait_quiet(what);
+    endtask
+
+    task automatic test_fills();
+      int a = slot_of(3, 100);
+      int b = slot_of(3, 101);
+      bit [31:0] line1 = unit_base(90, 5) + 1;
+      bit [31:0] line2 = unit_base(90, 6) + 2;
+      bit [31:0] line3 = unit_base(91, 6) + 2;
+      bit [31:0] line4 = unit_base(90, 7) + 4;
+      bit [31:0] line5 = unit_base(92, 9) + 2;
+      bit [31:0] line6 = unit_base(93, 9) + 2;
+      bit [31:0] line7 = unit_base(94, 9) + 2;
+      bit [31:0] line_x = unit_base(95, 20) + 3;
+      bit [31:0] line_y = unit_base(96, 21) + 3;
+      int mark;
+      start_run(8);
+      host_cursor = unit_base(97, 0);
+      rel_cursor = unit_base(98, 0);
+
+      // a map fill, its completion, and a write right after it
+      map_fill(a, entry_of(unit_base(99, 0)));
+      wait_quiet("fill completion");
+      push_host(OP_WRITE, a, 0, take(host_cursor));
+      push_rel(OP_RELOCATE, a, predicted[a], take(rel_cursor));
+      wait_lanes();
+
+      // fills and write-back requests back to back answer in grant order
+      for (int i = 0; i < 16; i++) map_fill(slot_of(i % 8, 200 + i), entry_of(unit_base(99, 1) + 32'(i)));
+      for (int i = 0; i < 16; i++) seg_queue.push_back(seg_writeback_request(12'(slot_of(i % 8, 200 + i))));
+      wait_quiet("fill burst");
+
+      // write-back requests among writes to the same entry, one open at a time
+      for (int i = 0; i < 12; i++) begin
+        push_lane(i % 3 == 0 ? RELOCATION : HOST, OP_WRITE, b, 0, take(host_cursor));
+        wait_edges(i % 4);
+        seg_queue.push_back(seg_writeback_request(b[11:0]));
+        push_host(OP_WRITE, b, 0, take(host_cursor));
+        while (segmap_fifo.size() != 0 || seg_queue.size() != 0 || seg_hold_valid) tick();
+      end
+      wait_quiet("write-back among writes");
+
+      // reserve and fill, hit, flush dirty, flush clean, flush absent
+      line_flow(line1, SO_LINE_FILL_DONE, "line fill");
+      push_host(OP_WRITE, slot_of(2, 9), 0, line1 + 8);
+      push_host(OP_WRITE, slot_of(2, 10), 0, line1 + 16);
+      wait_lanes();
+      barrier();
+      mark = recent_mark();
+      flush_line(line_of(line1));
+      wait_packet(mark, SO_FLUSH_DONE, line_of(line1), "dirty flush");
+      if (!saw_packet(mark, SO_LINE_WRITEBACK, line_of(line1))) fail("dirty flush without LINE_WRITEBACK");
+      wait_quiet("dirty flush");
+      mark = recent_mark();
+      flush_line(line_of(line1));
+      wait_packet(mark, SO_FLUSH_DONE, line_of(line1), "clean flush");
+      mark = recent_mark();
+      send_line(SI_LINE_FLUSH, line2, '0);
+      wait_packet(mark, SO_FLUSH_DONE, line_of(line2), "absent flush");
+      wait_quiet("flushes");
+
+      // refusals: no reservation, a replaced reservation, a cached line
+      mark = recent_mark();
+      send_line(SI_LINE_FILL, line2, '0);
+      wait_packet(mark, SO_LINE_FILL_REFUSED, line_of(line2), "fill without reservation");
+      mark = recent_mark();
+      send_line(SI_LINE_RESERVE, line2, '0);
+      send_line(SI_LINE_RESERVE, line3, '0);
+      wait_packet(mark, SO_RESERVE_ACK, line_of(line3), "replacing reservation");
+      send_line(SI_LINE_FILL, line3, dram.exists(line_of(line3)) ? dram[line_of(line3)] : 64'd0);
+      wait_packet(mark, SO_LINE_FILL_DONE, line_of(line3), "fill of the newer reservation");
+      wait_quiet("replacing reservation");
+      line_flow(line2, SO_LINE_FILL_DONE, "fill at an index just filled");
+      line_flow(line1, SO_LINE_FILL_REFUSED, "fill of a cached line");
+
+      // a miss on the reserved line cancels the reservation, and the retry installs
+      mark = recent_mark();
+      send_line(SI_LINE_RESERVE, line4, '0);
+      wait_packet(mark, SO_RESERVE_ACK, line_of(line4), "reservation before a miss");
+      push_host(OP_WRITE, slot_of(6, 60), 0, line4 + 8);
+      wait_lanes();
+      barrier();
+      send_line(SI_LINE_FILL, line4, dram.exists(line_of(line4)) ? dram[line_of(line4)] : 64'd0);
+      wait_packet(mark, SO_LINE_FILL_REFUSED, line_of(line4), "fill after a miss on its line");
+      wait_quiet("cancelled reservation");
+      line_flow(line4, SO_LINE_FILL_DONE, "retry after a refusal");
+
+      // dirty eviction writes the victim back before the fill answers, clean eviction does not
+      line_flow(line5, SO_LINE_FILL_DONE, "victim fill");
+      push_host(OP_WRITE, slot_of(1, 70), 0, line5 + 24);
+      wait_lanes();
+      barrier();
+      mark = recent_mark();
+      line_flow(line6, SO_LINE_FILL_DONE, "dirty eviction");
+      if (!saw_packet(mark, SO_LINE_WRITEBACK, line_of(line5))) fail("dirty victim not written back");
+      mark = recent_mark();
+      line_flow(line7, SO_LINE_FILL_DONE, "clean eviction");
+      if (saw_packet(mark, SO_LINE_WRITEBACK, line_of(line6))) fail("clean victim written back");
+
+      // a miss record that arose before a write-back leaves before it
+      line_flow(line_y, SO_LINE_FILL_DONE, "write-back order fill");
+      push_host(OP_WRITE, slot_of(4, 80), 0, line_y + 8);
+      push_host(OP_WRITE, slot_of(5, 81), 0, line_x + 8);
+      wait_lanes();
+      barrier();
+      flush_line(line_of(line_y));
+      wait_quiet("record before write-back");
+
+      // count loads below and above the first boundary, to zero, and to the top
+      sync(0);
+      count_load(40, 5);
+      count_load(41, 0);
+      wait_quiet("count load");
+      read_buckets_of(40);
+      read_register(REG_BUCKET_POPULATION);
+      sync(0);
+      count_load(40, 131072);
+      wait_quiet("count load");
+      read_buckets_of(40);
+      sync(0);
+      count_load(40, 131071);
+      wait_quiet("count load");
+      read_bucket(0, 1);
+      read_bucket(1, 1);
+      sync(0);
+      count_load(40, 32'hFFFF_FFFF);
+      wait_quiet("count load");
+      read_bucket(31, 1);
+      read_count(40);
+      sync(0);
+      mark = recent_mark();
+      count_load(40, 0);
+      count_load(41, 0);
+      wait_quiet("count load to zero");
+      if (!saw_packet(mark, SO_FREE_SUPERBLOCK, 40)) fail("count load to zero without FREE_SUPERBLOCK");
+      read_buckets_of(40);
+      read_register(REG_BUCKET_POPULATION);
+
+      // inbound types without meaning are taken and dropped
+      for (int i = 0; i < 6; i++) begin
+        bit [127:0] word = rand128();
+        word[127:124] = i == 0 ? 4'd0 : 4'(6 + 2 * i);
+        seg_queue.push_back(word);
+      end
+      wait_quiet("unknown inbound types");
+      sync(1);
+    endtask
+
+    task automatic test_counts();
+      int mark;
+      int slots[$];
+      bit [31:0] unit;
+      start_run(8);
+      host_cursor = unit_base(50, 0);
+      rel_cursor = unit_base(51, 0);
+
+      // first writes after reset replace unmapped entries and leave superblock 1023 alone
+      for (int i = 0; i < 16; i++) push_host(OP_WRITE, slot_of(i % 8, i), 0, take(host_cursor));
+      for (int i = 0; i < 4; i++) push_rel(OP_TRIM, slot_of(i, 400 + i), 0, 0);
+      wait_lanes();
+      read_count(1023);
+      read_count(50);
+      read_bucket(31, 31);
+      read_bucket(0, 1);
+      read_register(REG_BUCKET_POPULATION);
+      sync(0);
+
+      // trims of mapped and unmapped entries
+      for (int i = 0; i < 4; i++) push_host(OP_TRIM, slot_of(i % 8, i), 0, 0);
+      for (int i = 0; i < 4; i++) push_rel(OP_TRIM, slot_of(i, 450 + i), 0, 0);
+      wait_lanes();
+      read_count(50);
+      read_count(1023);
+      sync(0);
+
+      // superblock 1023, whose top unit is reserved
+      push_host(OP_WRITE, slot_of(3, 300), 0, 32'hFFFF_FFFE);
+      push_host(OP_WRITE, slot_of(4, 301), 0, 32'hFFFF_FFFD);
+      push_rel(OP_WRITE, slot_of(5, 302), 0, 32'hFFC0_0000);
+      wait_lanes();
+      read_count(1023);
+      read_buckets_of(1023);
+      sync(0);
+      push_host(OP_WRITE, slot_of(3, 300), 0, UNMAPPED);
+      push_host(OP_TRIM, slot_of(4, 301), 0, 0);
+      push_rel(OP_RELOCATE, slot_of(5, 302), 32'hFFC0_0000, UNMAPPED);
+      wait_lanes();
+      read_count(1023);
+      read_buckets_of(1023);
+      sync(0);
+
+      // one unit across the first boundary and back
+      count_load(60, 131071);
+      wait_quiet("boundary load");
+      push_host(OP_WRITE, slot_of(1, 500), 0, unit_base(60, 3));
+      wait_lanes();
+      read_count(60);
+      read_buckets_of(60);
+      sync(0);
+      push_host(OP_TRIM, slot_of(1, 500), 0, 0);
+      wait_lanes();
+      read_count(60);
+      read_buckets_of(60);
+      sync(0);
+
+      // merged changes of several units across the boundary, from both lanes back to back
+      for (int i = 0; i < 8; i++) begin
+        map_fill(slot_of(i, 100 + i), entry_of(unit_base(61, 0) + 32'(i)));
+        slots.push_back(slot_of(i, 100 + i));
+      end
+      wait_quiet("merge fill");
+      count_load(61, 131074);
+      wait_quiet("merge load");
+      for (int i = 0; i < 8; i++) begin
+        if (i % 2 == 0) push_host(OP_WRITE, slots[i], 0, unit_base(69, 0) + 32'(i));
+        else push_rel(OP_RELOCATE, slots[i], predicted[slots[i]], unit_base(69, 0) + 32'(i));
+      end
+      wait_lanes();
+      read_count(61);
+      read_count(69);
+      read_buckets_of(61);
+      read_buckets_of(69);
+      sync(0);
+
+      // a burst that passes through zero, then a decay to zero
+      slots.delete();
+      for (int i = 0; i < 3; i++) begin
+        map_fill(slot_of(i + 2, 120 + i), entry_of(unit_base(63, 0) + 32'(i)));
+        slots.push_back(slot_of(i + 2, 120 + i));
+      end
+      wait_quiet("zero fill");
+      count_load(63, 3);
+      wait_quiet("zero load");
+      push_host(OP_WRITE, slots[0], 0, unit_base(64, 0));
+      push_rel(OP_WRITE, slot_of(7, 130), 0, unit_base(63, 0) + 100);
+      push_host(OP_WRITE, slots[1], 0, unit_base(64, 0) + 1);
+      push_rel(OP_RELOCATE, slots[2], predicted[slots[2]], unit_base(64, 0) + 2);
+      push_host(OP_WRITE, slot_of(6, 131), 0, unit_base(63, 0) + 101);
+      wait_lanes();
+      read_count(63);
+      read_buckets_of(63);
+      sync(0);
+      mark = recent_mark();
+      push_host(OP_WRITE, slot_of(7, 130), 0, unit_base(64, 0) + 3);
+      push_host(OP_TRIM, slot_of(6, 131), 0, 0);
+      wait_lanes();
+      wait_free(mark, 63, "decay to zero");
+
+      // reuse: a count read sent after the free event returns zero, then the superblock is written again
+      read_count(63);
+      wait_lanes();
+      for (int i = 0; i < 4; i++) push_host(OP_WRITE, slot_of(i, 140 + i), 0, unit_base(63, 0) + 32'(i));
+      wait_lanes();
+      read_count(63);
+      read_buckets_of(63);
+      sync(0);
+
+      // counts wrap modulo 2^32
+      map_fill(slot_of(2, 160), entry_of(unit_base(70, 0)));
+      wait_quiet("wrap fill");
+      push_host(OP_WRITE, slot_of(2, 160), 0, unit_base(71, 0));
+      wait_lanes();
+      read_count(70);
+      read_bucket(31, 2);
+      sync(0);
+      mark = recent_mark();
+      push_host(OP_WRITE, slot_of(2, 161), 0, unit_base(70, 1));
+      wait_lanes();
+      wait_free(mark, 70, "wrap to zero");
+      read_count(70);
+      read_bucket(31, 2);
+      read_register(REG_BUCKET_POPULATION);
+      sync(1);
+    endtask
+
+    task automatic test_config();
+      int slots[$];
+      int mark;
+      bit waiting = 0;
+      start_run(8);
+      host_cursor = unit_base(80, 0);
+      rel_cursor = unit_base(81, 0);
+
+      // reset values, writes while no superblock is in a bucket
+      read_register(REG_IDENTITY);
+      read_register(REG_BUCKET_SHIFT);
+      read_register(REG_BUCKET_POPULATION);
+      write_register(REG_BUCKET_SHIFT, 4);
+      read_register(REG_BUCKET_SHIFT);
+      write_register(REG_BUCKET_SHIFT, 32'hFFFF_FFE5);
+      read_register(REG_BUCKET_SHIFT);
+      write_register(REG_BUCKET_SHIFT, 3);
+
+      // read-only and unknown registers
+      write_register(REG_IDENTITY, rand32());
+      write_register(REG_BUCKET_POPULATION, 0);
+      read_register(8'h03);
+      read_register(8'h80);
+      write_register(8'hFF, rand32());
+      read_register(REG_BUCKET_SHIFT);
+      sync(0);
+
+      // buckets under a shift of three
+      for (int i = 0; i < 40; i++) begin
+        map_fill(slot_of(i % 8, 10 + i), entry_of(unit_base(82, 0) + 32'(i)));
+        slots.push_back(slot_of(i % 8, 10 + i));
+      end
+      wait_quiet("config fill");
+      count_load(82, 40);
+      wait_quiet("config load");
+      read_buckets_of(82);
+      read_register(REG_BUCKET_POPULATION);
+
+      // a shift write is refused while a superblock is in a bucket
+      write_register(REG_BUCKET_SHIFT, 6);
+      read_register(REG_BUCKET_SHIFT);
+      sync(0);
+
+      // decay through buckets five to zero
+      foreach (slots[i]) begin
+        push_host(OP_TRIM, slots[i], 0, 0);
+        if (i % 8 == 7) begin
+          wait_lanes();
+          read_buckets_of(82);
+        end
+      end
+      wait_lanes();
+      read_register(REG_BUCKET_POPULATION);
+      write_register(REG_BUCKET_SHIFT, 17);
+      read_register(REG_BUCKET_SHIFT);
+      sync(0);
+
+      // a bucket read during a relocation burst, with its latency
+      for (int i = 0; i < 300; i++) begin
+        while (lane_queue[RELOCATION].size() < 2) begin
+          int slot = rand_below(ENTRIES);
+          push_rel(OP_RELOCATE, slot, predicted[slot], take(rel_cursor));
+        end
+        if (i == 100) begin
+          read_bucket(0, 2);
+          mark = drain_count;
+          waiting = 1;
+        end
+        if (i == 180) read_count(81);
+        if (i == 240) read_register(REG_BUCKET_POPULATION);
+        if (waiting && drain_count > mark) begin
+          waiting = 0;
+          $display("NOTE bucket read during a relocation burst answered after %0d cycles", last_drain_latency);
+          if (last_drain_latency > DRAIN_LATENCY_BOUND) begin
+            fail($sformatf("bucket read during a relocation burst took %0d cycles, bound %0d", last_drain_latency,
+                           DRAIN_LATENCY_BOUND));
+          end
+        end
+        if (waiting && i == 299) fail("bucket read during a relocation burst not answered in 200 cycles");
+        tick();
+      end
+      wait_lanes();
+
+      // rejected requests keep their place among the others
+      for (int opcode = 8; opcode < 16; opcode++) begin
+        lane_queue[HOST].push_back(lane_word(HOST, 4'(opcode), rand_below(ENTRIES), rand32(), rand32(), 0));
+        push_host(OP_WRITE, rand_below(ENTRIES), 0, take(host_cursor));
+        lane_queue[RELOCATION].push_back(lane_word(RELOCATION, 4'(opcode), rand_below(ENTRIES), rand32(), rand32(), 0));
+        push_rel(OP_WRITE, rand_below(ENTRIES), 0, take(rel_cursor));
+      end
+      for (int bit_index = 0; bit_index < 10; bit_index++) begin
+        lane_queue[HOST].push_back(lane_word(HOST, 4'(bit_index % 4), rand_below(ENTRIES), rand32(), rand32(),
+                                             10'(1 << bit_index)));
+        lane_queue[RELOCATION].push_back(lane_word(RELOCATION, 4'(bit_index % 3), rand_below(ENTRIES), rand32(),
+                                                   rand32(), 10'(1 << bit_index)));
+      end
+      for (int opcode = 3; opcode < 8; opcode++) begin
+        lane_queue[RELOCATION].push_back(lane_word(RELOCATION, 4'(opcode), rand_below(ENTRIES), rand32(), rand32(), 0));
+        push_rel(OP_WRITE, rand_below(ENTRIES), 0, take(rel_cursor));
+      end
+      wait_lanes();
+      sync(1);
+      read_register(REG_BUCKET_SHIFT);
+      read_count(81);
+    endtask
+
+    // Starts a four-edge reset at an offset from the next host transfer.
+    task automatic reset_during_traffic(int offset);
+      traffic_t t = '{host_percent: 100, rel_percent: 100, seg_percent: 60, hot_percent: 30, drains: 0, rejects: 1,
+                      trims: 1};
+      int limit = 2000;
+      reset_on_transfer = offset;
+      while (reset_on_transfer >= 0 || reset_at_edge >= 0 || reset_left > 0) begin
+        traffic_step(t);
+        tick();
+        limit--;
+        if (limit == 0) begin
+          fail("reset never started");
+          return;
+        end
+      end
+      lane_queue[HOST].delete();
+      lane_queue[RELOCATION].delete();
+      seg_queue.delete();
+    endtask
+
+    task automatic after_reset_checks(int slot, int superblock, bit [31:0] cached_unit);
+      int limit = 600;
+      push_host(OP_WRITE, slot, 0, take(host_cursor));
+      push_rel(OP_WRITE, slot_of(5, 5), 0, take(rel_cursor));
+      map_fill(slot_of(6, 6), entry_of(unit_base(120, 0)));
+      while (reset_low || sweep_pending) begin
+        tick();
+        limit--;
+        if (limit == 0) begin
+          fail("block did not leave reset");
+          finish_run();
+        end
+      end
+      wait_quiet("after reset");
+      push_host(OP_READ_ENTRY, slot, 0, 0);
+      push_host(OP_WRITE, slot_of(1, 1), 0, cached_unit);
+      read_count(superblock);
+      read_register(REG_BUCKET_SHIFT);
+      read_register(REG_BUCKET_POPULATION);
+      wait_lanes();
+      sync(0);
+    endtask
+
+    task automatic test_reset();
+      traffic_t t = '{host_percent: 80, rel_percent: 80, seg_percent: 20, hot_percent: 30, drains: 1, rejects: 1,
+                      trims: 1};
+      int slot = slot_of(2, 33);
+      bit [31:0] cached;
+      int limit = 600;
+
+      // the first reset, at its minimum length, after random inputs from a random start
+      rst_n = 1'b1;
+      prereset_noise = 1;
+      wait_edges(12);
+      prereset_noise = 0;
+      reset_left = 4;
+      while (reset_left > 0 || reset_low) tick();
+      host_cursor = unit_base(110, 0);
+      rel_cursor = unit_base(111, 0);
+      old_superblock = 112;
+      after_reset_checks(slot, 110, unit_base(113, 0));
+
+      for (int offset = 0; offset < 10; offset++) begin
+        // state that the reset must clear
+        cached = unit_base(114 + offset, 2) + 32'(offset % 8);
+        write_register(REG_BUCKET_SHIFT, 32'(5 + offset));
+        for (int i = 0; i < 6; i++) push_host(OP_WRITE, slot_of(i, 40 + i), 0, take(host_cursor));
+        want_line(cached);
+        fill_lines_now("line before reset");
+        push_host(OP_WRITE, slot, 0, take(host_cursor));
+        wait_lanes();
+        sync(0);
+        run_traffic(t, 40 + offset * 3);
+        reset_during_traffic(offset);
+        after_reset_checks(slot, 110, cached + 8);
+      end
+      sync(1);
+    endtask
+
+    task automatic test_random();
+      traffic_t t;
+      int pool[int];
+      start_run(8);
+      hot_slots.delete();
+      for (int i = 0; i < 24; i++) hot_slots.push_back(rand_below(ENTRIES));
+      host_cursor = unit_base(200 + rand_below(100), rand_below(64));
+      rel_cursor = unit_base(300 + rand_below(100), 64 + rand_below(60));
+      old_superblock = 400 + 4 * rand_below(100);
+      write_register(REG_BUCKET_SHIFT, 32'(rand_below(6)));
+      for (int i = 0; i < 512; i++) begin
+        bit [31:0] unit = fresh_fill_unit();
+        int slot = rand_below(ENTRIES);
+        if (slot_filling[slot]) continue;
+        pool[superblock_of(unit)] = pool.exists(superblock_of(unit)) ? pool[superblock_of(unit)] + 1 : 1;
+        map_fill(slot, entry_of(unit));
+      end
+      wait_quiet("random fill");
+      sync(0);
+      load_fill_counts(pool);
+      for (int b = 0; b < 8; b++) begin
+        want_line(host_cursor + 32'(b));
+        want_line(rel_cursor + 32'(b));
+      end
+      fill_lines_now("random line fill");
+
+      for (int burst = 0; burst < 7; burst++) begin
+        t.host_percent = 50 + rand_below(51);
+        t.rel_percent = 50 + rand_below(51);
+        t.seg_percent = 5 + rand_below(20);
+        t.hot_percent = rand_below(60);
+        t.drains = 1;
+        t.rejects = 1;
+        t.trims = 1;
+        set_ready_modes(rand_below(5), 30 + rand_below(70), rand_below(5), 30 + rand_below(70));
+        if (rsp_mode[0] == 3) rsp_mode = '{1, 1};
+        if (out_mode == 3) out_mode = 1;
+        run_traffic(t, 300);
+        set_ready_modes(0, 100, 0, 100);
+        sync(burst % 2);
+        for (int i = 0; i < 3; i++) begin
+          int sb = i == 0 ? old_superblock + rand_below(4) : rand_below(SUPERBLOCKS);
+          bit [31:0] value;
+          case (rand_below(4))
+            0: value = 0;
+            1: value = 32'(rand_below(40));
+            2: value = 32'(131070 + rand_below(4));
+            default: value = count_value[sb];
+          endcase
+          if (superblock_of(host_cursor) != sb && superblock_of(rel_cursor) != sb && !load_open(sb)) count_load(sb, value);
+        end
+        wait_quiet("random count load");
+        read_register(REG_BUCKET_POPULATION);
+        read_count(superblock_of(host_cursor));
+      end
+      sync(1);
+    endtask
+
+    task automatic run_test();
+      host_cursor = unit_base(500, 0);
+      rel_cursor = unit_base(501, 0);
+      fill_cursor = unit_base(502, 0);
+      old_superblock = 600;
+      used_fill_unit.delete();
+      hot_slots.delete();
+      case (test_name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "same_entry": test_same_entry();
+        "half_stream": test_half_stream();
+        "compare": test_compare();
+        "backpressure": test_backpressure();
+        "fills": test_fills();
+        "counts": test_counts();
+        "config": test_config();
+        "reset": test_reset();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      sync(1);
+      $display("NOTE %s: %0d host and %0d relocation requests, %0d line fills installed, %0d given up, edge %0d",
+               test_name, next_seq[HOST], next_seq[RELOCATION], fills_installed, fills_given_up, edge_count);
+    endtask
