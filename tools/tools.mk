@@ -1,0 +1,18 @@
+# SYNTHESIS
+# gatesyn runs tools/synth.tcl with the output folder, the SDC and a file of RTL sources, one a line.
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# LAYOUT
+# laypnr takes OpenROAD's commands; -exit ends the session after the script.
+LAYOUT = laypnr -exit
+
+# PICTURES
+# laypnr draws nothing, so OpenROAD's own viewer renders the DEF without a display.
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
+
+# EQUIVALENCE
+# tclsh tools/eqcheck.tcl BUILD_FOLDER: gatesyn writes the reference, eqcheck proves the placed netlist.
+EQUIVALENCE = tclsh tools/eqcheck.tcl
+
+# SIGN-OFF
+SIGNOFF = signoff
