@@ -1,0 +1,122 @@
+include tools/tools.mk
+
+BUILD ?= build/flow
+RESULTS = $(BUILD)/results
+REPORTS = $(BUILD)/reports
+LOGS = $(BUILD)/logs
+SDC_FUNC = constraints/l2p_func.sdc
+SDC_SHIFT = constraints/l2p_shift.sdc
+SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+STAGE_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) SDC_FILE=$(SDC_FUNC) SYNTH_NETLIST=$(BUILD)/synth/l2p.v
+
+.PHONY: all synth floorplan scan pdn place_global stitch place ir image check early eqcheck model flow-ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# INPUT SUMS
+# Each stage depends on a sum of its inputs' content. The sum file is rewritten only when the content changes, so
+# a stage reruns on new content and not on new dates. Paths in the build folder are written relative to it.
+define input_sum
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sed 's|  $(BUILD)/|  BUILD/|' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(SDC_FUNC)
+
+$(BUILD)/sums/synth: tools/synth.tcl $(SDC_FUNC) design.json $(SOURCES) FORCE
+	$(input_sum)
+$(BUILD)/sums/floorplan: flow/floorplan.tcl $(FLOW_COMMON) $(BUILD)/synth/l2p.v FORCE
+	$(input_sum)
+$(BUILD)/sums/scan: flow/scan_swap.tcl $(FLOW_COMMON) $(RESULTS)/floorplan.odb FORCE
+	$(input_sum)
+$(BUILD)/sums/pdn: flow/pdn.tcl $(FLOW_COMMON) $(RESULTS)/scan.odb FORCE
+	$(input_sum)
+$(BUILD)/sums/place_global: flow/place_global.tcl $(FLOW_COMMON) $(RESULTS)/pdn.odb FORCE
+	$(input_sum)
+$(BUILD)/sums/stitch: flow/scan_stitch.tcl $(FLOW_COMMON) $(RESULTS)/global.odb FORCE
+	$(input_sum)
+$(BUILD)/sums/place: flow/place_detail.tcl $(FLOW_COMMON) $(RESULTS)/stitched.odb FORCE
+	$(input_sum)
+$(BUILD)/sums/ir: flow/ir_early.tcl $(FLOW_COMMON) $(RESULTS)/placed.odb FORCE
+	$(input_sum)
+
+# SYNTHESIS
+synth: $(BUILD)/synth/l2p.v
+$(BUILD)/synth/l2p.v: $(BUILD)/sums/synth
+	@mkdir -p $(@D) $(LOGS)
+	printf '%s\n' $(SOURCES) > $(BUILD)/synth/sources.txt
+	rm -rf $(BUILD)/synth/stages
+	$(SYNTHESIZE) $(BUILD)/synth $(SDC_FUNC) $(BUILD)/synth/sources.txt > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; false)
+
+# LAYOUT
+# Each stage reads the database of the one before and writes its own.
+define layout_stage
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	$(STAGE_ENV) $(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (tail -20 $(LOGS)/$(1).log; false)
+endef
+
+floorplan: $(RESULTS)/floorplan.odb
+$(RESULTS)/floorplan.odb: $(BUILD)/sums/floorplan
+	$(call layout_stage,floorplan)
+
+scan: $(RESULTS)/scan.odb
+$(RESULTS)/scan.odb: $(BUILD)/sums/scan
+	$(call layout_stage,scan_swap)
+
+pdn: $(RESULTS)/pdn.odb
+$(RESULTS)/pdn.odb: $(BUILD)/sums/pdn
+	$(call layout_stage,pdn)
+
+place_global: $(RESULTS)/global.odb
+$(RESULTS)/global.odb: $(BUILD)/sums/place_global
+	$(call layout_stage,place_global)
+
+stitch: $(RESULTS)/stitched.odb
+$(RESULTS)/stitched.odb: $(BUILD)/sums/stitch
+	$(call layout_stage,scan_stitch)
+
+place: $(RESULTS)/placed.odb
+$(RESULTS)/placed.odb $(RESULTS)/placed.def $(RESULTS)/placed.v &: $(BUILD)/sums/place
+	$(call layout_stage,place_detail)
+
+# EARLY STATIC IR
+ir: $(REPORTS)/ir_early.rpt
+$(REPORTS)/ir_early.rpt: $(BUILD)/sums/ir
+	$(call layout_stage,ir_early)
+	cat $@
+
+# PICTURE
+image: doc/layout_placed.png
+doc/layout_placed.png: $(RESULTS)/placed.def flow/image.tcl
+	IMAGE_DEF=$(RESULTS)/placed.def IMAGE_FILE=$(abspath $(REPORTS)/layout_placed.png) $(PICTURE) flow/image.tcl > $(LOGS)/image.log 2>&1 || (tail -20 $(LOGS)/image.log; false)
+	convert $(REPORTS)/layout_placed.png -resize 640x640 -colors 32 $@
+
+# CHECKS
+# The placed design and the flow's settings against the floorplan and scan targets.
+check: $(RESULTS)/placed.odb
+	CHECK_DB=$(RESULTS)/placed.odb CHECK_NETLIST=$(BUILD)/synth/l2p.v $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(PASS|FAIL|CHECK)'; \
+	  grep -q '^CHECK PASS' $(LOGS)/check_floorplan.log
+
+early: $(RESULTS)/placed.def
+	$(SIGNOFF) run -j 8 signoff/l2p.toml --early $(RESULTS)/placed.def --out $(BUILD)/signoff_early
+
+# The placed netlist against the RTL, in the functional mode.
+eqcheck: $(RESULTS)/placed.v
+	printf '%s\n' $(SOURCES) > $(BUILD)/equivalence_sources.txt
+	$(EQUIVALENCE) $(BUILD) $(BUILD)/equivalence_sources.txt > $(LOGS)/equivalence.log 2>&1 || (tail -30 $(LOGS)/equivalence.log; false)
+	tail -5 $(LOGS)/equivalence.log
+
+# MODELS
+model:
+	$(MAKE) -C model
+
+# CI
+# The full-size flow as far as it goes, then the checks that hold it to the plan.
+flow-ci: place check ir early eqcheck
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

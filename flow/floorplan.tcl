@@ -1,0 +1,320 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# LIBRARIES
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_flavours {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro_lef [lsort [glob $platform_dir/lef/fakeram*.lef $platform_dir/lef/fakeregfile*.lef]] {
+  read_lef $macro_lef
+}
+source [file join [file dirname [info script]] libraries.tcl]
+
+# DESIGN
+read_verilog $::env(SYNTH_NETLIST)
+link_design l2p
+read_sdc $::env(SDC_FILE)
+set_dont_use $dont_use_cells
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# OUTLINE
+# The core holds the cells with their scan twins and the macros' LEF footprints at the planned utilization.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(\w+)$} [$master getName] -> edge drive flavour]} {
+    set master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$flavour]
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+foreach lib [$db getLibs] {
+  if {[set site_master [$lib findSite $site]] ne "NULL"} {
+    break
+  }
+}
+set row_height [microns [$site_master getHeight]]
+set site_width [microns [$site_master getWidth]]
+set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
+set rows [expr {int(ceil($side / $row_height))}]
+set sites [expr {int(ceil($side / $site_width))}]
+initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+align_tracks
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set core [$block getCoreArea]
+set core_x [microns [$core xMin]]
+set core_y [microns [$core yMin]]
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+
+# MACROS BY KIND
+# Each macro is known by its master and its place in the hierarchy. One that fits no rule stops the floorplan.
+set macro_rules {
+  map    fakeram7_256x34    {g_map_bank\[([0-9]+)\]\.u_map_bank\.g_half\[([0-9])\]\.u_sram\.u_macro$}
+  tag    fakeram7_128x64    {g_bitmap_bank\[([0-9]+)\]\.u_bitmap_bank\.u_tag\.u_macro$}
+  data   fakeregfile_128x64 {g_bitmap_bank\[([0-9]+)\]\.u_bitmap_bank\.u_data\.u_macro$}
+  count  fakeregfile_*      {g_count_bank\[([0-9]+)\]\.u_count_bank\.u_counts\.u_macro$}
+  victim fakeram_256x64     {u_victim\.u_(low|high)\.u_macro$}
+}
+array set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  set kind ""
+  foreach {rule_kind rule_master pattern} $macro_rules {
+    if {[regexp $pattern $name -> index half] && [string match $rule_master [$master getName]]} {
+      set kind $rule_kind
+      break
+    }
+  }
+  switch $kind {
+    map {set macros(map,$index,$half) $inst}
+    tag - data - count {set macros($kind,$index) $inst}
+    victim {set macros(victim,$index) $inst}
+    default {error "floorplan: macro $name ([$master getName]) has no place in the floorplan"}
+  }
+}
+set bank_count [llength [array names macros map,*,0]]
+foreach kind {tag data count} {
+  if {[llength [array names macros $kind,*]] != $bank_count} {
+    error "floorplan: $bank_count map banks but [llength [array names macros $kind,*]] $kind macros"
+  }
+}
+if {$bank_count % 4 != 0 || [llength [array names macros map,*,1]] != $bank_count
+    || ![info exists macros(victim,low)] || ![info exists macros(victim,high)]} {
+  error "floorplan: the bank ring needs a multiple of four map banks with two halves each and both victim macros"
+}
+
+proc macro_width {inst} {
+  return [microns [[$inst getMaster] getWidth]]
+}
+proc macro_height {inst} {
+  return [microns [[$inst getMaster] getHeight]]
+}
+
+# Places a macro with its lower left corner at x, y from the core's corner. place_macro lifts a macro onto the
+# next step of the M4 tracks, so one in the upper half of the core is put one step lower instead, and stays in
+# the core.
+proc put {inst x y orientation} {
+  global core_x core_y core_height macro_step_y
+  set steps [expr {($core_y + $y) / $macro_step_y}]
+  if {$y + [macro_height $inst] / 2 > $core_height / 2} {
+    set y [expr {floor($steps + 1e-6) * $macro_step_y}]
+  } else {
+    set y [expr {ceil($steps - 1e-6) * $macro_step_y}]
+  }
+  place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $x}] $y] -orientation $orientation
+}
+
+# BANK RING
+# Macro pins lie on the left edge on M4. Macros that face east (towards the center or a channel on their right)
+# are mirrored MY, those that face west stay R0. Nothing is turned by 90 degrees.
+set quarter [expr {$bank_count / 4}]
+set map_width [macro_width $macros(map,0,0)]
+set map_height [macro_height $macros(map,0,0)]
+
+# West and east columns: the first and last quarter of the banks, half below and half above the port window.
+set west_banks {}
+set east_banks {}
+for {set bank 0} {$bank < $quarter} {incr bank} {
+  lappend west_banks $bank
+  lappend east_banks [expr {$bank_count - $quarter + $bank}]
+}
+foreach {banks x orientation} [list $west_banks 0.0 MY $east_banks [expr {$core_width - $map_width}] R0] {
+  set column {}
+  foreach bank $banks {
+    lappend column $macros(map,$bank,0) $macros(map,$bank,1)
+  }
+  set below [expr {[llength $column] / 2}]
+  for {set i 0} {$i < $below} {incr i} {
+    put [lindex $column $i] $x [expr {$i * $map_height}] $orientation
+  }
+  for {set i $below} {$i < [llength $column]} {incr i} {
+    put [lindex $column $i] $x [expr {$core_height - ([llength $column] - $i) * $map_height}] $orientation
+  }
+}
+set column_bottom_top [expr {$quarter * $map_height}]
+set column_top_bottom [expr {$core_height - $quarter * $map_height}]
+set band_left [expr {$map_width + $column_channel}]
+set band_right [expr {$core_width - $map_width - $column_channel}]
+
+# North band: the middle banks as face-to-face pairs of their halves, half of them from each end, and the victim
+# pair in the middle with a port window on each side.
+set north_y [expr {$core_height - $map_height}]
+set pair_width [expr {2 * $map_width + $pair_channel}]
+set north_banks {}
+for {set bank $quarter} {$bank < $bank_count - $quarter} {incr bank} {
+  lappend north_banks $bank
+}
+set left_count [expr {[llength $north_banks] / 2}]
+for {set i 0} {$i < [llength $north_banks]} {incr i} {
+  set bank [lindex $north_banks $i]
+  if {$i < $left_count} {
+    set x [expr {$band_left + $i * $pair_width}]
+  } else {
+    set x [expr {$band_right - ([llength $north_banks] - $i) * $pair_width}]
+  }
+  put $macros(map,$bank,0) $x $north_y MY
+  put $macros(map,$bank,1) [expr {$x + $map_width + $pair_channel}] $north_y R0
+}
+set victim_width [macro_width $macros(victim,low)]
+set victim_y [expr {$core_height - [macro_height $macros(victim,low)]}]
+set victim_left [expr {$core_width / 2 - $pair_channel / 2 - $victim_width}]
+set victim_right [expr {$core_width / 2 + $pair_channel / 2}]
+put $macros(victim,low) $victim_left $victim_y MY
+put $macros(victim,high) $victim_right $victim_y R0
+set north_window_in [list [expr {$band_left + $left_count * $pair_width}] $victim_left]
+set north_window_out [list [expr {$victim_right + $victim_width}] \
+  [expr {$band_right - ([llength $north_banks] - $left_count) * $pair_width}]]
+
+# South band: groups of four update slices, each two face-to-face slice pairs (data over count register file)
+# around a face-to-face pair of tag stacks (two tag macros each). Half the groups start from each end, and the
+# clock, reset and scan window lies between them.
+set slice_width [macro_width $macros(count,0)]
+set count_height [macro_height $macros(count,0)]
+set tag_width [macro_width $macros(tag,0)]
+set tag_height [macro_height $macros(tag,0)]
+set slice_pair_width [expr {2 * $slice_width + $pair_channel}]
+set tag_pair_width [expr {2 * $tag_width + $pair_channel}]
+set group_width [expr {2 * $slice_pair_width + $tag_pair_width}]
+set group_count [expr {$bank_count / 4}]
+set left_groups [expr {($group_count + 1) / 2}]
+if {$group_count == 1} {
+  set left_groups 0
+}
+
+proc put_slice {bank x orientation} {
+  global macros count_height
+  put $macros(count,$bank) $x 0.0 $orientation
+  put $macros(data,$bank) $x $count_height $orientation
+}
+
+for {set group 0} {$group < $group_count} {incr group} {
+  if {$group < $left_groups} {
+    set x [expr {$band_left + $group * $group_width}]
+  } else {
+    set x [expr {$band_right - ($group_count - $group) * $group_width}]
+  }
+  set first [expr {4 * $group}]
+  put_slice $first $x MY
+  put_slice [expr {$first + 1}] [expr {$x + $slice_width + $pair_channel}] R0
+  set x [expr {$x + $slice_pair_width}]
+  put $macros(tag,$first) $x 0.0 MY
+  put $macros(tag,[expr {$first + 1}]) $x $tag_height MY
+  put $macros(tag,[expr {$first + 2}]) [expr {$x + $tag_width + $pair_channel}] 0.0 R0
+  put $macros(tag,[expr {$first + 3}]) [expr {$x + $tag_width + $pair_channel}] $tag_height R0
+  set x [expr {$x + $tag_pair_width}]
+  put_slice [expr {$first + 2}] $x MY
+  put_slice [expr {$first + 3}] [expr {$x + $slice_width + $pair_channel}] R0
+}
+if {$group_count == 1} {
+  set south_window [list $band_left [expr {$band_right - $group_width}]]
+} else {
+  set south_window [list [expr {$band_left + $left_groups * $group_width}] \
+    [expr {$band_right - ($group_count - $left_groups) * $group_width}]]
+}
+
+# KEEP-OUTS
+# A gap under 14 um between two macros, or between a macro and the core's edge, gets no rows and no taps, and
+# carries routing only under a hard placement blockage.
+set macro_boxes {}
+foreach key [lsort [array names macros]] {
+  set box [$macros($key) getBBox]
+  lappend macro_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+set core_box [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+set channel_count 0
+proc block_gap {gap x1 y1 x2 y2} {
+  global narrow_channel channel_count
+  if {$gap > 0.001 && $gap < $narrow_channel && $x2 - $x1 > 0.001 && $y2 - $y1 > 0.001} {
+    create_blockage -region [list $x1 $y1 $x2 $y2]
+    incr channel_count
+  }
+}
+lassign $core_box cx1 cy1 cx2 cy2
+foreach a $macro_boxes {
+  lassign $a ax1 ay1 ax2 ay2
+  foreach b $macro_boxes {
+    lassign $b bx1 by1 bx2 by2
+    if {$bx1 >= $ax2} {
+      block_gap [expr {$bx1 - $ax2}] $ax2 [expr {max($ay1, $by1)}] $bx1 [expr {min($ay2, $by2)}]
+    }
+    if {$by1 >= $ay2} {
+      block_gap [expr {$by1 - $ay2}] [expr {max($ax1, $bx1)}] $ay2 [expr {min($ax2, $bx2)}] $by1
+    }
+  }
+  block_gap [expr {$ax1 - $cx1}] $cx1 $ay1 $ax1 $ay2
+  block_gap [expr {$cx2 - $ax2}] $ax2 $ay1 $cx2 $ay2
+  block_gap [expr {$ay1 - $cy1}] $ax1 $cy1 $ax2 $ay1
+  block_gap [expr {$cy2 - $ay2}] $ax1 $ay2 $ax2 $cy2
+}
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo -row_min_width $narrow_channel
+
+# PORTS
+# Host on the west and relocation on the east, each between its column's lower and upper banks; segment streams
+# in the north windows beside the victim pair; clock, reset and scan in the south window.
+set port_groups {host {} rel {} seg_in {} seg_out {} south {}}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  switch -regexp -- $name {
+    {^host_} {dict lappend port_groups host $name}
+    {^rel_} {dict lappend port_groups rel $name}
+    {^seg_in_|^seg_out_tready$} {dict lappend port_groups seg_in $name}
+    {^seg_out_|^seg_in_tready$} {dict lappend port_groups seg_out $name}
+    {^(clk|rst_n|scan_en|scan_in|scan_out)} {dict lappend port_groups south $name}
+    default {error "floorplan: port $name has no edge"}
+  }
+}
+
+# A stretch of an edge, in core coordinates, less the pin margin at each end.
+proc window {edge low high} {
+  global pin_margin core_x core_y
+  set offset [expr {$edge in {left right} ? $core_y : $core_x}]
+  return "$edge:[expr {$offset + $low + $pin_margin}]-[expr {$offset + $high - $pin_margin}]"
+}
+set_io_pin_constraint -pin_names [dict get $port_groups host] -region [window left $column_bottom_top $column_top_bottom]
+set_io_pin_constraint -pin_names [dict get $port_groups rel] -region [window right $column_bottom_top $column_top_bottom]
+set_io_pin_constraint -pin_names [dict get $port_groups seg_in] -region [window top {*}$north_window_in]
+set_io_pin_constraint -pin_names [dict get $port_groups seg_out] -region [window top {*}$north_window_out]
+set_io_pin_constraint -pin_names [dict get $port_groups south] -region [window bottom {*}$south_window]
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+
+# REPORT
+set report [open $reports/floorplan.rpt w]
+puts $report [format "cell area with scan twins  %10.1f um2" $cell_area]
+puts $report [format "macro footprint            %10.1f um2 (%d macros)" $macro_area [llength $macro_boxes]]
+puts $report [format "map banks                  %10d" $bank_count]
+puts $report [format "core                       %10.3f x %.3f um" $core_width $core_height]
+puts $report [format "die                        %10.3f x %.3f um" [microns [[$block getDieArea] dx]] [microns [[$block getDieArea] dy]]]
+puts $report [format "utilization                %10.1f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "narrow channels blocked    %10d" $channel_count]
+puts $report [format "north windows              %.2f-%.2f, %.2f-%.2f um" {*}$north_window_in {*}$north_window_out]
+puts $report [format "south window               %.2f-%.2f um" {*}$south_window]
+close $report
+
+write_db $results/floorplan.odb
