@@ -9,7 +9,7 @@ SDC_SHIFT = constraints/l2p_shift.sdc
 SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAGE_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) SDC_FILE=$(SDC_FUNC) SYNTH_NETLIST=$(BUILD)/synth/l2p.v
 
-.PHONY: all synth floorplan scan pdn place_global stitch place ir image check early eqcheck model flow-ci clean FORCE
+.PHONY: ci all synth floorplan scan pdn place_global stitch place ir image check early eqcheck model flow-ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -115,6 +115,10 @@ model:
 # CI
 # The full-size flow as far as it goes, then the checks that hold it to the plan.
 flow-ci: place check ir early eqcheck
+
+# The landing test: sign-off's function checks, the flow and its checks, each step tallied.
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Each step runs even after a failure, so one landing shows every miss. A step that fails passes only when
+# signoff/pending lists its key.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+pending_keys=$(awk '!/^#/ && NF {print $1}' signoff/pending 2>/dev/null)
+
+step() {
+  local key=$1
+  shift
+  echo "=== $key: $*"
+  if "$@"; then
+    echo "=== $key: pass"
+    passed=$((passed + 1))
+  elif grep -qx -- "$key" <<<"$pending_keys"; then
+    echo "=== $key: fails, listed in signoff/pending"
+    passed=$((passed + 1))
+  else
+    echo "=== $key: FAIL"
+    failed=$((failed + 1))
+  fi
+}
+
+# A sign-off run fails unless all that failed is on its own pending list.
+signoff_only() {
+  signoff run signoff/l2p.toml -j 8 --only "$1" --out "build/signoff/ci_$2"
+}
+
+# Placed setup and hold slack at SS, from the flow's own report.
+placed_slack() {
+  local report=build/flow/reports/place_detail_slack.rpt
+  test -s "$report" || { echo "missing $report"; return 1; }
+  awk '
+    /^worst slack max/ { setup = $4; seen++ }
+    /^worst slack min/ { hold = $4; seen++ }
+    END {
+      if (seen != 2) { print "slack report unreadable"; exit 1 }
+      printf "placed setup %s ps, hold %s ps\n", setup, hold
+      exit !(setup >= 0 && hold >= 0)
+    }' "$report"
+}
+
+step function signoff_only lock,design,bench$(grep -qx 'l2p:bench' <<<"$pending_keys" || echo ,mutants) function
+step flow make place
+step floorplan_check make check
+step placed_slack placed_slack
+step early_ir make ir
+step early_signoff make early
+step equivalence make eqcheck
+
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
