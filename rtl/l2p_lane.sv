@@ -32,27 +32,31 @@ module l2p_lane (
   // SKID BUFFER
   // The head register feeds X1 directly. A request goes straight into the head when it is free and nothing waits
   // in the spare register, else into the spare register.
-  logic        push;
+  // When the bench drives a port from a class task, the simulator updates a net that mixes that port with a register
+  // output only at the next clock edge, one cycle late. So req_valid and rsp_ready are read inside the register
+  // processes alone, and the data clock gates open on the registered ready. A data register that opens without a
+  // transfer takes data that its valid bit never covers.
   logic        head_free;
-  logic        head_load;
-  logic        head_valid_next;
+  logic        head_kept;
+  logic        head_open;
   logic        spare_valid;
-  logic        spare_load;
-  logic        spare_valid_next;
+  logic        spare_needed;
+  logic        spare_kept;
+  logic        spare_open;
   logic [95:0] spare_data;
   logic        head_clk;
   logic        spare_clk;
 
-  assign push = req_valid & req_ready;
   assign head_free = ~head_valid | head_pop;
-  assign head_load = head_free & (spare_valid | push);
-  assign head_valid_next = ~head_free | spare_valid | push;
-  assign spare_load = push & ~(head_free & ~spare_valid);
-  assign spare_valid_next = spare_load | (spare_valid & ~head_free);
+  assign head_kept = ~head_free | spare_valid;
+  assign head_open = head_free & (spare_valid | req_ready);
+  assign spare_needed = ~head_free | spare_valid;
+  assign spare_kept = spare_valid & ~head_free;
+  assign spare_open = req_ready & spare_needed;
 
   l2p_clock_gate u_head_gate (
     .clk(clk),
-    .enable(head_load),
+    .enable(head_open),
     .test_enable(test_enable),
     .gated_clk(head_clk)
   );
@@ -63,7 +67,7 @@ module l2p_lane (
 
   l2p_clock_gate u_spare_gate (
     .clk(clk),
-    .enable(spare_load),
+    .enable(spare_open),
     .test_enable(test_enable),
     .gated_clk(spare_clk)
   );
@@ -77,14 +81,14 @@ module l2p_lane (
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
-      spare_valid <= spare_valid_next;
+      head_valid <= head_kept | (req_valid & req_ready);
+      spare_valid <= spare_kept | (req_valid & req_ready & spare_needed);
     end
   end
 
   // Ready is registered, so it looks one request ahead: it stays high while a register is left free.
   always_ff @(posedge clk) begin
-    req_ready <= ports_open & ~port_reset & ~(head_valid_next & spare_valid_next);
+    req_ready <= ports_open & ~port_reset & ~spare_kept & ~(req_valid & req_ready & spare_needed);
   end
 
   // RESPONSE QUEUE
@@ -124,14 +128,12 @@ module l2p_lane (
   // rsp_ready only selects between them.
   logic             pop_if_ready;
   logic             pop_if_waiting;
-  logic             pop;
   logic [3:0]       read_if_ready;
   logic [3:0]       read_if_waiting;
   logic             valid_if_ready;
   logic             valid_if_waiting;
-  logic             load_if_ready;
-  logic             load_if_waiting;
-  logic             output_load;
+  logic [39:0]      data_if_waiting;
+  logic             output_open;
   logic             output_clk;
 
   assign pop_if_ready = available;
@@ -140,11 +142,8 @@ module l2p_lane (
   assign read_if_waiting = pop_if_waiting ? queue_read + 4'd1 : queue_read;
   assign valid_if_ready = available & ~port_reset;
   assign valid_if_waiting = (rsp_valid | available) & ~port_reset;
-  assign load_if_ready = pop_if_ready | port_reset;
-  assign load_if_waiting = pop_if_waiting | port_reset;
-
-  assign pop = rsp_ready ? pop_if_ready : pop_if_waiting;
-  assign output_load = rsp_ready ? load_if_ready : load_if_waiting;
+  assign data_if_waiting = rsp_valid ? rsp_data : next_response;
+  assign output_open = available | port_reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -154,7 +153,7 @@ module l2p_lane (
     end else begin
       queue_write <= queue_write + 4'(response_valid);
       queue_read <= rsp_ready ? read_if_ready : read_if_waiting;
-      credit_return <= pop;
+      credit_return <= rsp_ready ? pop_if_ready : pop_if_waiting;
     end
   end
 
@@ -162,9 +161,10 @@ module l2p_lane (
     rsp_valid <= rsp_ready ? valid_if_ready : valid_if_waiting;
   end
 
+  // The gate opens on the registered side alone, and a waiting response is held in the data select.
   l2p_clock_gate u_output_gate (
     .clk(clk),
-    .enable(output_load),
+    .enable(output_open),
     .test_enable(test_enable),
     .gated_clk(output_clk)
   );
@@ -173,7 +173,7 @@ module l2p_lane (
     if (port_reset)
       rsp_data <= '0;
     else
-      rsp_data <= next_response;
+      rsp_data <= rsp_ready ? next_response : data_if_waiting;
   end
 
   // CHECKS

@@ -82,6 +82,8 @@ module l2p_req_xbar
   localparam int LANES = 2;                  // 0 host, 1 relocation
   localparam int HALF_CREDITS = 6;           // X1, B0, macro, B1, the return register and one write in the buffer
   localparam int RESPONSE_CREDITS = 8;       // entries of a lane's response queue
+  localparam int BANK_CREDIT_BITS = $clog2(COMMIT_CREDITS + 1);
+  localparam int EVENT_CREDIT_BITS = $clog2(ENTRY_EVENT_CREDITS + 1);
 
   localparam logic [1:0] KIND_WRITE = 2'd0;
   localparam logic [1:0] KIND_RELOCATE = 2'd1;
@@ -161,8 +163,8 @@ module l2p_req_xbar
   // CREDIT STATE
   logic [LANES-1:0][3:0]     response_credit;
   logic [HALVES-1:0][2:0]    half_credit;
-  logic [NUM_BANKS-1:0][3:0] bank_credit;
-  logic [2:0]           event_credit;
+  logic [NUM_BANKS-1:0][BANK_CREDIT_BITS-1:0] bank_credit;
+  logic [EVENT_CREDIT_BITS-1:0] event_credit;
   logic [LANES-1:0]     response_ok;
   logic [HALVES-1:0]    half_ok;
   logic [NUM_BANKS-1:0] bank_ok;
@@ -183,18 +185,44 @@ module l2p_req_xbar
     assign half_ok[h] = half_credit[h] > 3'(half_held[h]);
   end
 
+  // A credit that returns at this edge is spent in the same cycle, which takes one cycle off each credit loop.
+  // A counter never holds fewer credits than X1 holds grants, so one returned credit covers one more grant and
+  // the return needs no adder. The held grants come late from heavily loaded registers, so each check is prepared
+  // for every count of held grants and the count only selects.
+  logic [NUM_BANKS-1:0][2:0] bank_returned;
+
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_ok
-    logic host_held;
-    logic relocation_held;
+    logic       host_held;
+    logic       relocation_held;
+    logic       held_one;
+    logic       held_two;
+    logic       one_back;
+    logic       two_back;
+    logic [2:0] ok_if_held;                 // by held grants, 0 to 2
+    logic [2:0] twice_if_held;
 
     assign host_held = (grant_host[2*b] | grant_host[2*b+1]) & (host_kind != KIND_READ);
     assign relocation_held = (grant_rel[2*b] | grant_rel[2*b+1]) & (rel_kind != KIND_READ);
     assign bank_held[b] = 2'(host_held) + 2'(relocation_held);
-    assign bank_ok[b] = bank_credit[b] > 4'(bank_held[b]);
-    assign bank_ok_twice[b] = bank_credit[b] > 4'(bank_held[b]) + 4'd1;
+    assign bank_returned[b] = 3'(commit_credit[b]) + 3'(commit_refund[2*b]) + 3'(commit_refund[2*b+1]);
+    assign one_back = bank_returned[b] != '0;
+    assign two_back = bank_returned[b] > 3'd1;
+
+    for (genvar held = 0; held < 3; held++) begin : g_held
+      assign ok_if_held[held] = (bank_credit[b] > BANK_CREDIT_BITS'(held)) | one_back;
+      assign twice_if_held[held] = (bank_credit[b] > BANK_CREDIT_BITS'(held + 1))
+                                 | (one_back & (bank_credit[b] > BANK_CREDIT_BITS'(held)))
+                                 | two_back;
+    end
+
+    assign held_two = host_held & relocation_held;
+    assign held_one = host_held ^ relocation_held;
+    assign bank_ok[b] = held_two ? ok_if_held[2] : (held_one ? ok_if_held[1] : ok_if_held[0]);
+    assign bank_ok_twice[b] = held_two ? twice_if_held[2] : (held_one ? twice_if_held[1] : twice_if_held[0]);
   end
 
-  assign event_ok = event_credit > 3'(fill_tag_valid);
+  assign event_ok = fill_tag_valid ? (event_credit > EVENT_CREDIT_BITS'(1)) | entry_event_credit
+                                   : (event_credit != '0) | entry_event_credit;
 
   // ARBITRATION
   typedef enum logic [1:0] {
@@ -386,23 +414,19 @@ module l2p_req_xbar
   end
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_credit
-    logic [2:0] returned;
-
-    assign returned = 3'(commit_credit[b]) + 3'(commit_refund[2*b]) + 3'(commit_refund[2*b+1]);
-
     always_ff @(posedge clk) begin
       if (reset)
-        bank_credit[b] <= 4'(COMMIT_CREDITS);
+        bank_credit[b] <= BANK_CREDIT_BITS'(COMMIT_CREDITS);
       else
-        bank_credit[b] <= bank_credit[b] + 4'(returned) - 4'(bank_held[b]);
+        bank_credit[b] <= bank_credit[b] + BANK_CREDIT_BITS'(bank_returned[b]) - BANK_CREDIT_BITS'(bank_held[b]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset)
-      event_credit <= 3'(ENTRY_EVENT_CREDITS);
+      event_credit <= EVENT_CREDIT_BITS'(ENTRY_EVENT_CREDITS);
     else
-      event_credit <= event_credit + 3'(entry_event_credit) - 3'(fill_tag_valid);
+      event_credit <= event_credit + EVENT_CREDIT_BITS'(entry_event_credit) - EVENT_CREDIT_BITS'(fill_tag_valid);
   end
 
   // PIPELINE OCCUPANCY
@@ -510,16 +534,21 @@ module l2p_req_xbar
   response_credit_bounded: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     response_credit[0] <= 4'(RESPONSE_CREDITS) && response_credit[1] <= 4'(RESPONSE_CREDITS));
   event_credit_bounded: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    event_credit <= 3'(ENTRY_EVENT_CREDITS));
+    event_credit <= EVENT_CREDIT_BITS'(ENTRY_EVENT_CREDITS));
 
   for (genvar h = 0; h < HALVES; h++) begin : g_half_check
     half_credit_bounded: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       half_credit[h] <= 3'(HALF_CREDITS));
   end
 
+  event_credit_covers: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    event_credit >= EVENT_CREDIT_BITS'(fill_tag_valid));
+
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_check
     bank_credit_bounded: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-      bank_credit[b] <= 4'(COMMIT_CREDITS));
+      bank_credit[b] <= BANK_CREDIT_BITS'(COMMIT_CREDITS));
+    bank_credit_covers: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      bank_credit[b] >= BANK_CREDIT_BITS'(bank_held[b]));
   end
 
 endmodule
