@@ -36,6 +36,8 @@ module l2p_bitmap_bank
 );
 
   localparam int POINTER_BITS = $clog2(FIFO_DEPTH);
+  localparam int FIFO_SLOTS = 2 ** POINTER_BITS;
+  localparam int OP_SLOTS = 4;
 
   // Position in the outbound queue, any depth.
   function automatic logic [POINTER_BITS-1:0] fifo_advance(input logic [POINTER_BITS-1:0] pointer, input logic [1:0] step);
@@ -52,7 +54,7 @@ module l2p_bitmap_bank
   logic [1:0]  op_write_pointer;
   logic [1:0]  op_read_pointer;
   logic [1:0]  op_count;
-  logic [29:0] op_queue [OP_DEPTH];
+  logic [29:0] op_queue [OP_SLOTS];
   logic [29:0] op_head;
   logic        op_issue;
 
@@ -76,6 +78,11 @@ module l2p_bitmap_bank
     end
 
     assign op_queue[e] = entry_q;
+  end
+
+  // Places past the depth read as zero, so that no pointer value selects outside the array.
+  for (genvar e = OP_DEPTH; e < OP_SLOTS; e++) begin : g_op_spare
+    assign op_queue[e] = '0;
   end
 
   assign op_head = op_queue[op_read_pointer];
@@ -328,7 +335,7 @@ module l2p_bitmap_bank
   logic [POINTER_BITS-1:0] fifo_write_pointer;
   logic [POINTER_BITS-1:0] fifo_read_pointer;
   logic [POINTER_BITS-1:0] next_read_pointer;
-  logic [33:0]             fifo [FIFO_DEPTH];
+  logic [33:0]             fifo [FIFO_SLOTS];
 
   always_comb begin
     push = 1'b1;
@@ -368,6 +375,10 @@ module l2p_bitmap_bank
     end
 
     assign fifo[e] = entry_q;
+  end
+
+  for (genvar e = FIFO_DEPTH; e < FIFO_SLOTS; e++) begin : g_fifo_spare
+    assign fifo[e] = '0;
   end
 
   for (genvar i = 0; i < 3; i++) begin : g_head

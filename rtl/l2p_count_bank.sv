@@ -52,6 +52,7 @@ module l2p_count_bank
   localparam int ENTRIES = 8;
   localparam int MOVE_DEPTH = 3;
   localparam int EVENT_DEPTH = 3;
+  localparam int QUEUE_SLOTS = 4;
 
   // Bucket of a count: bits shift + 4 to shift of the count, or 31 when any bit above them is set. The mask marks
   // those higher bits, so that the shifter needs only its five low outputs.
@@ -100,12 +101,14 @@ module l2p_count_bank
   always_ff @(posedge clk) begin
     if (reset) begin
       group_count <= '0;
-      group_taken <= 1'b0;
     end else begin
       group_count <= group_count + 3'(group_valid) - 3'(group_accept);
-      group_taken <= group_accept;
     end
   end
+
+  // The credit goes back in the cycle the group leaves the queue. A group granted at the center then reaches here
+  // and returns its credit within three cycles, so GROUP_DEPTH credits keep one group a cycle flowing.
+  assign group_taken = group_accept;
 
   // COALESCING QUEUE
   // At most one entry per superblock. A pair that matches an entry adds to its delta; the others take free entries
@@ -261,6 +264,17 @@ module l2p_count_bank
   logic [7:0]  pop_delta;
   logic [6:0]  select_superblock;
 
+  function automatic logic [2:0] encode_pointer(input logic [ENTRIES-1:0] onehot);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (onehot[i]) begin
+        index = 3'(i + 1);
+      end
+    end
+    return index;
+  endfunction
+
   // The first valid entry at or after the pointer, else the first of all.
   always_comb begin
     logic [ENTRIES-1:0] upper;
@@ -309,17 +323,6 @@ module l2p_count_bank
       r_valid <= query_go | load_go | entry_go;
     end
   end
-
-  function automatic logic [2:0] encode_pointer(input logic [ENTRIES-1:0] onehot);
-    logic [2:0] index;
-    index = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (onehot[i]) begin
-        index = 3'(i + 1);
-      end
-    end
-    return index;
-  endfunction
 
   always_ff @(posedge clk) begin
     if (query_valid) begin
@@ -453,7 +456,7 @@ module l2p_count_bank
   // MOVE QUEUE
   logic [1:0]  move_write_pointer;
   logic [1:0]  move_read_pointer;
-  logic [18:0] move_queue [MOVE_DEPTH];
+  logic [18:0] move_queue [QUEUE_SLOTS];
   logic [18:0] move_head;
   logic        move_summary;
 
@@ -473,6 +476,11 @@ module l2p_count_bank
     end
 
     assign move_queue[e] = entry_q;
+  end
+
+  // Places past the depth read as zero, so that no pointer value selects outside the array.
+  for (genvar e = MOVE_DEPTH; e < QUEUE_SLOTS; e++) begin : g_move_spare
+    assign move_queue[e] = '0;
   end
 
   assign move_head = move_queue[move_read_pointer];
@@ -499,7 +507,7 @@ module l2p_count_bank
   // clears the free flag, then COUNT_LOAD_DONE.
   logic [1:0] event_write_pointer;
   logic [1:0] event_read_pointer;
-  logic [8:0] event_queue [EVENT_DEPTH];
+  logic [8:0] event_queue [QUEUE_SLOTS];
   logic       event_summary;
   logic       event_strip;
   logic       event_advance;
@@ -528,6 +536,10 @@ module l2p_count_bank
     end
 
     assign event_queue[e] = entry_q;
+  end
+
+  for (genvar e = EVENT_DEPTH; e < QUEUE_SLOTS; e++) begin : g_event_spare
+    assign event_queue[e] = '0;
   end
 
   assign {event_superblock, event_free, event_done} = event_queue[event_read_pointer];

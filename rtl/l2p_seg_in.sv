@@ -40,28 +40,22 @@ module l2p_seg_in
   logic         read_pointer;
   logic [1:0]   count;
   logic [115:0] skid [2];
-  logic         accept;
   logic         pop;
-  logic [115:0] beat;
   logic [11:0]  unused_bits;
 
-  assign beat = {seg_in_tdata[127:112], seg_in_tdata[105:73], seg_in_tdata[66:0]};
   assign unused_bits = {seg_in_tdata[111:106], seg_in_tdata[72:67]};
-  assign accept = seg_in_tvalid & seg_in_tready & !port_reset;
 
+  // The port inputs are read only inside clocked blocks, and the entries load through enable multiplexers. The
+  // simulator does not re-evaluate a continuous assignment or a clock gate enable fed from a port that the bench
+  // drives between edges until the next edge, after the registers have sampled it, so the beat would load one edge
+  // late.
   for (genvar e = 0; e < 2; e++) begin : g_skid
-    logic         entry_clock;
     logic [115:0] entry_q;
 
-    l2p_clock_gate u_gate (
-      .clk(clk),
-      .enable((accept & (write_pointer == 1'(e))) | reset),
-      .test_enable(test_enable),
-      .gated_clk(entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      entry_q <= beat;
+    always_ff @(posedge clk) begin
+      if (seg_in_tvalid && seg_in_tready && !port_reset && (write_pointer == 1'(e))) begin
+        entry_q <= {seg_in_tdata[127:112], seg_in_tdata[105:73], seg_in_tdata[66:0]};
+      end
     end
 
     assign skid[e] = entry_q;
@@ -100,7 +94,7 @@ module l2p_seg_in
   assign bus_busy = (|bitmap_packet_valid) | (|count_packet_valid);
   assign bus_done = (|bitmap_done) | (|count_done);
   assign bus_load = head_valid & (to_bitmap | to_count) & !bus_busy;
-  assign fill_load = head_valid & to_fill & !fill_valid;
+  assign fill_load = head_valid & to_fill & (!fill_valid | fill_ready);
   assign pop = (bus_busy & bus_done) | fill_load | (head_valid & !to_fill & !to_bitmap & !to_count);
 
   // The ready output is registered, so it is computed from the count after this cycle and leaves room for the beat
@@ -112,10 +106,10 @@ module l2p_seg_in
       count <= '0;
       seg_in_tready <= 1'b0;
     end else begin
-      write_pointer <= write_pointer ^ accept;
+      write_pointer <= write_pointer ^ (seg_in_tvalid & seg_in_tready & !port_reset);
       read_pointer <= port_reset ? write_pointer : read_pointer ^ pop;
-      count <= port_reset ? 2'd0 : count + 2'(accept) - 2'(pop);
-      seg_in_tready <= ports_open & !port_reset & ((count + 2'(accept) - 2'(pop)) != 2'd2);
+      count <= port_reset ? 2'd0 : count + 2'(seg_in_tvalid & seg_in_tready) - 2'(pop);
+      seg_in_tready <= ports_open & !port_reset & ((count + 2'(seg_in_tvalid & seg_in_tready) - 2'(pop)) != 2'd2);
     end
   end
 
@@ -175,7 +169,7 @@ module l2p_seg_in
   assign packet_data = head_data;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) !(accept && (count == 2'd2)));
+  assert property (@(posedge clk) disable iff (reset) !(seg_in_tvalid && seg_in_tready && (count == 2'd2)));
   assert property (@(posedge clk) disable iff (reset) (({bitmap_packet_valid, count_packet_valid} & ({bitmap_packet_valid, count_packet_valid} - 16'd1)) == 16'd0));
   assert property (@(posedge clk) disable iff (reset) !(bus_done && !bus_busy));
   assert property (@(posedge clk) disable iff (reset) !(bus_busy && (count == 2'd0)));

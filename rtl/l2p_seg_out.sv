@@ -74,21 +74,59 @@ module l2p_seg_out
     return grant;
   endfunction
 
-  // ENTRY EVENT BUFFER
-  logic [1:0]  entry_write_pointer;
-  logic [1:0]  entry_read_pointer;
-  logic [2:0]  entry_count;
-  logic [46:0] entry_buffer [ENTRY_EVENT_CREDITS];
-  logic [46:0] entry_head;
-  logic        entry_pop;
+  function automatic logic [3:0] next_source(input logic [SOURCES-1:0] onehot);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 0; i < SOURCES; i++) begin
+      if (onehot[i]) begin
+        index = (i == SOURCES - 1) ? 4'd0 : 4'(i + 1);
+      end
+    end
+    return index;
+  endfunction
 
-  for (genvar e = 0; e < ENTRY_EVENT_CREDITS; e++) begin : g_entry
+  function automatic logic [2:0] encode(input logic [7:0] onehot);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (onehot[i]) begin
+        index = index | 3'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // ENTRY EVENT BUFFER
+  // The buffer holds EARLY_CREDITS entries beyond the front's credits. A credit goes back as soon as its event lands
+  // while fewer than EARLY_CREDITS landed events have had their credit returned, so the buffer never overflows.
+  // Returning every credit at the pop would hold the map fill port to ENTRY_EVENT_CREDITS fills per round trip
+  // through the map pipeline.
+  localparam int EARLY_CREDITS = 4;
+  localparam int ENTRY_DEPTH = ENTRY_EVENT_CREDITS + EARLY_CREDITS;
+  localparam int POINTER_BITS = $clog2(ENTRY_DEPTH);
+  localparam int ENTRY_SLOTS = 2 ** POINTER_BITS;
+  localparam int COUNT_BITS = $clog2(ENTRY_DEPTH + 1);
+  localparam int OWED_BITS = $clog2(ENTRY_EVENT_CREDITS + 1);
+
+  logic [POINTER_BITS-1:0] entry_write_pointer;
+  logic [POINTER_BITS-1:0] entry_read_pointer;
+  logic [COUNT_BITS-1:0]   entry_count;
+  logic [OWED_BITS-1:0]    entry_owed;
+  logic [46:0]             entry_buffer [ENTRY_SLOTS];
+  logic [46:0]             entry_head;
+  logic                    entry_pop;
+  logic [OWED_BITS-1:0]    owed_landed;
+  logic [COUNT_BITS-1:0]   credited_held;
+  logic [COUNT_BITS-1:0]   credited_after_pop;
+  logic                    credit_now;
+
+  for (genvar e = 0; e < ENTRY_DEPTH; e++) begin : g_entry
     logic        entry_clock;
     logic [46:0] entry_q;
 
     l2p_clock_gate u_gate (
       .clk(clk),
-      .enable((entry_event_valid & (entry_write_pointer == 2'(e))) | reset),
+      .enable((entry_event_valid & (entry_write_pointer == POINTER_BITS'(e))) | reset),
       .test_enable(test_enable),
       .gated_clk(entry_clock)
     );
@@ -100,19 +138,39 @@ module l2p_seg_out
     assign entry_buffer[e] = entry_q;
   end
 
+  // Places past the depth read as zero, so that no pointer value selects outside the array.
+  for (genvar e = ENTRY_DEPTH; e < ENTRY_SLOTS; e++) begin : g_entry_spare
+    assign entry_buffer[e] = '0;
+  end
+
   assign entry_head = entry_buffer[entry_read_pointer];
+
+  // CREDIT RETURN
+  // A pop takes a credited entry while there is one, else an owed one, whose credit must then go back.
+  assign owed_landed = entry_owed + OWED_BITS'(entry_event_valid);
+  assign credited_held = entry_count - COUNT_BITS'(entry_owed);
+  assign credited_after_pop = credited_held - COUNT_BITS'(entry_pop & (credited_held != '0));
+  assign credit_now = (owed_landed != '0) & (credited_after_pop < COUNT_BITS'(EARLY_CREDITS));
+
+  // Sent in the cycle the event lands, from the front's event register through a few gates, to keep the credit
+  // loop short.
+  assign entry_event_credit = credit_now;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_write_pointer <= '0;
       entry_read_pointer <= '0;
       entry_count <= '0;
-      entry_event_credit <= 1'b0;
+      entry_owed <= '0;
     end else begin
-      entry_write_pointer <= entry_write_pointer + 2'(entry_event_valid);
-      entry_read_pointer <= entry_read_pointer + 2'(entry_pop);
-      entry_count <= entry_count + 3'(entry_event_valid) - 3'(entry_pop);
-      entry_event_credit <= entry_pop;
+      if (entry_event_valid) begin
+        entry_write_pointer <= (entry_write_pointer == POINTER_BITS'(ENTRY_DEPTH - 1)) ? '0 : entry_write_pointer + 1'b1;
+      end
+      if (entry_pop) begin
+        entry_read_pointer <= (entry_read_pointer == POINTER_BITS'(ENTRY_DEPTH - 1)) ? '0 : entry_read_pointer + 1'b1;
+      end
+      entry_count <= entry_count + COUNT_BITS'(entry_event_valid) - COUNT_BITS'(entry_pop);
+      entry_owed <= owed_landed - OWED_BITS'(credit_now);
     end
   end
 
@@ -126,9 +184,6 @@ module l2p_seg_out
   logic [121:0] stage_data;
   logic [121:0] skid_data;
   logic [127:0] out_data;
-  logic         out_load;
-  logic         skid_load;
-  logic         stage_move;
   logic         fetch_allowed;
 
   assign fetch_allowed = !(stage_valid & skid_valid) & !port_reset;
@@ -154,7 +209,7 @@ module l2p_seg_out
 
   assign count_eligible = event_valid & ~count_masked;
   assign count_choice = round_robin(count_eligible, count_pointer);
-  assign full_request = {|count_eligible, entry_count != 3'd0, bitmap_valid & bitmap_complete & ~bitmap_masked};
+  assign full_request = {|count_eligible, entry_count != '0, bitmap_valid & bitmap_complete & ~bitmap_masked};
   assign partial_request = {2'b00, bitmap_valid & ~bitmap_complete & ~bitmap_masked};
   assign pick = !fetch_allowed ? '0 : source_round_robin((|full_request) ? full_request : partial_request, pointer);
   assign fetch = |pick;
@@ -254,27 +309,6 @@ module l2p_seg_out
     end
   end
 
-  function automatic logic [3:0] next_source(input logic [SOURCES-1:0] onehot);
-    logic [3:0] index;
-    index = '0;
-    for (int i = 0; i < SOURCES; i++) begin
-      if (onehot[i]) begin
-        index = (i == SOURCES - 1) ? 4'd0 : 4'(i + 1);
-      end
-    end
-    return index;
-  endfunction
-
-  function automatic logic [2:0] encode(input logic [7:0] onehot);
-    logic [2:0] index;
-    index = '0;
-    for (int i = 0; i < 8; i++) begin
-      if (onehot[i]) begin
-        index = index | 3'(i);
-      end
-    end
-    return index;
-  endfunction
 
   // STAGE REGISTER
   logic [127:0] fetch_beat;
@@ -294,13 +328,30 @@ module l2p_seg_out
   end
 
   // OUTPUT REGISTER AND SKID
-  // seg_out_tready reaches only the load enables here, through one gate each.
-  logic skid_clock;
-  logic out_clock;
+  // seg_out_tready is read only inside the clocked blocks, where it selects between two next states computed from
+  // registers, one multiplexer before each load enable. The simulator does not re-evaluate logic fed from a port
+  // that the bench drives between edges until the next edge, so a continuous assignment would see the ready late.
+  logic stage_next_ready;
+  logic stage_next_waiting;
+  logic skid_next_ready;
+  logic skid_next_waiting;
+  logic out_next_ready;
+  logic out_next_waiting;
+  logic skid_load_ready;
+  logic skid_load_waiting;
+  logic out_load_ready;
+  logic out_load_waiting;
 
-  assign out_load = !out_valid | seg_out_tready;
-  assign skid_load = stage_valid & (skid_valid ? out_load : !out_load);
-  assign stage_move = stage_valid & !(skid_valid & !out_load);
+  assign stage_next_ready = fetch;
+  assign stage_next_waiting = fetch | (stage_valid & skid_valid & out_valid);
+  assign skid_next_ready = skid_valid & stage_valid;
+  assign skid_next_waiting = skid_valid ? (out_valid | stage_valid) : (stage_valid & out_valid);
+  assign out_next_ready = skid_valid | stage_valid;
+  assign out_next_waiting = out_valid | skid_valid | stage_valid;
+  assign skid_load_ready = stage_valid & skid_valid;
+  assign skid_load_waiting = stage_valid & (skid_valid ? !out_valid : out_valid);
+  assign out_load_ready = skid_valid | stage_valid;
+  assign out_load_waiting = !out_valid & (skid_valid | stage_valid);
 
   always_ff @(posedge clk) begin
     if (reset || port_reset) begin
@@ -308,29 +359,17 @@ module l2p_seg_out
       skid_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      stage_valid <= fetch | (stage_valid & !stage_move);
-      skid_valid <= skid_valid ? (!out_load | stage_valid) : (stage_valid & !out_load);
-      out_valid <= out_load ? (skid_valid | stage_valid) : 1'b1;
+      stage_valid <= seg_out_tready ? stage_next_ready : stage_next_waiting;
+      skid_valid <= seg_out_tready ? skid_next_ready : skid_next_waiting;
+      out_valid <= seg_out_tready ? out_next_ready : out_next_waiting;
     end
   end
 
-  l2p_clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(skid_load | reset),
-    .test_enable(test_enable),
-    .gated_clk(skid_clock)
-  );
-
-  always_ff @(posedge skid_clock) begin
-    skid_data <= stage_data;
+  always_ff @(posedge clk) begin
+    if (seg_out_tready ? skid_load_ready : skid_load_waiting) begin
+      skid_data <= stage_data;
+    end
   end
-
-  l2p_clock_gate u_out_gate (
-    .clk(clk),
-    .enable((out_load & (skid_valid | stage_valid)) | reset),
-    .test_enable(test_enable),
-    .gated_clk(out_clock)
-  );
 
   logic [121:0] out_next;
   logic [5:0]   unused_gap;
@@ -338,8 +377,10 @@ module l2p_seg_out
   assign out_next = skid_valid ? skid_data : stage_data;
   assign unused_gap = fetch_beat[111:106];
 
-  always_ff @(posedge out_clock) begin
-    out_data <= {out_next[121:106], 6'b0, out_next[105:0]};
+  always_ff @(posedge clk) begin
+    if (seg_out_tready ? out_load_ready : out_load_waiting) begin
+      out_data <= {out_next[121:106], 6'b0, out_next[105:0]};
+    end
   end
 
   assign seg_out_tvalid = out_valid;
@@ -347,7 +388,8 @@ module l2p_seg_out
   assign seg_out_tdata = out_data;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) !(entry_event_valid && (entry_count == 3'(ENTRY_EVENT_CREDITS))));
+  assert property (@(posedge clk) disable iff (reset) !(entry_event_valid && (entry_count == COUNT_BITS'(ENTRY_DEPTH))));
+  assert property (@(posedge clk) disable iff (reset) entry_owed <= OWED_BITS'(ENTRY_EVENT_CREDITS));
   assert property (@(posedge clk) disable iff (reset) ((pick & (pick - 10'd1)) == 10'd0));
 
 endmodule

@@ -32,14 +32,20 @@ module l2p_upd_xbar
 );
 
   // OPERATION SLOTS, ONE PER MAP BANK AND DESTINATION
-  logic [7:0][7:0]       slot_valid;           // [map bank][bitmap bank]
+  // A count slot holds two operations, so that a commit's decrement and increment to one bank leave the head
+  // together. A bitmap slot holds one, with one spare place per map bank behind them.
+  logic [7:0][7:0]       slot_valid;           // [map bank][bitmap bank], head operation
   logic [7:0][7:0]       slot_set;
   logic [7:0][7:0][28:0] slot_address;
   logic [7:0][7:0]       slot_grant;           // [bitmap bank][map bank]
-  logic [7:0][7:0]       count_slot_valid;     // [map bank][count bank]
+  logic [7:0][7:0]       count_slot_valid;     // [map bank][count bank], head operation
   logic [7:0][7:0]       count_slot_up;
   logic [7:0][7:0][6:0]  count_slot_superblock;
-  logic [7:0][7:0]       count_slot_grant;     // [count bank][map bank]
+  logic [7:0][7:0]       count_slot_second_valid;
+  logic [7:0][7:0]       count_slot_second_up;
+  logic [7:0][7:0][6:0]  count_slot_second_superblock;
+  logic [7:0][7:0]       count_slot_grant;     // [count bank][map bank], head taken
+  logic [7:0][7:0]       count_slot_both;      // [count bank][map bank], second taken as well
   logic [7:0]            map_idle;
 
   // ROUND ROBIN OVER EIGHT REQUESTERS
@@ -162,8 +168,21 @@ module l2p_upd_xbar
     assign head_load = (!head_valid | retire) & ((queue_count != 4'd0) | first_valid);
 
     // SENDING THE HEAD'S OPERATIONS
-    logic [7:0] bitmap_free;
-    logic [7:0] count_free;
+    // An operation goes when its slot, or for the bitmap the spare place, has room after this cycle's grant. The
+    // second of two operations to one bank goes in the same cycle as the first when there is room for both, and
+    // never ahead of it.
+    logic [7:0] bitmap_low_free;
+    logic       spare_valid;
+    logic [2:0] spare_bank;
+    logic [29:0] spare_q;
+    logic [7:0] spare_shift;
+    logic       spare_free;
+    logic       clear_to_low;
+    logic       clear_to_spare;
+    logic       set_to_low;
+    logic       set_to_spare;
+    logic [7:0] count_room_one;
+    logic [7:0] count_room_two;
     logic       clear_go;
     logic       set_go;
     logic       decrement_go;
@@ -173,16 +192,25 @@ module l2p_upd_xbar
     logic       decrement_left;
     logic       increment_left;
 
-    for (genvar j = 0; j < 8; j++) begin : g_free
-      assign bitmap_free[j] = !slot_valid[m][j] | slot_grant[j][m];
-      assign count_free[j] = !count_slot_valid[m][j] | count_slot_grant[j][m];
+    for (genvar j = 0; j < 8; j++) begin : g_room
+      assign spare_shift[j] = spare_valid & (spare_bank == 3'(j)) & slot_grant[j][m];
+      assign bitmap_low_free[j] = !slot_valid[m][j] | (slot_grant[j][m] & !(spare_valid & (spare_bank == 3'(j))));
+      assign count_room_one[j] = !count_slot_second_valid[m][j] | count_slot_grant[j][m];
+      assign count_room_two[j] = !count_slot_valid[m][j] | (!count_slot_second_valid[m][j] & count_slot_grant[j][m]) | count_slot_both[j][m];
     end
 
-    // A depth-one slot takes one operation a cycle, so the second of two to one bank waits a cycle.
-    assign clear_go = |(clear_bank & bitmap_free);
-    assign set_go = |(set_bank & bitmap_free) & !(same_bitmap_bank & |clear_bank);
-    assign decrement_go = |(decrement_bank & count_free);
-    assign increment_go = |(increment_bank & count_free) & !(same_count_bank & |decrement_bank);
+    // BITMAP SPARE PLACE
+    // One spare place per map bank holds an operation waiting behind the one in its bank's slot, such as the set of
+    // a commit whose clear went to the same bank in the same cycle. It moves into the slot when the slot is granted.
+    assign spare_free = !spare_valid | (|spare_shift);
+    assign clear_to_low = |(clear_bank & bitmap_low_free);
+    assign clear_to_spare = |clear_bank & !clear_to_low & spare_free;
+    assign set_to_low = |(set_bank & bitmap_low_free) & !(same_bitmap_bank & |clear_bank);
+    assign set_to_spare = (same_bitmap_bank & |clear_bank) ? (|set_bank & clear_to_low & spare_free) : (|set_bank & !set_to_low & !clear_to_spare & spare_free);
+    assign clear_go = clear_to_low | clear_to_spare;
+    assign set_go = set_to_low | set_to_spare;
+    assign decrement_go = |(decrement_bank & count_room_one);
+    assign increment_go = (same_count_bank & |decrement_bank) ? |(increment_bank & count_room_two) : |(increment_bank & count_room_one);
     assign clear_left = |clear_bank & !clear_go;
     assign set_left = |set_bank & !set_go;
     assign decrement_left = |decrement_bank & !decrement_go;
@@ -260,64 +288,124 @@ module l2p_upd_xbar
     assign commit_credit[m] = {1'b0, credit_q};
 
     // OPERATION SLOTS
+    // A count slot has two places, place 0 the older. A grant takes place 0 and moves place 1 down, or takes both;
+    // new operations fill the first free places, the decrement ahead of the increment.
     for (genvar j = 0; j < 8; j++) begin : g_slot
-      logic        bitmap_write;
-      logic        count_write;
-      logic        bitmap_clock;
-      logic        count_clock;
+      logic        bitmap_clear_in;
+      logic        bitmap_set_in;
       logic        bitmap_valid_q;
-      logic        bitmap_set_q;
-      logic [28:0] bitmap_address_q;
-      logic        count_valid_q;
-      logic        count_up_q;
-      logic [6:0]  count_superblock_q;
+      logic [29:0] bitmap_q;
+      logic        bitmap_clock;
+      logic        count_decrement_in;
+      logic        count_increment_in;
+      logic [1:0]  count_valid_q;
+      logic [1:0]  count_kept;
+      logic        count_load_low;
+      logic        count_load_high;
+      logic        count_shift;
+      logic [7:0]  count_first_in;
+      logic [7:0]  count_low_q;
+      logic [7:0]  count_high_q;
+      logic        count_low_clock;
+      logic        count_high_clock;
 
-      assign bitmap_write = (clear_go & clear_bank[j]) | (set_go & set_bank[j]);
-      assign count_write = (decrement_go & decrement_bank[j]) | (increment_go & increment_bank[j]);
+      // BITMAP SLOT
+      assign bitmap_clear_in = clear_to_low & clear_bank[j];
+      assign bitmap_set_in = set_to_low & set_bank[j];
 
       always_ff @(posedge clk) begin
         if (reset) begin
           bitmap_valid_q <= 1'b0;
-          count_valid_q <= 1'b0;
         end else begin
-          bitmap_valid_q <= bitmap_write | (bitmap_valid_q & !slot_grant[j][m]);
-          count_valid_q <= count_write | (count_valid_q & !count_slot_grant[j][m]);
+          bitmap_valid_q <= bitmap_clear_in | bitmap_set_in | spare_shift[j] | (bitmap_valid_q & !slot_grant[j][m]);
         end
       end
 
       l2p_clock_gate u_bitmap_gate (
         .clk(clk),
-        .enable(bitmap_write | reset),
+        .enable(bitmap_clear_in | bitmap_set_in | spare_shift[j] | reset),
         .test_enable(test_enable),
         .gated_clk(bitmap_clock)
       );
 
       always_ff @(posedge bitmap_clock) begin
-        bitmap_set_q <= !clear_bank[j];
-        bitmap_address_q <= clear_bank[j] ? head_previous : head_next;
+        bitmap_q <= spare_shift[j] ? spare_q : (bitmap_clear_in ? {1'b0, head_previous} : {1'b1, head_next});
       end
 
-      l2p_clock_gate u_count_gate (
+      // COUNT SLOT
+      assign count_decrement_in = decrement_go & decrement_bank[j];
+      assign count_increment_in = increment_go & increment_bank[j];
+      assign count_shift = count_slot_grant[j][m] & !count_slot_both[j][m] & count_valid_q[1];
+      assign count_kept = count_slot_both[j][m] ? 2'b00 : (count_slot_grant[j][m] ? {1'b0, count_valid_q[1]} : count_valid_q);
+      assign count_first_in = count_decrement_in ? {1'b0, head_previous[28:22]} : {1'b1, head_next[28:22]};
+      assign count_load_low = count_shift | (!count_kept[0] & (count_decrement_in | count_increment_in));
+      assign count_load_high = (count_kept[0] & (count_decrement_in | count_increment_in)) | (count_decrement_in & count_increment_in);
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          count_valid_q <= '0;
+        end else begin
+          count_valid_q[0] <= count_kept[0] | count_decrement_in | count_increment_in;
+          count_valid_q[1] <= count_kept[1] | (count_kept[0] & (count_decrement_in | count_increment_in)) | (count_decrement_in & count_increment_in);
+        end
+      end
+
+      l2p_clock_gate u_count_low_gate (
         .clk(clk),
-        .enable(count_write | reset),
+        .enable(count_load_low | reset),
         .test_enable(test_enable),
-        .gated_clk(count_clock)
+        .gated_clk(count_low_clock)
       );
 
-      always_ff @(posedge count_clock) begin
-        count_up_q <= !decrement_bank[j];
-        count_superblock_q <= decrement_bank[j] ? head_previous[28:22] : head_next[28:22];
+      always_ff @(posedge count_low_clock) begin
+        count_low_q <= count_kept[0] ? count_high_q : count_first_in;
+      end
+
+      l2p_clock_gate u_count_high_gate (
+        .clk(clk),
+        .enable(count_load_high | reset),
+        .test_enable(test_enable),
+        .gated_clk(count_high_clock)
+      );
+
+      always_ff @(posedge count_high_clock) begin
+        count_high_q <= count_kept[0] ? count_first_in : {1'b1, head_next[28:22]};
       end
 
       assign slot_valid[m][j] = bitmap_valid_q;
-      assign slot_set[m][j] = bitmap_set_q;
-      assign slot_address[m][j] = bitmap_address_q;
-      assign count_slot_valid[m][j] = count_valid_q;
-      assign count_slot_up[m][j] = count_up_q;
-      assign count_slot_superblock[m][j] = count_superblock_q;
+      assign slot_set[m][j] = bitmap_q[29];
+      assign slot_address[m][j] = bitmap_q[28:0];
+      assign count_slot_valid[m][j] = count_valid_q[0];
+      assign count_slot_up[m][j] = count_low_q[7];
+      assign count_slot_superblock[m][j] = count_low_q[6:0];
+      assign count_slot_second_valid[m][j] = count_valid_q[1];
+      assign count_slot_second_up[m][j] = count_high_q[7];
+      assign count_slot_second_superblock[m][j] = count_high_q[6:0];
     end
 
-    assign map_idle[m] = !head_valid & !(|slot_valid[m]) & !(|count_slot_valid[m]);
+    logic spare_clock;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        spare_valid <= 1'b0;
+      end else begin
+        spare_valid <= clear_to_spare | set_to_spare | (spare_valid & !(|spare_shift));
+      end
+    end
+
+    l2p_clock_gate u_spare_gate (
+      .clk(clk),
+      .enable(clear_to_spare | set_to_spare | reset),
+      .test_enable(test_enable),
+      .gated_clk(spare_clock)
+    );
+
+    always_ff @(posedge spare_clock) begin
+      spare_bank <= clear_to_spare ? encode(clear_bank) : encode(set_bank);
+      spare_q <= clear_to_spare ? {1'b0, head_previous} : {1'b1, head_next};
+    end
+
+    assign map_idle[m] = !head_valid & !(|slot_valid[m]) & !spare_valid & !(|count_slot_valid[m]);
 
     // The front holds at most COMMIT_CREDITS commits of this bank beyond those held here.
     assert property (@(posedge clk) disable iff (reset) queue_count <= 4'(COMMIT_CREDITS));
@@ -385,14 +473,21 @@ module l2p_upd_xbar
   end
 
   // COUNT GRANTS
-  // A count bank takes up to four operations a cycle, port k choosing between map banks k and k + 4. Operations of
-  // the group on one superblock are merged into one pair before the group is registered.
+  // A count bank takes up to four operations a cycle, port k choosing between map banks k and k + 4. A port whose
+  // chosen slot holds two operations places the second on its partner port k ^ 1 when neither map bank of the
+  // partner asks, so that a commit's decrement and increment to one bank go in one cycle. Operations of the group on
+  // one superblock are merged into one pair before the group is registered.
   for (genvar j = 0; j < 8; j++) begin : g_count_grant
     logic [2:0]      credit;
     logic            group_open;
     logic [3:0]      prefer_high;
     logic [3:0]      take_low;
     logic [3:0]      take_high;
+    logic [3:0]      port_request;
+    logic [3:0]      chosen_second;
+    logic [3:0]      chosen_second_up;
+    logic [3:0][6:0] chosen_second_superblock;
+    logic [3:0]      lend;
     logic [3:0]      port_valid;
     logic [3:0]      port_up;
     logic [3:0][6:0] port_superblock;
@@ -413,13 +508,25 @@ module l2p_upd_xbar
 
       assign low_request = count_slot_valid[k][j];
       assign high_request = count_slot_valid[k+4][j];
+      assign port_request[k] = low_request | high_request;
       assign take_high[k] = group_open & high_request & (!low_request | prefer_high[k]);
       assign take_low[k] = group_open & low_request & !take_high[k];
+      assign chosen_second[k] = take_high[k] ? count_slot_second_valid[k+4][j] : (take_low[k] & count_slot_second_valid[k][j]);
+      assign chosen_second_up[k] = take_high[k] ? count_slot_second_up[k+4][j] : count_slot_second_up[k][j];
+      assign chosen_second_superblock[k] = take_high[k] ? count_slot_second_superblock[k+4][j] : count_slot_second_superblock[k][j];
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_place
+      localparam int PARTNER = k ^ 1;
+
+      assign lend[k] = chosen_second[k] & !port_request[PARTNER];
       assign count_slot_grant[j][k] = take_low[k];
       assign count_slot_grant[j][k+4] = take_high[k];
-      assign port_valid[k] = take_low[k] | take_high[k];
-      assign port_up[k] = take_high[k] ? count_slot_up[k+4][j] : count_slot_up[k][j];
-      assign port_superblock[k] = take_high[k] ? count_slot_superblock[k+4][j] : count_slot_superblock[k][j];
+      assign count_slot_both[j][k] = take_low[k] & lend[k];
+      assign count_slot_both[j][k+4] = take_high[k] & lend[k];
+      assign port_valid[k] = take_low[k] | take_high[k] | lend[PARTNER];
+      assign port_up[k] = take_high[k] ? count_slot_up[k+4][j] : (take_low[k] ? count_slot_up[k][j] : chosen_second_up[PARTNER]);
+      assign port_superblock[k] = take_high[k] ? count_slot_superblock[k+4][j] : (take_low[k] ? count_slot_superblock[k][j] : chosen_second_superblock[PARTNER]);
     end
 
     assign any_port = |port_valid;
