@@ -14,6 +14,7 @@ R2      RTL, stand-in map bank      detailed place   -48.3      -214.7      12.1
 R3      RTL, 100,408 cells          detailed place   +36.9      0.0         14.3      placement 0.099            not run   not recorded
 R4      RTL, 100,600 cells          detailed place   -40.8      -416.9      12.0      placement 0.099            not run   not recorded
 R5      RTL, 100,523 cells          detailed place   +47.9      0.0         11.8      placement 0.099, route 0   not run   32,988
+R6      RTL, 107,388 cells          detailed place   +32.0      0.0         12.1      not recorded               not run   not recorded
 ======  ==========================  ===============  =========  ==========  ========  =========================  ========  ============
 
 Overflow is the global placer's final density overflow. For R5 a trial global route, outside the flow, ended
@@ -133,3 +134,17 @@ Not run
 
 Clock tree, routing, hold at FF, the shift mode's timing and the shift simulation through the chains are later
 stages. The drop uses the timer's default activity, not the workload's.
+
+R6, the RTL that passes the bench
+---------------------------------
+
+The front and the update path were changed until every bench run passed: port inputs are read only inside
+registers, count slots hold two operations, and each map bank shares one spare bitmap place. The update crossbar
+grew from 22,808 to about 27,800 cells and the whole netlist to 107,388. The outline followed the synthesized area
+at 57% to a core of 241.11 um square.
+
+- Placed setup at SS is +32.0 ps and hold +12.1 ps, ideal clocks (``place_detail_slack.rpt``).
+- The early static drop is 1.48% on VDD and 1.34% on VSS, 1.25% in the south band (estimate, default activity).
+- SLVT is 5.2% of cells. The floorplan check passed.
+
+Not run on R6: clock tree, routing, hold at FF, shift-mode timing and any netlist simulation.
