@@ -43,11 +43,23 @@ placed_slack() {
     }' "$report"
 }
 
+# The bump lists in the sign-off configuration against those the early IR stage writes for this outline.
+power_sources_current() {
+  local written=build/flow/reports/power_sources.toml
+  test -s "$written" || { echo "missing $written"; return 1; }
+  diff <(grep '^sources\.' "$written") <(grep '^sources\.' signoff/l2p.toml) > /dev/null || {
+    echo "signoff/l2p.toml [power] sources differ from $written"
+    return 1
+  }
+  echo "power sources match the layout's bumps"
+}
+
 step function signoff_only lock,design,bench$(grep -qx 'l2p:bench' <<<"$pending_keys" || echo ,mutants) function
 step flow make place
 step floorplan_check make check
 step placed_slack placed_slack
 step early_ir make ir
+step power_sources power_sources_current
 step early_signoff make early
 step equivalence make eqcheck
 
