@@ -80,6 +80,16 @@ load_ff = 5.0
 synth = "build/flow/synth/l2p.v"
 def = "build/flow/results/placed.def"
 
+# UNREAD INPUTS
+# No inbound segment type carries a field in bits 111:106, a line address names its line with bits 8:3 zero, and
+# every beat is a whole packet, so these inputs are ignored as the specification states.
+[[allow]]
+what = "unread_input"
+names = ["seg_in_tdata[111]", "seg_in_tdata[110]", "seg_in_tdata[109]", "seg_in_tdata[108]", "seg_in_tdata[107]",
+         "seg_in_tdata[106]", "seg_in_tdata[72]", "seg_in_tdata[71]", "seg_in_tdata[70]", "seg_in_tdata[69]",
+         "seg_in_tdata[68]", "seg_in_tdata[67]", "seg_in_tlast"]
+reason = "fields that no inbound packet type uses, and the ignored tlast of one-beat packets"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/l2p_func.sdc"]
