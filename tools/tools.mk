@@ -16,3 +16,8 @@ EQUIVALENCE = tclsh tools/eqcheck.tcl
 
 # SIGN-OFF
 SIGNOFF = signoff
+
+# SIMULATION
+# poppy sim compiles and runs at once, in four states, with the cells' timing off. Threads are pinned so that runs
+# repeat.
+SIMULATE = poppy sim -nospecify --threads 4 --build-threads 4
