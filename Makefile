@@ -124,3 +124,35 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# NETLIST AND LAYOUT CHECKS
+# Scan shift, reset from X, and latency and rate on the final netlist, and the layout's figures against the plan.
+# Every check runs even after another has failed, and the target fails if any failed or could not run. The layout
+# check goes first, since it writes the chain lengths that the shift simulation expects.
+FINAL_NETLIST ?= $(RESULTS)/final.v
+FINAL_DB ?= $(RESULTS)/final.odb
+NETLIST_CHECKS ?= build/netlist_checks
+CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+# The kit's model of the clock gate is read, so the project's own model of that cell is left out.
+MACRO_MODELS = $(filter-out sim/models/ICGx1_ASAP7_75t_R.v,$(wildcard sim/models/*.v))
+NETLIST_CHECK_ENV = FINAL_NETLIST=$(FINAL_NETLIST) FINAL_DB=$(FINAL_DB) CHECK_DIR=$(NETLIST_CHECKS) \
+  CHECK_SDC=$(SDC_FUNC) CHECK_LIMITS=signoff/l2p.limits.toml CHECK_THREADS=4 PYTHONDONTWRITEBYTECODE=1 \
+  SIMULATE='$(SIMULATE)' CELL_MODELS='$(CELL_MODELS)' MACRO_MODELS='$(MACRO_MODELS)'
+
+.PHONY: netlist_checks
+netlist_checks:
+	@mkdir -p $(NETLIST_CHECKS)
+	@failed=0; \
+	$(NETLIST_CHECK_ENV) $(LAYOUT) scripts/layout_figures.tcl > $(NETLIST_CHECKS)/layout_figures.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL|INFO) ' $(NETLIST_CHECKS)/layout_figures.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS layout_figures:' $(NETLIST_CHECKS)/layout_figures.log; then \
+	  grep -q '^FAIL layout_figures:' $(NETLIST_CHECKS)/layout_figures.log || \
+	    echo "FAIL layout_figures: cannot run, status $$status (see $(NETLIST_CHECKS)/layout_figures.log)"; \
+	  failed=1; \
+	fi; \
+	for check in scan_shift reset_x netlist_figures; do \
+	  $(NETLIST_CHECK_ENV) python3 scripts/$$check.py > $(NETLIST_CHECKS)/$$check.log 2>&1 || failed=1; \
+	  cat $(NETLIST_CHECKS)/$$check.log; \
+	done; \
+	exit $$failed
