@@ -125,14 +125,17 @@ high where data is lost and medium for stalls or stale state.
      - Firmware reuses a superblock only after its free event and then a count read of that superblock, sent after
        the event, that returns zero. The count read is a drain packet, so it sees every commit accepted before it.
        This changes the specification only.
-     - ``+test=counts``, the random runs, and the message model's operations on one superblock from two map banks
+     - ``make model`` (``reuse_on_free_event``). ``+test=counts`` sends a burst on one superblock from five map banks
+       that may pass through zero, and reuses a superblock only after its free event and a zero count read, but no
+       run requires the event while a commit into the superblock still waits, so the counterexample is not repeated.
    * - SR2
      - A map fill or count load gives no sign of when it has taken effect. A commit that reaches the slot ahead of its
        fill is then overwritten by the fill, and a count change applied ahead of a load is lost in the same way.
      - high
      - A map fill posts MAP_FILL_DONE with the slot and a count load posts COUNT_LOAD_DONE with the superblock on
        ``seg_out`` once each has taken effect. Firmware releases the slot or superblock only after it.
-     - ``+test=fills``
+     - ``make model`` (``fill_without_done``), repeated by ``+test=fills``, which sends a map fill, waits for its
+       MAP_FILL_DONE and then writes and relocates the slot, whose previous address must be the filled one
    * - SR3
      - Miss records and line write-backs leave a bitmap bank by separate paths, so a record for a line can reach
        firmware ahead of the write-back of that line's evicted copy. The write-back then overwrites the change the
@@ -141,7 +144,9 @@ high where data is lost and medium for stalls or stale state.
      - Each bitmap bank keeps its miss records, line write-backs and other outbound packets in one FIFO in the order
        they arose, through to ``seg_out``. A miss-log beat packs up to three records from the head of one bank's FIFO
        and goes out partly filled rather than wait behind a later write-back.
-     - ``+test=fills`` for dirty eviction, ``+test=backpressure``, ``+test=random +seed=1`` and ``+seed=2``
+     - ``make model`` (``split_outbound_fifo``). ``+test=fills`` checks a record that leaves ahead of a later
+       write-back of its bank, and dirty eviction. No bench run repeats the counterexample, because the testbench
+       keeps a line quiet while it is evicted or flushed, so no record of a line arises after its write-back.
    * - SR4
      - Firmware reads a bitmap line from DRAM while miss records for that line are still on their way, and the fill
        installs the line without them. Later operations hit the stale line, and its write-back overwrites the
@@ -152,14 +157,19 @@ high where data is lost and medium for stalls or stale state.
        reserved line cancels it. LINE_FILL is installed only while its reservation is held and the line is not
        cached, and is otherwise refused with LINE_FILL_REFUSED for firmware to retry. An installed fill answers
        LINE_FILL_DONE after the write-back of a dirty victim line.
-     - ``+test=fills``, reserve, fill, refusal and dirty eviction
+     - ``make model`` (``fill_without_reservation``), repeated by ``+test=fills``, where a miss on the reserved line
+       between RESERVE_ACK and LINE_FILL gets the fill refused and the retry installs it. The same run covers
+       refusal without a reservation, a replaced reservation, a cached line and dirty eviction.
    * - SR5
      - Four credits per half do not cover the loop from grant to the returned credit once the return register is
        counted, so a stream of commits to one entry, which needs no macro reads, still stalls for credits.
      - medium
      - X1 allows six requests per half from grant until the credit comes back, one return register included, and the
        write buffer has four entries.
-     - map half model, ``+test=same_entry`` with request ready high throughout, ``+test=half_stream``
+     - ``make model`` (``map_half``, ``half_credit_4``, ``half_credit_5``, ``half_buffer_3``). ``+test=same_entry``
+       repeats the credit counterexamples with 200 commits on one entry from one lane at one per cycle and request
+       ready checked high (the model's trace adds the fill port, which no bench run puts into such a stream).
+       ``+test=half_stream`` repeats the buffer counterexample with 32 distinct entries back to back on one half.
    * - SR6
      - A write of the bucket shift while superblocks are in buckets leaves them filed under the old shift. The next
        change of such a count looks for it in the bucket given by the new shift, so the superblock stays in a stale
@@ -170,6 +180,91 @@ high where data is lost and medium for stalls or stale state.
        traffic. A rebuild of all buckets from the 1,024 counts was not taken, since it needs a full count scan and a
        victim clear for a setting that firmware fixes at start.
      - ``+test=config``, the bucket shift rule
+
+The third table keeps the review of the changes made after the protocol models and the first full bench runs. The
+rules came from the models' counterexamples and from choices made while the models were written, and the boundary
+changes between the front and the update path from bench runs that failed. Severity follows the second table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TR1
+     - A request that skips its read on a match in the macro stage, B1 or the write buffer loses data. Entry A is
+       granted at edge 1, the half is idle at edge 2 and A is granted again at edge 3, so the second request skips.
+       The port is then free at edge 5 and the first write goes straight to the macro, so at the second request's B1
+       the value is in neither B1 nor the write buffer, and its previous address is stale.
+     - high
+     - A request skips its read only behind a request on the same entry in B0. Every other request reads and takes
+       B1's result, else the buffered write, else the macro data.
+     - ``make model`` (``map_half``, ``half_skip_on_any_match``), repeated by ``+test=half_stream``, where both lanes
+       send back-to-back requests on four entries of one half, so that an entry recurs two grants later
+   * - TR2
+     - A full write buffer that takes B1's write only in the cycle after its oldest entry drains overflows at four
+       entries as well, once reads hold the port for back-to-back distinct entries.
+     - high
+     - A write goes straight to the macro only when the port is free and the buffer empty, a full buffer takes the
+       write in the cycle its oldest entry drains, and a cycle without a read drains the oldest entry.
+     - ``make model`` (``map_half``, with its full-buffer cover), ``+test=half_stream``
+   * - TR3
+     - Firmware hands out a unit of superblock S to a host write. The write waits at X1 behind a count read of S,
+       which answers zero, and firmware erases S. The write then commits a unit of the erased superblock.
+     - high
+     - The specification adds that a superblock is reused only once closed: none of its units is handed out any
+       more and every request with a new address in it has answered before the count read is sent.
+     - ``make model`` (the three clean message runs, which check that S is never erased with a unit mapped).
+       ``+test=counts`` keeps the rule when it reuses superblock 63.
+   * - TR4
+     - A count read answers once the update queues are empty, but FREE_SUPERBLOCK events and bitmap packets may still
+       wait for ``seg_out``. A count read of S answers zero, firmware reuses S, and the late FREE_SUPERBLOCK of S then
+       reads as a second free, so S is erased while it holds new units.
+     - high
+     - The specification states what a drain packet waits for and that it does not wait for ``seg_out``. Only a
+       count read sent after the event counts, and an event that arrives while a count read is outstanding is kept
+       and followed by another count read.
+     - ``make model`` (clean message runs). ``+test=counts`` and the random runs hold every FREE_SUPERBLOCK to the
+       count changes between drains.
+   * - TR5
+     - Firmware sends ENTRY_WRITEBACK_REQUEST for a slot while a write to it still waits in a lane. X1 grants the
+       write-back first, so the ENTRY_WRITEBACK misses the write, and the write's new address is lost once firmware
+       keeps the page from the ENTRY_WRITEBACK and hands the slot to another page.
+     - high
+     - The specification adds that the write-back request is sent only after every request to the slot has
+       answered, and no request follows it until the slot is filled again.
+     - ``make model`` (clean message runs, ownership of a map entry). ``+test=fills`` checks ENTRY_WRITEBACK against
+       grant order among writes to the same entry.
+   * - TR6
+     - A page is written back from map bank 1 while the +1 and the set of its last commit still wait in bank 1's
+       queues, filled into a slot of map bank 0 and written there. Bank 0's -1 reaches the count bank first and the
+       count goes below zero, and in the same way a clear can overtake its set and leave the unit valid.
+     - high
+     - The specification adds that a page moves to another map bank only after a count read, sent after its
+       ENTRY_WRITEBACK arrived, has answered. It may return to its own bank at once.
+     - ``make model`` (``move_without_drain``). No bench run moves a page between map banks, so the counterexample
+       is not repeated.
+   * - TR7
+     - With the entry event credit returned when an event leaves ``seg_out``, four credits hold the map fill port to
+       four fills for each trip through the map pipeline and ``seg_out``. The workload run's 4,096 map fills did not
+       finish within 6,000 cycles.
+     - medium
+     - The update path buffers 8 entry events and returns a credit as its event lands, from the front's event
+       register through a few gates, while fewer than four buffered events have had an early return. X1 spends the
+       credit in the cycle it returns.
+     - ``+test=workload``, ``+test=fills`` (a burst of 16 map fills and 16 write-back requests answered in grant
+       order), placed setup of the credit path in every timing run
+   * - TR8
+     - A commit whose two bitmap or two count operations go to one bank took two cycles at the head of its map bank,
+       since each slot held one operation. With both lanes taking turns on one entry, every commit is such a pair, and
+       the same-entry run saw request ready fall and 100 responses of each lane take about 510 cycles instead of 200.
+     - medium
+     - Count slots hold two operations, each map bank shares one spare bitmap place behind its eight bitmap slots,
+       and X1 spends a returned commit credit in the cycle it returns, which takes that loop from 7 to 6 cycles.
+     - ``+test=same_entry`` (both lanes taking turns, superblocks 30 and 38 in one count bank), ``+test=workload``
 
 Checked and found sound: the request and response field widths, the bitmap, count and victim address splits and their
 coverage of all 1,024 superblocks at 8 and at 4 banks, forwarding at distances one to three, both lanes on one entry

@@ -233,6 +233,29 @@ is the XOR of address bits 15:0 and parity bit 1 (entry bit 33) the XOR of bits 
   show one serial order: the second request sees the first one's result, so its previous address is the first one's
   new address.
 
+Map halves
+~~~~~~~~~~
+
+Each map bank has two halves, one for each macro, and the entry's low bit (slot bit 74) selects the half. A half
+takes one request per cycle into a read-modify-write pipeline around its single-port macro: grant at X1, the macro
+read launched at B0, the macro stage, and forwarding, compare and commit at B1. The order rules above rest on these
+rules of a half:
+
+* X1 holds at most six requests of each half, counted from grant until the credit comes back through the half's
+  return register. A stream of requests on one entry, from one lane, from both or with the fill port, is granted on
+  every cycle and never waits for the half's credits.
+* A request skips its macro read only when the request granted to the half one cycle earlier is on the same entry,
+  and then takes that request's result. A map fill never reads.
+* Every other request reads the macro and takes the newest copy of its entry: the result in B1 if B1 holds the same
+  entry, else the buffered write of the entry, else the macro data. A skip behind a request two or more grants
+  ahead is not allowed, because that request's write may reach the macro in the cycle the skipped read would have
+  used, and the value is then in neither B1 nor the write buffer.
+* A write from B1 goes straight to the macro only when the port is free and the write buffer is empty. Otherwise it
+  merges with the buffered write of the same entry or takes one of four buffer entries. A cycle without a read
+  writes the oldest buffered write, and a full buffer takes the new write in the cycle that its oldest entry drains.
+* Requests on distinct entries of one half need a read and a write each, so a back-to-back stream of them is slowed
+  by the credits. Its responses are delayed, never reordered or lost.
+
 Operations of a commit
 ----------------------
 
@@ -281,14 +304,17 @@ address are ignored on input and are zero on output.
 
 Line fills need a reservation, so that a record cannot be lost between the DRAM read and the fill:
 
-1. Firmware sends LINE_RESERVE for the line. The bank holds one reservation and a new one replaces the old.
+1. Firmware sends LINE_RESERVE for the line. The bank holds one reservation, for one line address (tag and index).
+   A new LINE_RESERVE replaces the old reservation, which then ends without an answer.
 2. The bank answers RESERVE_ACK behind every record that it posted earlier. Firmware applies those records and then
    reads the line from DRAM.
-3. An operation that misses on the reserved line cancels the reservation (and is logged as usual).
-4. LINE_FILL installs the line only if the reservation is still held and the line is not cached. It then replaces the
-   line at that index. If that line was dirty it is written back first (LINE_WRITEBACK), and the fill answers
-   LINE_FILL_DONE. Otherwise the fill changes nothing and answers LINE_FILL_REFUSED, and firmware starts again.
-   A fill uses up the reservation either way.
+3. An operation that misses on the reserved line cancels the reservation and is logged as usual. A miss on another
+   line, a hit and LINE_FLUSH leave the reservation in place.
+4. LINE_FILL installs the line only if the reservation is still held, is for the same line address, and the line is
+   not cached. It then replaces the line at that index. If that line was dirty it is written back first
+   (LINE_WRITEBACK), and the fill answers LINE_FILL_DONE. Otherwise the fill changes nothing and answers
+   LINE_FILL_REFUSED, and firmware starts again from step 1. Every LINE_FILL ends the bank's reservation, installed
+   or refused, whatever its line.
 
 LINE_FLUSH writes a cached dirty line back (LINE_WRITEBACK) and marks it clean, and then answers FLUSH_DONE. A clean or
 absent line answers FLUSH_DONE alone. The line stays cached.
@@ -302,7 +328,8 @@ Superblock counts
 
 Each superblock has a 32-bit count, held in the count bank superblock [2:0]. Increments and decrements are modulo
 2\ :sup:`32`. Operations on one superblock may be merged into one change before they are applied. COUNT_LOAD from
-``seg_in`` sets a count.
+``seg_in`` sets a count. Under the firmware rules of this document no count goes below zero, so a count that wraps
+shows a broken rule.
 
 Victim buckets
 --------------
@@ -317,8 +344,18 @@ in exactly one bucket while its count is not zero, and in none while it is zero.
 
 Counts are compared before and after each merged change, so a count that passes through zero within one merged change
 posts no event. Because the order between map banks is free, a count may pass through zero and post FREE_SUPERBLOCK
-while two commits on its superblock race. Firmware therefore reuses a superblock only after its FREE_SUPERBLOCK and a
-read count of that superblock, sent after the event, that returns zero.
+while commits on its superblock are still on their way. Firmware therefore reuses (erases) a superblock only when
+all of these hold, in this order:
+
+1. The superblock is closed. Firmware hands out none of its units any more, and every request whose new address lies
+   in it has answered. A request still waiting at X1 behind the read count below would otherwise commit after the
+   erase.
+2. Its FREE_SUPERBLOCK has arrived.
+3. A read count of the superblock, sent after both, has returned zero.
+
+A read count sent before the event does not qualify, even when it answers zero, because the event may leave
+``seg_out`` after that answer (see Drain packets). An event that arrives while a read count of its superblock is
+outstanding is kept, and a new read count follows it.
 
 Drain packets
 -------------
@@ -328,6 +365,12 @@ the block stops taking requests from both lanes and map fills from ``seg_in``, w
 commit granted earlier has been applied, performs the packet and answers it. The packet so sees every commit of the
 host lane before it and every commit of the relocation lane whose response left the block before the packet arrived.
 Relocation requests that arrive meanwhile wait, and order between them and the packet is free.
+
+The wait covers the map banks' operation queues, the input queues and pipelines of the bitmap and count banks, the
+count banks' coalescing queues and the victim unit's move queue. It does not cover ``seg_out``. Miss-log records,
+line write-backs and FREE_SUPERBLOCK events that arose before the answer may still leave ``seg_out`` after it, which
+changes no result because firmware applies ``seg_out`` in order. Packets from ``seg_in`` are not waited for, and
+firmware orders them against a drain packet by their completions.
 
 Configuration registers
 -----------------------
@@ -406,9 +449,22 @@ Inbound
      - taken and discarded
 
 Map fills and entry write-back requests enter the map pipeline beside the lanes and take effect in grant order with
-the lane requests on that entry. Firmware releases a slot only after MAP_FILL_DONE, and sends no fill to a slot while
-requests to it may be in flight. A map fill changes no bitmap, count or bucket. Firmware releases a superblock after a
-COUNT_LOAD only once COUNT_LOAD_DONE has arrived.
+the lane requests on that entry. Between ``seg_in`` and a lane the grant order is free, so firmware keeps these
+rules for a slot and the logical page that it holds:
+
+* Firmware releases a slot only after MAP_FILL_DONE, and sends no fill to a slot while requests to it may be in
+  flight.
+* Firmware sends ENTRY_WRITEBACK_REQUEST for a slot only after every request that it sent to that slot has answered,
+  and sends no request to the slot after it until the slot is filled again. The ENTRY_WRITEBACK then holds exactly the
+  requests that answered before it.
+* A page written back from one map bank is filled into a slot of another map bank only after a read count, of any
+  superblock and sent after the ENTRY_WRITEBACK arrived, has answered. The operations of the page's last commits may
+  still wait in the old bank's queues, and the new bank's operations on the same units and superblocks would
+  otherwise overtake them, which can clear a bit before its set or take a count below zero. A page may go back into a
+  slot of its own map bank at once, since one bank's operations keep their order.
+
+A map fill changes no bitmap, count or bucket. Firmware releases a superblock after a COUNT_LOAD only once
+COUNT_LOAD_DONE has arrived.
 
 Outbound
 ~~~~~~~~

@@ -21,8 +21,10 @@ Design and sizing parameter
 ``NUM_BANKS`` sets the number of map, bitmap and count banks together, and it is 8. Bitmap and count banks are
 selected by address bits, so only powers of two are built. If trial synthesis lands far from the planned cell count,
 we set ``NUM_BANKS`` to 4, the lowest that the requirements accept, with 1.2 commits per cycle sustained. The count
-banks then use 128x64 register files, so that they still cover every superblock. The trial synthesis cell count is
-not yet measured and will be recorded in the run table in runs/.
+banks then use 128x64 register files, so that they still cover every superblock. The first full synthesis (run R3)
+gave 100,408 cells, 22% over the plan, with the bitmap and count banks at two to three times their share. We kept
+``NUM_BANKS`` at 8, because sign-off fits about 110,000 cells on this machine. The RTL that passes every bench run
+synthesizes to 107,388 cells (run R6), close to that capacity.
 
 The storage sizes follow from the address splits:
 
@@ -168,14 +170,30 @@ read-modify-write pipeline.
      - ``rsp_valid`` from the port flip-flop
 
 The requester samples the response at edge 7, so the uncontended latency is 7 cycles against the specification's
-limit of 8, for every bank from either lane. The netlist figure comes from the latency run. It is recorded in the
-run table in runs/ and is not yet measured.
+limit of 8, for every bank from either lane. The latency bench run measures 7 cycles on the RTL. The specification
+asks for the figure from netlist simulation, which has not been run on any netlist yet (run R6).
 
 After X1 the pipeline never stalls, so responses come back in order with no arbitration on the return path. X1 grants
 a request only when its credits allow it: the lane's 8-entry response queue, the half's credits and the bank's
 operation queues. When both lanes pick one half in the same cycle, X1 grants them in round-robin order. Map fills and
 entry write-back requests from ``seg_in`` enter X1 as a third requester. A drain packet stops X1 from granting either
 lane and the fill port until the update queues are empty and the packet has answered.
+
+X1 also holds the credits of two loops into the update path:
+
+- Commit credits. Each map bank has ``COMMIT_CREDITS`` (8), and X1 takes one at grant for every write, trim and
+  relocation to that bank. The update path's landing queue for the bank holds eight commits and its head register is
+  a ninth place, so a commit that finds the landing empty returns its credit in the next cycle and the others return
+  as the head retires, at most one a cycle. A granted request that did not commit is refunded from X2.
+- Entry event credits. X1 takes one of ``ENTRY_EVENT_CREDITS`` (4) at every fill port grant. The update path keeps the
+  events in an 8-entry buffer, four places beyond the credits. It returns a credit in the cycle that an event lands
+  while fewer than four buffered events have had their credit returned early, and otherwise when an event leaves.
+  The credit leaves combinationally from the front's event register through a few gates, so the loop does not wait
+  for ``seg_out``. Returned at the pop instead, four credits held the fill port to four fills for each trip through
+  the map pipeline and ``seg_out``, and the 4,096 map fills ahead of the workload window did not finish in 6,000
+  cycles.
+- X1 spends a commit or event credit in the cycle that it returns, which takes both loops from 7 to 6 cycles. Half
+  credits are not spent early, which is the timing that the map half model checks.
 
 The B1 cycle carries forwarding, the compare and the select. We budget it as follows.
 
@@ -203,18 +221,25 @@ The B1 cycle carries forwarding, the compare and the select. We budget it as fol
    * - total, of the 909 ps cycle
      - about 500
 
-The macro clock runs about 30 ps ahead of the registers (see Hold), which adds to the B1 margin. Placed timing of B1
-is recorded in the run table in runs/ and is not yet measured.
+The macro clock runs about 30 ps ahead of the registers (see Hold), which adds to the B1 margin. B1 is not reported
+on its own. Placed at SS with ideal clocks, run R6 meets setup by 32.0 ps over the whole block. The 20 worst paths of
+its report all lie in the update path, so every B1 path has more than 43.3 ps of slack (estimate, through macro pins,
+before clock tree and routing).
 
 A half's macro has one port. Commits to one entry must never stall, so the half keeps its port free for writes:
 
-- A request whose entry matches one in B0, the macro stage, B1 or the write buffer skips its macro read and takes the
-  forwarded value.
-- The write from B1 takes the port in the next cycle without a read, and until then waits in a 4-entry write
-  buffer. Buffered writes to one entry merge.
+- A request skips its macro read only when the request in B0 is on the same entry, and takes B1's result in the next
+  cycle. The map half model showed that a skip on a match in the macro stage, B1 or the write buffer loses data. The
+  earlier write goes straight to the macro in the cycle that the skipped read leaves free, and the value is then in
+  neither B1 nor the buffer. Every other request reads, and B1 takes the previous B1 result of the same entry, else
+  the buffered write of the entry, else the macro data.
+- A write from B1 goes straight to the macro when the port is free and the write buffer is empty. Otherwise it merges
+  with the buffered write of the same entry or takes one of the 4 buffer entries, and a full buffer takes it in the
+  cycle that its oldest entry drains. A cycle without a read drains the oldest entry.
 - X1 allows six requests in flight for each half, counted from grant until the credit comes back through its return
-  register. Six covers that whole loop, so a stream of commits to one entry, which needs no reads, runs at one per
-  cycle.
+  register. A credit comes back when its write is done (direct, merged or drained), or after B1 for a request
+  without a write. Six covers that whole loop, so a stream on one entry, which skips its reads, runs at one per
+  cycle. Four or five stall such a stream, and three buffer entries overflow.
 
 A stream of distinct entries on one half needs a read and a write for each request, so it is held by the credits to
 about one request every two cycles. Random traffic puts about 1.93 / 16 = 0.12 requests per cycle on a half, far
@@ -228,6 +253,17 @@ its own operations. Order matters only per unit and per superblock, and each uni
 The update crossbar registers the operations in the center and grants each bitmap bank one operation per cycle and
 each count bank up to four. A commit whose old or new address is unmapped posts neither the bitmap nor the count
 operation of that address.
+
+- Commits land in their map bank's landing queue, half 0 ahead of half 1 in one cycle, and the head commit sends
+  its four operations into per-destination slots.
+- A count slot holds two operations, so that a commit whose decrement and increment go to one count bank leaves the
+  head in one cycle. A count bank port whose slot holds two lends the second to its partner port when that port has
+  no request.
+- A bitmap slot holds one operation, and each map bank shares one spare place behind its eight bitmap slots. The
+  spare takes an operation whose slot is full, such as the set of a commit whose clear went to the same bank in the
+  same cycle, and moves into that slot when the slot is granted. A later operation to that bank waits behind it.
+- With one place per slot, a commit whose two bitmap or two count operations shared a bank took two cycles at the
+  head. In the same-entry run with both lanes taking turns every commit is such a pair, and request ready fell.
 
 Bitmap bank:
 
@@ -301,8 +337,8 @@ capacity of three.
 The workload run drives both lanes every cycle with random slots over all banks. Every entry is first filled with a
 random mapped address, so the old addresses of the measured window are random and their clears mostly miss. Each lane
 writes new units in sequence into its own open superblock, whose bitmap lines are filled beforehand, and both open
-superblocks lie in one count bank. Responses and ``seg_out`` are always ready. The sustained rate is recorded in the
-run table in runs/ and is not yet measured.
+superblocks lie in one count bank. Responses and ``seg_out`` are always ready. The workload bench run measures 1,943
+commits per 1,000 cycles on the RTL. Netlist simulation has not been run.
 
 Clocks, reset and test
 ----------------------
@@ -335,20 +371,22 @@ There is one clock, entering at the south edge. Sign-off adds 5% OCV derates on 
 - After reset, the sweep walks every macro address once. The deepest macros have 256 words, so it takes 256 cycles.
 - Scan is inserted after synthesis. Flip-flops are swapped for SDFH cells after the floorplan and stitched by location
   into 24 chains after global placement, with lengths within 10% of each other. The scan ports stand in the RTL with
-  their outputs tied low until stitching. The flip-flop count, and with it the chain length, is not yet measured.
+  their outputs tied low until stitching. Run R6 stitched 29,174 flip-flops into chains of 1,215 or 1,216.
 - ``scan_en`` has its own buffer tree, and is held low in ``func`` by case analysis.
 
 Floorplan
 ---------
 
 The core is square and sized at 57% utilization, counting macros. At the planned size, with about 13,900 um2 of
-cells after scan insertion (estimate until trial synthesis):
+cells after scan insertion:
 
 - core area (13,900 + 14,414) / 0.57 = 49,670 um2,
 - side 223 um, and
 - macros 29% of the core.
 
-The floorplan script computes the outline from the synthesized area, and the outline is fixed at RTL freeze.
+The floorplan script computes the outline from the synthesized area, and the outline is fixed at RTL freeze. In run
+R6 the cells with their scan twins take 18,714 um2, which gives a core of 241.11 um a side. The bands keep their
+depths and gain width.
 
 The macros form a ring around the crossbar. Every macro has its signal pins on its left edge on M4 and obstructs M1
 to M4, so M5 to M7 pass over it. Each macro faces a channel or the center: west-column macros are mirrored (MY),
@@ -437,8 +475,9 @@ split every path between a lane and a far bank into two hops. The farthest case 
 macro of the east column, about 208 um across the core and about 95 um up the column, so about 305 um. Each half's X1
 and X2 registers are placed between the lanes and that half's bank, so that no hop exceeds about 155 um. The
 relocation lane to the west column is the mirror case. The update crossbar registers its operations in the center, so
-a map bank also reaches a bitmap or count bank in two hops. Placed timing of these hops is recorded in the run table
-in runs/ and is not yet measured.
+a map bank also reaches a bitmap or count bank in two hops. Placed with ideal clocks, these hops meet setup in run
+R6, whose worst paths lie inside the count banks and the update crossbar. They have not been timed after clock tree
+or routing.
 
 Port budgets
 ------------
@@ -531,8 +570,8 @@ register-to-macro paths at FF are about 30 ps short of it (estimate).
      - 3,724
 
 The budget is 5 x 3,724 = 18,620 delay cells at most. At 0.058 um2 for HB1xp67, the smallest delay cell, that is
-about 1,090 um2, 2.2 points of utilization. The number of hold cells is taken from the first routed run and is not
-yet measured.
+about 1,090 um2, 2.2 points of utilization. The number of hold cells is taken from the first routed run. No run has
+been routed yet, and hold at FF has not been analysed. Placed at SS with ideal clocks, run R6 meets hold by 12.1 ps.
 
 Power grid and IR
 -----------------
@@ -547,8 +586,9 @@ Power grid and IR
 
 The south band holds 24 macros, 48 mW in 191 x 63 um, about 4.0 W/mm2 from the macros alone, with about eight bump
 sites of each rail above it. Its M8 and M9 straps are sized from a drop budget of 1.5%, and the floorplan is
-rebalanced if the early analysis at placement shows more. The early IR figure is recorded in the run table in runs/
-and is not yet measured.
+rebalanced if the early analysis at placement shows more. The early analysis of run R6, with the timer's default
+activity rather than the workload's, gives 1.48% on VDD and 1.34% on VSS at worst, and 1.25% in the south band
+(estimate).
 
 Vt
 --
@@ -567,8 +607,11 @@ bank RTL is written:
 - a model of one map bank half, cycle by cycle, with its write buffer, forwarding and credits, checking that no write
   is lost and that a stream of commits to one entry never stalls.
 
-``make model`` runs them outside CI. Each counterexample becomes a test in tests/cases/. A model that runs past five
-minutes is cut down, and the specification says what it leaves out.
+``make model`` runs them outside CI. Each counterexample is to be repeated by a bench run, and the design review
+names the run for each one. Three are not repeated yet: a superblock reused on its free event while a commit into it
+still waits, a page moved between map banks before a drain, and a miss record of a line that arises after the line's
+dirty copy was evicted. A model that runs past five minutes is cut down, and the protocol models' notes say what it
+leaves out.
 
 The self-checking testbench is written from the specification by an author other than the RTL's and compares every
 response and ``seg_out`` packet with the reference model. The macro simulation models are our own, written from the
@@ -620,3 +663,6 @@ collected from RTL freeze on. Beside the testbench we run:
 - an equivalence check of the last routed netlist against the RTL, and
 - a check in CI that holds the placed design and the flow settings to the floorplan and scan targets (utilization,
   keep-outs, pin sides, macro orientation, chains, routing layers).
+
+We run no flat timing script across a hierarchy, because the design is one flat level and such a check has nothing
+to judge.
