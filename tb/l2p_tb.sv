@@ -177,6 +177,21 @@ module l2p_tb;
     int         out_idle_edges;
     bit         scramble_unused;
 
+    // INPUTS FOR THE NEXT EDGE
+    bit         started;
+    event       serviced;
+    bit         drive_rst_n;
+    bit         drive_host_req_valid;
+    bit [95:0]  drive_host_req_data;
+    bit         drive_host_rsp_ready;
+    bit         drive_rel_req_valid;
+    bit [95:0]  drive_rel_req_data;
+    bit         drive_rel_rsp_ready;
+    bit         drive_seg_in_tvalid;
+    bit [127:0] drive_seg_in_tdata;
+    bit         drive_seg_in_tlast;
+    bit         drive_seg_out_tready;
+
     // RESET STATE
     int     reset_left;
     longint reset_at_edge;
@@ -1134,7 +1149,7 @@ module l2p_tb;
     endfunction
 
     // PER-EDGE SERVICE
-    // Runs between edges: reads the outputs, drives the inputs for the next edge and books the transfers
+    // Runs at the falling edge: reads the outputs, chooses the inputs for the next edge and books the transfers
     // that will happen at it.
     function automatic bit pattern_ready(int mode, int percent, int which);
       case (mode)
@@ -1184,7 +1199,7 @@ module l2p_tb;
       end
       if (reset_left > 0) begin
         reset_left--;
-        rst_n = 1'b0;
+        drive_rst_n = 1'b0;
         if (!reset_low) begin
           reset_low = 1;
           first_low = e;
@@ -1197,7 +1212,7 @@ module l2p_tb;
         reset_model();
         if (trace) $display("T %0d RST", e);
       end else begin
-        rst_n = 1'b1;
+        drive_rst_n = 1'b1;
         if (reset_low) begin
           reset_low = 0;
           first_high = e;
@@ -1254,9 +1269,9 @@ module l2p_tb;
         rsp_ready_now[l] = out_force_ready ? 1'b1 : pattern_ready(rsp_mode[l], rsp_percent[l], l);
       end
       out_ready_now = out_force_ready ? 1'b1 : pattern_ready(out_mode, out_percent, 2);
-      host_rsp_ready = rsp_ready_now[HOST];
-      rel_rsp_ready = rsp_ready_now[RELOCATION];
-      seg_out_tready = out_ready_now;
+      drive_host_rsp_ready = rsp_ready_now[HOST];
+      drive_rel_rsp_ready = rsp_ready_now[RELOCATION];
+      drive_seg_out_tready = out_ready_now;
 
       // outbound transfers
       host_out = host_rsp_valid && rsp_ready_now[HOST];
@@ -1298,10 +1313,10 @@ module l2p_tb;
         end
         if (lane_transfer[l] && ready_watch[l] > 0) ready_watch[l]--;
       end
-      host_req_valid = lane_hold_valid[HOST];
-      host_req_data = lane_hold_valid[HOST] ? lane_hold[HOST] : {rand32(), rand32(), rand32()};
-      rel_req_valid = lane_hold_valid[RELOCATION];
-      rel_req_data = lane_hold_valid[RELOCATION] ? lane_hold[RELOCATION] : {rand32(), rand32(), rand32()};
+      drive_host_req_valid = lane_hold_valid[HOST];
+      drive_host_req_data = lane_hold_valid[HOST] ? lane_hold[HOST] : {rand32(), rand32(), rand32()};
+      drive_rel_req_valid = lane_hold_valid[RELOCATION];
+      drive_rel_req_data = lane_hold_valid[RELOCATION] ? lane_hold[RELOCATION] : {rand32(), rand32(), rand32()};
       if (trace) begin
         if (lane_transfer[HOST]) $display("T %0d HQ %024h", e, lane_hold[HOST]);
         if (lane_transfer[RELOCATION]) $display("T %0d RQ %024h", e, lane_hold[RELOCATION]);
@@ -1319,20 +1334,20 @@ module l2p_tb;
         seg_hold_valid = 1;
       end
       seg_transfer = seg_hold_valid && seg_in_tready;
-      seg_in_tvalid = seg_hold_valid;
-      seg_in_tdata = seg_hold_valid ? seg_hold : rand128();
-      seg_in_tlast = rand32() % 2 == 1;
+      drive_seg_in_tvalid = seg_hold_valid;
+      drive_seg_in_tdata = seg_hold_valid ? seg_hold : rand128();
+      drive_seg_in_tlast = rand32() % 2 == 1;
       if (trace && seg_transfer) $display("T %0d SI %032h", e, seg_hold);
       if (!discard && seg_transfer) on_segment_in(seg_hold);
 
       // random inputs before the first reset
       if (prereset_noise) begin
-        host_req_valid = rand32() % 2 == 1;
-        rel_req_valid = rand32() % 2 == 1;
-        seg_in_tvalid = rand32() % 2 == 1;
-        host_rsp_ready = rand32() % 2 == 1;
-        rel_rsp_ready = rand32() % 2 == 1;
-        seg_out_tready = rand32() % 2 == 1;
+        drive_host_req_valid = rand32() % 2 == 1;
+        drive_rel_req_valid = rand32() % 2 == 1;
+        drive_seg_in_tvalid = rand32() % 2 == 1;
+        drive_host_rsp_ready = rand32() % 2 == 1;
+        drive_rel_rsp_ready = rand32() % 2 == 1;
+        drive_seg_out_tready = rand32() % 2 == 1;
         lane_transfer = '{0, 0};
         seg_transfer = 0;
       end
@@ -1343,37 +1358,34 @@ module l2p_tb;
       end
     endtask
 
+    // The module's falling-edge block runs service and then sets the ports.
     task automatic tick();
-      @(negedge clk);
-      service();
+      @(serviced);
     endtask
 
     task automatic wait_edges(int n);
       repeat (n) tick();
     endtask
 
-    // Drives every input at time zero, before any edge.
-    task automatic drive_idle();
-      rst_n = 1'b0;
-      host_req_valid = 0;
-      host_req_data = '0;
-      host_rsp_ready = 0;
-      rel_req_valid = 0;
-      rel_req_data = '0;
-      rel_rsp_ready = 0;
-      seg_in_tvalid = 0;
-      seg_in_tdata = '0;
-      seg_in_tlast = 0;
-      seg_out_tready = 0;
-      scan_en = 0;
-      scan_in = '0;
-    endtask
+    // Inputs at time zero, before any edge. The reset run starts from the random state with rst_n high.
+    function automatic void drive_idle();
+      drive_rst_n = test_name == "reset";
+      drive_host_req_valid = 0;
+      drive_host_req_data = '0;
+      drive_host_rsp_ready = 0;
+      drive_rel_req_valid = 0;
+      drive_rel_req_data = '0;
+      drive_rel_rsp_ready = 0;
+      drive_seg_in_tvalid = 0;
+      drive_seg_in_tdata = '0;
+      drive_seg_in_tlast = 0;
+      drive_seg_out_tready = 0;
+    endfunction
 
     `include "l2p_tb_check.svh"
     `include "l2p_tb_tests.svh"
 
-    task automatic main();
-      drive_idle();
+    function automatic void prepare();
       if (!$value$plusargs("test=%s", test_name)) test_name = "random";
       if (!$value$plusargs("seed=%d", seed)) seed = 1;
       trace = $test$plusargs("trace");
@@ -1381,10 +1393,14 @@ module l2p_tb;
       init_bench();
       // fields unused by a request or packet carry noise unless +plain is given
       if ($test$plusargs("plain")) scramble_unused = 0;
+      drive_idle();
+    endfunction
+
+    task automatic main();
+      started = 1;
       run_test();
       finish_run();
     endtask
-
 
   endclass
 
@@ -1399,9 +1415,39 @@ module l2p_tb;
 
   always @(posedge clk) edge_count = edge_count + 1;
 
+  // DRIVERS
+  // Inputs are set here, in module code, at the falling edge. The simulator does not pass an input that a class
+  // task writes between edges through continuous assignments before the next edge, so netlists and the RTL as
+  // synthesis reads it would sample it one edge late.
+  function automatic void apply_inputs();
+    rst_n = bench.drive_rst_n;
+    host_req_valid = bench.drive_host_req_valid;
+    host_req_data = bench.drive_host_req_data;
+    host_rsp_ready = bench.drive_host_rsp_ready;
+    rel_req_valid = bench.drive_rel_req_valid;
+    rel_req_data = bench.drive_rel_req_data;
+    rel_rsp_ready = bench.drive_rel_rsp_ready;
+    seg_in_tvalid = bench.drive_seg_in_tvalid;
+    seg_in_tdata = bench.drive_seg_in_tdata;
+    seg_in_tlast = bench.drive_seg_in_tlast;
+    seg_out_tready = bench.drive_seg_out_tready;
+  endfunction
+
+  always @(negedge clk) begin
+    if (bench != null && bench.started) begin
+      bench.service();
+      apply_inputs();
+      -> bench.serviced;
+    end
+  end
+
   // MAIN
   initial begin
+    scan_en = 1'b0;
+    scan_in = '0;
     bench = new();
+    bench.prepare();
+    apply_inputs();
     bench.main();
   end
 

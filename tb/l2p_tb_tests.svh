@@ -437,7 +437,7 @@
       slot = rand_below(ENTRIES);
 
       // the units of both streams hit cached lines
-      for (int index = 0; index < 2; index++) begin
+      for (int index = 0; index < 4; index++) begin
         for (int b = 0; b < 8; b++) begin
           want_line(host_base + 32'(index * 512 + b));
           want_line(rel_base + 32'(index * 512 + b));
@@ -470,6 +470,25 @@
       wait_lanes();
       check_stream_rate(HOST, 100, 2, "host stream taking turns with the relocation lane");
       check_stream_rate(RELOCATION, 100, 2, "relocation stream taking turns with the host lane");
+      sync(0);
+      read_count(30);
+      read_count(38);
+
+      // the same on an entry of every map bank, each commit moving a count between the two superblocks
+      wait_lanes();
+      for (int bank = 0; bank < 8; bank++) begin
+        int turn_slot = slot_of(bank, rand_below(512));
+        watch_stream(HOST, 24);
+        watch_stream(RELOCATION, 24);
+        for (int i = 0; i < 48; i++) begin
+          if (i % 2 == 0) push_host(OP_WRITE, turn_slot, 0, take(host_cursor));
+          else push_rel(OP_WRITE, turn_slot, 0, take(rel_cursor));
+          tick();
+        end
+        wait_lanes();
+        check_stream_rate(HOST, 24, 2, $sformatf("host stream taking turns in map bank %0d", bank));
+        check_stream_rate(RELOCATION, 24, 2, $sformatf("relocation stream taking turns in map bank %0d", bank));
+      end
       sync(0);
       read_count(30);
       read_count(38);
@@ -649,6 +668,26 @@
       wait_lanes();
       foreach (bad[i]) seg_queue.push_back(seg_writeback_request(bad[i][11:0]));
       wait_quiet("parity write-back");
+
+      // bad parity filled while writes from both lanes keep the half's macro port busy, so that the fill passes
+      // through the write buffer, and read at once after MAP_FILL_DONE
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int half = 0; half < 2; half++) begin
+          for (int round = 0; round < 2; round++) begin
+            int filled = slot_of(bank, 2 * (120 + round) + half);
+            int limit = 400;
+            map_fill(filled, entry_of(unit_base(64, round) + 32'(bank)) ^ {2'(1 + round % 3), 32'd0});
+            while (slot_filling[filled] && limit > 0) begin
+              if (lane_queue[HOST].size() == 0) push_host(OP_WRITE, slot_of(bank, 2 * rand_below(100) + half), 0, take(host_cursor));
+              if (lane_queue[RELOCATION].size() == 0) push_rel(OP_WRITE, slot_of(bank, 2 * (100 + rand_below(20)) + half), 0, take(rel_cursor));
+              tick();
+              limit--;
+            end
+            push_host(OP_READ_ENTRY, filled, 0, 0);
+            wait_lanes();
+          end
+        end
+      end
 
       // a fill with good parity puts the entry back in service
       map_fill(bad[0], entry_of(unit_base(63, 9)));
@@ -830,6 +869,35 @@
       flush_line(line_of(line_y));
       wait_quiet("record before write-back");
 
+      // every bit of the line address, one and zero, in the answers and write-backs of every bank
+      for (int b = 0; b < 8; b++) begin
+        bit [31:0] ones = 32'hFFFF_FE00 | 32'(b);
+        bit [31:0] ones_index = 32'h0000_FE00 | 32'(b);
+        bit [31:0] zeros = 32'(b);
+        bit [31:0] mixed = 32'hAAAA_AA00 | 32'(b);
+        line_flow(ones, SO_LINE_FILL_DONE, "line of all ones");
+        push_host(OP_WRITE, slot_of(b, 400), 0, ones + 8);
+        wait_lanes();
+        barrier();
+        mark = recent_mark();
+        line_flow(ones_index, SO_LINE_FILL_DONE, "eviction of the line of all ones");
+        if (!saw_packet(mark, SO_LINE_WRITEBACK, ones)) fail("dirty line of all ones not written back");
+        push_host(OP_WRITE, slot_of(b, 401), 0, ones_index + 16);
+        line_flow(zeros, SO_LINE_FILL_DONE, "line of all zeros");
+        push_host(OP_WRITE, slot_of(b, 402), 0, zeros + 24);
+        line_flow(mixed, SO_LINE_FILL_DONE, "line of mixed bits");
+        push_host(OP_WRITE, slot_of(b, 403), 0, mixed + 32);
+        wait_lanes();
+        barrier();
+        flush_line(ones_index);
+        flush_line(zeros);
+        flush_line(mixed);
+        wait_quiet("flush of patterned lines");
+        mark = recent_mark();
+        send_line(SI_LINE_FILL, mixed ^ 32'hFFFF_FE00, '0);
+        wait_packet(mark, SO_LINE_FILL_REFUSED, line_of(mixed ^ 32'hFFFF_FE00), "refusal of mixed bits");
+      end
+
       // count loads below and above the first boundary, to zero, and to the top
       sync(0);
       count_load(40, 5);
@@ -858,6 +926,20 @@
       wait_quiet("count load to zero");
       if (!saw_packet(mark, SO_FREE_SUPERBLOCK, 40)) fail("count load to zero without FREE_SUPERBLOCK");
       read_buckets_of(40);
+      read_register(REG_BUCKET_POPULATION);
+      sync(0);
+
+      // loads to zero in every count bank, three times, so that the free flag is taken from every event place
+      for (int round = 0; round < 3; round++) begin
+        for (int sb = 48; sb < 56; sb++) count_load(sb, 32'(5 + round));
+        wait_quiet("count load before zero");
+        mark = recent_mark();
+        for (int sb = 48; sb < 56; sb++) count_load(sb, 0);
+        wait_quiet("count load to zero");
+        for (int sb = 48; sb < 56; sb++) begin
+          if (!saw_packet(mark, SO_FREE_SUPERBLOCK, 32'(sb))) fail($sformatf("count load of superblock %0d to zero without FREE_SUPERBLOCK", sb));
+        end
+      end
       read_register(REG_BUCKET_POPULATION);
 
       // inbound types without meaning are taken and dropped
@@ -946,6 +1028,33 @@
       read_buckets_of(69);
       sync(0);
 
+      // both operations of a commit in one count bank, from every map bank to every count bank, with superblocks
+      // that differ from one commit of a map bank to the next
+      slots.delete();
+      for (int c = 0; c < 8; c++) begin
+        for (int m = 0; m < 8; m++) begin
+          map_fill(slot_of(m, 180 + c), entry_of(unit_base(200 + 9 * c, 0) + 32'(m)));
+          slots.push_back(slot_of(m, 180 + c));
+        end
+      end
+      wait_quiet("pair fill");
+      for (int c = 0; c < 8; c++) count_load(200 + 9 * c, 8);
+      wait_quiet("pair load");
+      foreach (slots[i]) begin
+        bit [31:0] target = unit_base(80 + 9 * (i / 8), 0) + 32'(i % 8);
+        if (i % 2 == 0) push_host(OP_WRITE, slots[i], 0, target);
+        else push_rel(OP_RELOCATE, slots[i], predicted[slots[i]], target);
+      end
+      wait_lanes();
+      for (int c = 0; c < 8; c++) begin
+        read_count(200 + 9 * c);
+        read_count(80 + 9 * c);
+      end
+      read_buckets_of(80);
+      read_buckets_of(200);
+      read_register(REG_BUCKET_POPULATION);
+      sync(0);
+
       // a burst that passes through zero, then a decay to zero
       slots.delete();
       for (int i = 0; i < 3; i++) begin
@@ -995,6 +1104,45 @@
       read_bucket(31, 2);
       read_register(REG_BUCKET_POPULATION);
       sync(1);
+    endtask
+
+    // Under a shift of zero every count change moves a bucket, so the victim unit falls behind, the count banks'
+    // queues fill and repeated superblocks merge in every queue entry. Sixty-four superblocks, eight per count bank,
+    // take commits from both lanes on entries of every map bank; their units miss and go to the miss log.
+    task automatic coalescing_stress();
+      int stress_slots[$];
+      bit [31:0] cursor[64];
+      write_register(REG_BUCKET_SHIFT, 0);
+      read_register(REG_BUCKET_SHIFT);
+      sync(0);
+      for (int s = 0; s < 64; s++) cursor[s] = unit_base(160 + s, 16);
+      for (int m = 0; m < 8; m++) begin
+        for (int k = 0; k < 24; k++) stress_slots.push_back(slot_of(m, 300 + k));
+      end
+      for (int round = 0; round < 5; round++) begin
+        foreach (stress_slots[i]) begin
+          int lane = rand_below(2);
+          int s = round == 0 ? i % 64 : rand_below(64);
+          while (lane_queue[HOST].size() >= 2 && lane_queue[RELOCATION].size() >= 2) tick();
+          if (lane_queue[lane].size() >= 2) lane = 1 - lane;
+          push_lane(lane, OP_WRITE, stress_slots[i], 0, take(cursor[s]));
+        end
+      end
+      wait_lanes();
+      for (int sb = 160; sb < 224; sb++) read_count(sb);
+      for (int bucket = 0; bucket < 8; bucket++) begin
+        read_bucket(bucket, 5);
+        read_bucket(bucket, 6);
+      end
+      read_register(REG_BUCKET_POPULATION);
+      sync(0);
+
+      // trims empty the buckets again, so that the shift may change
+      foreach (stress_slots[i]) push_host(OP_TRIM, stress_slots[i], 0, 0);
+      wait_lanes();
+      for (int sb = 160; sb < 224; sb++) read_count(sb);
+      read_register(REG_BUCKET_POPULATION);
+      sync(0);
     endtask
 
     task automatic test_config();
@@ -1050,6 +1198,8 @@
       end
       wait_lanes();
       read_register(REG_BUCKET_POPULATION);
+      sync(0);
+      coalescing_stress();
       write_register(REG_BUCKET_SHIFT, 17);
       read_register(REG_BUCKET_SHIFT);
       sync(0);
@@ -1146,6 +1296,45 @@
       sync(0);
     endtask
 
+    // A line at every index of every bank is filled, dirtied, written back and flushed again clean. A reset must then
+    // drop them all, so a write to each line after the sweep misses. Groups of sixteen indexes keep each wait short.
+    task automatic every_line_index();
+      int limit = 600;
+      for (int group = 0; group < 128; group += 16) begin
+        for (int index = group; index < group + 16; index++) begin
+          for (int b = 0; b < 8; b++) want_line(unit_base(130, index) + 32'(b));
+        end
+        fill_lines_now("every line index");
+        for (int index = group; index < group + 16; index++) begin
+          for (int b = 0; b < 8; b++) push_lane(b % 2, OP_WRITE, (index * 8 + b) * 4 + 1, 0, unit_base(130, index) + 32'(b + 8));
+        end
+        wait_lanes();
+        barrier();
+        for (int index = group; index < group + 16; index++) begin
+          for (int b = 0; b < 8; b++) flush_line(unit_base(130, index) + 32'(b));
+        end
+        wait_quiet("write-back at every line index");
+      end
+      // the lines are clean now, so flushing them again writes nothing back
+      sync(1);
+
+      reset_left = 4;
+      tick();
+      while (reset_low || sweep_pending) begin
+        tick();
+        limit--;
+        if (limit == 0) begin
+          fail("block did not leave reset");
+          finish_run();
+        end
+      end
+      for (int index = 0; index < 128; index++) begin
+        for (int b = 0; b < 8; b++) push_lane(b % 2, OP_WRITE, (index * 8 + b) * 4 + 2, 0, unit_base(130, index) + 32'(b + 16));
+      end
+      wait_lanes();
+      sync(0);
+    endtask
+
     task automatic test_reset();
       traffic_t t = '{host_percent: 80, rel_percent: 80, seg_percent: 20, hot_percent: 30, drains: 1, rejects: 1,
                       trims: 1};
@@ -1154,7 +1343,6 @@
       int limit = 600;
 
       // the first reset, at its minimum length, after random inputs from a random start
-      rst_n = 1'b1;
       prereset_noise = 1;
       wait_edges(12);
       prereset_noise = 0;
@@ -1180,6 +1368,7 @@
         after_reset_checks(slot, 110, cached + 8);
       end
       sync(1);
+      every_line_index();
     endtask
 
     task automatic test_random();
