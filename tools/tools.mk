@@ -6,6 +6,10 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # laypnr takes OpenROAD's commands; -exit ends the session after the script.
 LAYOUT = laypnr -exit
 
+# GDS
+# KLayout's Python streams the routed DEF with the kit's cell layouts.
+MERGE_GDS = $(PYTHON_EXE) scripts/merge_gds.py
+
 # PICTURES
 # laypnr draws nothing, so OpenROAD's own viewer renders the DEF without a display.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
