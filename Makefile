@@ -9,7 +9,7 @@ SDC_SHIFT = constraints/l2p_shift.sdc
 SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAGE_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) SDC_FILE=$(SDC_FUNC) SYNTH_NETLIST=$(BUILD)/synth/l2p.v
 
-.PHONY: ci all synth floorplan scan pdn place_global stitch place ir image check early eqcheck model flow-ci clean FORCE
+.PHONY: ci all synth floorplan scan pdn place_global stitch place cts route_global route_detail eco finish gds ir image check early eqcheck model flow-ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -38,6 +38,18 @@ $(BUILD)/sums/place_global: flow/place_global.tcl $(FLOW_COMMON) $(RESULTS)/pdn.
 $(BUILD)/sums/stitch: flow/scan_stitch.tcl $(FLOW_COMMON) $(RESULTS)/global.odb FORCE
 	$(input_sum)
 $(BUILD)/sums/place: flow/place_detail.tcl $(FLOW_COMMON) $(RESULTS)/stitched.odb FORCE
+	$(input_sum)
+$(BUILD)/sums/cts: flow/cts.tcl $(FLOW_COMMON) $(RESULTS)/placed.odb FORCE
+	$(input_sum)
+$(BUILD)/sums/route_global: flow/route_global.tcl $(FLOW_COMMON) $(RESULTS)/cts.odb FORCE
+	$(input_sum)
+$(BUILD)/sums/route_detail: flow/route_detail.tcl $(FLOW_COMMON) $(RESULTS)/route_global.odb FORCE
+	$(input_sum)
+$(BUILD)/sums/eco: flow/eco.tcl $(FLOW_COMMON) $(RESULTS)/route_detail.odb FORCE
+	$(input_sum)
+$(BUILD)/sums/finish: flow/finish.tcl $(FLOW_COMMON) $(RESULTS)/routed.odb FORCE
+	$(input_sum)
+$(BUILD)/sums/gds: scripts/merge_gds.py $(RESULTS)/final.def FORCE
 	$(input_sum)
 $(BUILD)/sums/ir: flow/ir_early.tcl $(FLOW_COMMON) $(RESULTS)/placed.odb FORCE
 	$(input_sum)
@@ -80,6 +92,36 @@ $(RESULTS)/stitched.odb: $(BUILD)/sums/stitch
 place: $(RESULTS)/placed.odb
 $(RESULTS)/placed.odb $(RESULTS)/placed.def $(RESULTS)/placed.v &: $(BUILD)/sums/place
 	$(call layout_stage,place_detail)
+
+# Clock tree, routing and the final database. Each stage reads the one before, as above.
+cts: $(RESULTS)/cts.odb
+$(RESULTS)/cts.odb: $(BUILD)/sums/cts
+	$(call layout_stage,cts)
+
+route_global: $(RESULTS)/route_global.odb
+$(RESULTS)/route_global.odb: $(BUILD)/sums/route_global
+	$(call layout_stage,route_global)
+
+route_detail: $(RESULTS)/route_detail.odb
+$(RESULTS)/route_detail.odb: $(BUILD)/sums/route_detail
+	$(call layout_stage,route_detail)
+
+eco: $(RESULTS)/routed.odb
+$(RESULTS)/routed.odb: $(BUILD)/sums/eco
+	$(call layout_stage,eco)
+
+finish: $(RESULTS)/final.odb
+$(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v &: $(BUILD)/sums/finish
+	$(call layout_stage,finish)
+
+# GDS
+# The macros of the kit have no layout and stay empty cells.
+MACROS_WITHOUT_LAYOUT = fakeram7_256x34 fakeram7_128x64 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+gds: $(RESULTS)/l2p.gds
+$(RESULTS)/l2p.gds: $(BUILD)/sums/gds
+	$(MERGE_GDS) --def $(RESULTS)/final.def --platform $(FLOW_HOME)/platforms/asap7 --out $@ \
+	  --empty $(MACROS_WITHOUT_LAYOUT) > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; false)
+	tail -2 $(LOGS)/gds.log
 
 # EARLY STATIC IR
 ir: $(REPORTS)/ir_early.rpt

@@ -23,6 +23,9 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set macro_row_halo 2.0
 set macro_step_y 0.048
+# Stacked macros stand two M4 pitches apart. Abutted, the lowest pin of the upper macro lies 48 nm from the lower
+# macro's M4 obstruction, which the rules treat as wide metal and keep 72 nm away.
+set macro_stack_gap 0.096
 
 # SCAN
 set scan_chains 24
@@ -69,3 +72,34 @@ set bump_pitch 40.0
 set bump_pad 16.0
 set macro_power_w 0.002
 set south_band_ir_budget_pct 1.5
+
+# CLOCK TREE
+set corner_libraries {slow SS fast FF}
+set macro_clock_pins {clk rclk wclk}
+set clock_wire_layer M5
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 20
+set macro_clock_slew 40
+set cts_setup_margin 20
+set hold_margin 5
+
+# GLOBAL ROUTE
+set route_adjustments {M2 0.1 M3 0.1 M4 0.1 M5 0.0 M6 0.0 M7 0.0}
+set route_setup_margin 10
+set macro_pin_keepout 0.06
+
+# DETAILED ROUTE
+set route_bottom_layer M2
+set route_top_layer M7
+set route_seed 1
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# ECO
+set eco_rounds 3
+set eco_setup_margin 5
+set eco_hold_margin 3
+set eco_route_seconds 900

@@ -78,7 +78,8 @@ load_ff = 5.0
 
 [files]
 synth = "build/flow/synth/l2p.v"
-def = "build/flow/results/placed.def"
+def = "build/flow/results/final.def"
+gds = "build/flow/results/l2p.gds"
 
 # UNREAD INPUTS
 # No inbound segment type carries a field in bits 111:106, a line address names its line with bits 8:3 zero, and
