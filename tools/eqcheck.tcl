@@ -1,4 +1,4 @@
-lassign $argv build source_list
+lassign $argv build source_list netlist_file
 set root [pwd]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -30,7 +30,7 @@ exec gatesyn ref --top l2p {*}$lib_words --threads 8 --remove-port scan_out --fi
   -o $work/in/ref.v {*}$sources >@ stdout 2>@ stderr
 
 # NETLIST
-set text [read [open [file join $build results placed.v]]]
+set text [read [open $netlist_file]]
 regsub {\s*output\s+\[23:0\]\s+scan_out;} $text "\n  wire \[23:0\] scan_out;" text
 regsub {,\s*scan_out\s*\)} $text ")" text
 regsub {\(\s*scan_out\s*,} $text "(" text

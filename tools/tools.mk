@@ -15,7 +15,7 @@ MERGE_GDS = $(PYTHON_EXE) scripts/merge_gds.py
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
 
 # EQUIVALENCE
-# tclsh tools/eqcheck.tcl BUILD_FOLDER: gatesyn writes the reference, eqcheck proves the placed netlist.
+# tclsh tools/eqcheck.tcl BUILD_FOLDER SOURCES NETLIST: gatesyn writes the reference, eqcheck proves NETLIST.
 EQUIVALENCE = tclsh tools/eqcheck.tcl
 
 # SIGN-OFF
