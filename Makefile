@@ -9,7 +9,7 @@ SDC_SHIFT = constraints/l2p_shift.sdc
 SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAGE_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) SDC_FILE=$(SDC_FUNC) SYNTH_NETLIST=$(BUILD)/synth/l2p.v
 
-.PHONY: ci all synth floorplan scan pdn place_global stitch place cts route_global route_detail eco finish gds ir image check early eqcheck model flow-ci clean FORCE
+.PHONY: ci all synth floorplan scan pdn place_global stitch place cts route_global route_detail eco finish gds ir image check check_routed early eqcheck model flow-ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -141,13 +141,18 @@ check: $(RESULTS)/placed.odb
 	CHECK_DB=$(RESULTS)/placed.odb CHECK_NETLIST=$(BUILD)/synth/l2p.v $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(PASS|FAIL|CHECK)'; \
 	  grep -q '^CHECK PASS' $(LOGS)/check_floorplan.log
 
+# The routed design: legal macros and cells, supplies, every net routed, no router marker, flow slack.
+check_routed: $(RESULTS)/final.odb
+	CHECK_DB=$(RESULTS)/final.odb CHECK_REPORTS=$(REPORTS) $(LAYOUT) scripts/check_routed.tcl 2>&1 | tee $(LOGS)/check_routed.log | grep -E '^(PASS|FAIL|CHECK)'; \
+	  grep -q '^CHECK PASS' $(LOGS)/check_routed.log
+
 early: $(RESULTS)/placed.def
 	$(SIGNOFF) run -j 8 signoff/l2p.toml --early $(RESULTS)/placed.def --out $(BUILD)/signoff_early
 
-# The placed netlist against the RTL, in the functional mode.
-eqcheck: $(RESULTS)/placed.v
+# The final routed netlist against the RTL, in the functional mode.
+eqcheck: $(RESULTS)/final.v
 	printf '%s\n' $(SOURCES) > $(BUILD)/equivalence_sources.txt
-	$(EQUIVALENCE) $(BUILD) $(BUILD)/equivalence_sources.txt > $(LOGS)/equivalence.log 2>&1 || (tail -30 $(LOGS)/equivalence.log; false)
+	$(EQUIVALENCE) $(BUILD) $(BUILD)/equivalence_sources.txt $(RESULTS)/final.v > $(LOGS)/equivalence.log 2>&1 || (tail -30 $(LOGS)/equivalence.log; false)
 	tail -5 $(LOGS)/equivalence.log
 
 # MODELS
