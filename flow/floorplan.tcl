@@ -134,6 +134,7 @@ proc put {inst x y orientation} {
 set quarter [expr {$bank_count / 4}]
 set map_width [macro_width $macros(map,0,0)]
 set map_height [macro_height $macros(map,0,0)]
+set map_pitch [expr {$map_height + $macro_stack_gap}]
 
 # West and east columns: the first and last quarter of the banks, half below and half above the port window.
 set west_banks {}
@@ -149,14 +150,14 @@ foreach {banks x orientation} [list $west_banks 0.0 MY $east_banks [expr {$core_
   }
   set below [expr {[llength $column] / 2}]
   for {set i 0} {$i < $below} {incr i} {
-    put [lindex $column $i] $x [expr {$i * $map_height}] $orientation
+    put [lindex $column $i] $x [expr {$i * $map_pitch}] $orientation
   }
   for {set i $below} {$i < [llength $column]} {incr i} {
-    put [lindex $column $i] $x [expr {$core_height - ([llength $column] - $i) * $map_height}] $orientation
+    put [lindex $column $i] $x [expr {$core_height - ([llength $column] - $i) * $map_pitch}] $orientation
   }
 }
-set column_bottom_top [expr {$quarter * $map_height}]
-set column_top_bottom [expr {$core_height - $quarter * $map_height}]
+set column_bottom_top [expr {$quarter * $map_pitch}]
+set column_top_bottom [expr {$core_height - $quarter * $map_pitch}]
 set band_left [expr {$map_width + $column_channel}]
 set band_right [expr {$core_width - $map_width - $column_channel}]
 
@@ -222,9 +223,9 @@ for {set group 0} {$group < $group_count} {incr group} {
   put_slice [expr {$first + 1}] [expr {$x + $slice_width + $pair_channel}] R0
   set x [expr {$x + $slice_pair_width}]
   put $macros(tag,$first) $x 0.0 MY
-  put $macros(tag,[expr {$first + 1}]) $x $tag_height MY
+  put $macros(tag,[expr {$first + 1}]) $x [expr {$tag_height + $macro_stack_gap}] MY
   put $macros(tag,[expr {$first + 2}]) [expr {$x + $tag_width + $pair_channel}] 0.0 R0
-  put $macros(tag,[expr {$first + 3}]) [expr {$x + $tag_width + $pair_channel}] $tag_height R0
+  put $macros(tag,[expr {$first + 3}]) [expr {$x + $tag_width + $pair_channel}] [expr {$tag_height + $macro_stack_gap}] R0
   set x [expr {$x + $tag_pair_width}]
   put_slice [expr {$first + 2}] $x MY
   put_slice [expr {$first + 3}] [expr {$x + $slice_width + $pair_channel}] R0
