@@ -54,10 +54,24 @@ power_sources_current() {
   echo "power sources match the layout's bumps"
 }
 
-step function signoff_only lock,design,bench$(grep -qx 'l2p:bench' <<<"$pending_keys" || echo ,mutants) function
-step flow make place
+# One check of make netlist_checks, from the log that the target wrote.
+netlist_check() {
+  local log=build/netlist_checks/$2.log
+  test -s "$log" || { echo "missing $log"; return 1; }
+  grep -E "^(PASS|FAIL) $1:" "$log" | tail -1
+  grep -q "^PASS $1:" "$log"
+}
+
+step function signoff_only lock,design,bench,coverage,mutants function
+step flow make gds
 step floorplan_check make check
 step placed_slack placed_slack
+step routed_check make check_routed
+make netlist_checks > build/netlist_checks.log 2>&1
+step layout_figures netlist_check layout_figures layout_figures
+step netlist_scan_shift netlist_check netlist_scan_shift scan_shift
+step netlist_reset_x netlist_check netlist_reset_x reset_x
+step netlist_latency_rate netlist_check netlist_latency_rate netlist_figures
 step early_ir make ir
 step power_sources power_sources_current
 step early_signoff make early
