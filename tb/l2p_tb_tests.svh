@@ -429,6 +429,46 @@
       end
     endfunction
 
+    // The host lane, the relocation lane and the fill port take turns on one entry of one half, one request a cycle,
+    // as in the credit counterexamples of the map half model. Map fills go in while lane requests to the entry are in
+    // flight, which firmware never does, so the fill packets bypass the bench's slot rule and each answer places
+    // them in the serial order. The fill units lie in superblock 39, loaded high enough for their decrements.
+    task automatic fill_port_stream(int slot);
+      int fill_stalls = 0;
+      int fills = 0;
+      int writebacks = 0;
+      count_load(39, 64);
+      wait_quiet("fill-port stream load");
+      watch_stream(HOST, 40);
+      watch_stream(RELOCATION, 40);
+      for (int i = 0; i < 120; i++) begin
+        case (i % 3)
+          0: push_host(OP_WRITE, slot, 0, take(host_cursor));
+          1: push_rel(OP_WRITE, slot, 0, take(rel_cursor));
+          default: begin
+            if ((i / 3) % 2 == 0) begin
+              seg_queue.push_back(seg_map_fill(slot[11:0], entry_of(unit_base(39, 0) + 32'(fills))));
+              fills++;
+            end else begin
+              seg_queue.push_back(seg_writeback_request(slot[11:0]));
+              writebacks++;
+            end
+          end
+        endcase
+        tick();
+        if (seg_hold_valid && !seg_in_tready) fill_stalls++;
+      end
+      wait_quiet("fill-port stream");
+      check_stream_rate(HOST, 40, 3, "host lane in a stream with the fill port");
+      check_stream_rate(RELOCATION, 40, 3, "relocation lane in a stream with the fill port");
+      if (fill_stalls != 0) fail($sformatf("fill port held for %0d edges in a same-entry stream", fill_stalls));
+      $display("NOTE fill-port stream on slot %03h: %0d map fills and %0d write-back requests", slot, fills,
+               writebacks);
+      read_count(39);
+      push_host(OP_READ_ENTRY, slot, 0, 0);
+      sync(0);
+    endtask
+
     task automatic test_same_entry();
       int slot;
       bit [31:0] host_base = unit_base(30, 0);
@@ -492,6 +532,8 @@
       sync(0);
       read_count(30);
       read_count(38);
+
+      fill_port_stream(slot_of(5, 155));
 
       // single pairs on one entry in one cycle, either order allowed
       for (int i = 0; i < 24; i++) begin
@@ -764,6 +806,142 @@
       wait_quiet(what);
     endtask
 
+    // Answer of the last drain of the given opcode and operand, once it has arrived.
+    task automatic drain_answer(bit [3:0] opcode, bit [31:0] operand, string what, output bit [31:0] data);
+      int limit = 2000;
+      data = '0;
+      forever begin
+        for (int i = drains.size() - 1; i >= 0; i--) begin
+          if (drains[i].word[95:92] == opcode && drains[i].word[9:0] == operand[9:0]) begin
+            data = drains[i].data;
+            return;
+          end
+        end
+        tick();
+        limit--;
+        if (limit == 0) begin
+          fail($sformatf("%s: drain not answered", what));
+          return;
+        end
+      end
+    endtask
+
+    // Holds the head of map bank 1 behind bitmap bank 5 with seg_out low: map bank 2 fills bitmap bank 5 with
+    // misses, then three commits of map bank 1 into bitmap bank 5 take its slot and spare place. Operations of later
+    // commits of map bank 1 then wait until seg_out runs again. Units come from the superblock given.
+    task automatic hold_map_bank_1(int superblock, int entry_base);
+      set_ready_modes(0, 100, 3, 0);
+      for (int i = 0; i < 24; i++) push_rel(OP_WRITE, slot_of(2, entry_base + i), 0, unit_base(superblock, 0) + 32'(8 * i + 5));
+      wait_edges(60);
+      for (int k = 0; k < 3; k++) push_host(OP_WRITE, slot_of(1, entry_base + k), 0, unit_base(superblock, 1) + 32'(8 * k + 5));
+    endtask
+
+    task automatic wait_host(string what);
+      int limit = 400;
+      while (lane_queue[HOST].size() != 0 || lane_hold_valid[HOST] || outstanding[HOST].size() != 0) begin
+        tick();
+        limit--;
+        if (limit == 0) begin
+          fail($sformatf("%s: host requests not answered", what));
+          return;
+        end
+      end
+    endtask
+
+    // Position of the first packet of the kind and address that arrived after the mark, or -1.
+    function automatic int packet_position(int mark, bit [3:0] kind, bit [31:0] address);
+      for (int i = mark - recent_base; i < recent.size(); i++) begin
+        if (i >= 0 && recent[i].kind == kind && recent[i].address == address) return i + recent_base;
+      end
+      return -1;
+    endfunction
+
+    // PAGE MOVE BETWEEN MAP BANKS
+    // Page Q sits in entry 250 of map bank 1 and is written with unit A of superblock 100 while map bank 1 is held.
+    // A lies in bitmap bank 5, so its set waits behind the misses there at least until ENTRY_WRITEBACK arrives.
+    // Firmware then sends a read count, fills Q into entry 250 of map bank 0 only after its answer, and writes it
+    // there with a unit of superblock 102, which clears A and takes 100 back to zero. Without the read count, map
+    // bank 0's -1 and clear could overtake map bank 1's +1 and set.
+    task automatic page_move();
+      int old_slot = slot_of(1, 250);
+      int new_slot = slot_of(0, 250);
+      bit [31:0] unit_a = unit_base(100, 0) + 5;
+      bit [31:0] answer;
+      int mark;
+
+      map_fill(old_slot, entry_of(UNMAPPED));
+      wait_quiet("page move fill");
+      sync(0);
+      hold_map_bank_1(101, 300);
+      push_host(OP_WRITE, old_slot, 0, unit_a);
+      wait_host("page move");
+      mark = recent_mark();
+      seg_queue.push_back(seg_writeback_request(old_slot[11:0]));
+      wait_edges(20);
+      set_ready_modes(0, 100, 0, 100);
+      wait_packet(mark, SO_ENTRY_WRITEBACK, 32'(old_slot), "page move write-back");
+      if (saw_packet(mark, SO_MISS_LOG, unit_a)) fail("page move not built: the set of A left seg_out before ENTRY_WRITEBACK");
+
+      // the read count that the page move rule asks for, then the fill into the other map bank
+      read_count(100);
+      drain_answer(OP_READ_COUNT, 100, "page move", answer);
+      if (answer != 1) fail($sformatf("page move: read count of superblock 100 after the write-back returned %0d, expected 1", answer));
+      wait_lanes();
+      map_fill(new_slot, entry_of(unit_a));
+      wait_quiet("page move refill");
+      push_host(OP_WRITE, new_slot, 0, unit_base(102, 0) + 4);
+      wait_lanes();
+      read_count(100);
+      read_count(102);
+      read_buckets_of(100);
+      sync(0);
+      if (count_value[100] != 0) fail($sformatf("page move: superblock 100 ends at %0d, expected 0", count_value[100]));
+    endtask
+
+    // RECORD BEHIND A WRITE-BACK OF ITS LINE
+    // Line L of unit A is cached and dirty with A set, and line M of the same index in bitmap bank 6 is reserved.
+    // With seg_out low, bitmap bank 6 is filled with misses, the LINE_FILL of M waits at the bank, and a write that
+    // clears A waits behind the misses. A waiting line request goes ahead of operations, so once seg_out runs the
+    // fill evicts L with its write-back and the clear of A misses. The record must leave after the write-back, or the
+    // DRAM copy of A ends at 1.
+    task automatic record_behind_writeback();
+      bit [31:0] unit_a = unit_base(103, 9) + 6;
+      bit [31:0] line_l = line_of(unit_a);
+      bit [31:0] line_m = line_of(unit_base(104, 9) + 6);
+      int slot = slot_of(3, 270);
+      int mark;
+      int writeback_at;
+      int record_at;
+
+      line_flow(unit_a, SO_LINE_FILL_DONE, "record behind write-back, fill of L");
+      push_host(OP_WRITE, slot, 0, unit_a);
+      wait_lanes();
+      barrier();
+      mark = recent_mark();
+      send_line(SI_LINE_RESERVE, line_m, '0);
+      wait_packet(mark, SO_RESERVE_ACK, line_m, "record behind write-back, reservation of M");
+
+      set_ready_modes(0, 100, 3, 0);
+      for (int i = 0; i < 24; i++) push_rel(OP_WRITE, slot_of(2, 330 + i), 0, unit_base(105, 0) + 32'(8 * i + 6));
+      wait_edges(60);
+      send_line(SI_LINE_FILL, line_m, dram.exists(line_m) ? dram[line_m] : 64'd0);
+      wait_edges(10);
+      push_host(OP_WRITE, slot, 0, unit_base(103, 10) + 1);
+      wait_host("record behind write-back");
+      mark = recent_mark();
+      wait_edges(10);
+      set_ready_modes(0, 100, 0, 100);
+      wait_packet(mark, SO_LINE_FILL_DONE, line_m, "record behind write-back, fill of M");
+      wait_packet(mark, SO_MISS_LOG, unit_a, "record behind write-back, clear of A");
+      writeback_at = packet_position(mark, SO_LINE_WRITEBACK, line_l);
+      record_at = packet_position(mark, SO_MISS_LOG, unit_a);
+      if (writeback_at < 0) fail("record behind write-back: dirty line L evicted without LINE_WRITEBACK");
+      else if (record_at >= 0 && record_at < writeback_at) fail("record behind write-back: the clear of A left seg_out before the write-back of its line");
+      if (dram[line_l][bit_of(unit_a)] != 1'b0) fail("record behind write-back: DRAM bit of A is 1 after seg_out was applied in order");
+      wait_lanes();
+      sync(0);
+    endtask
+
     task automatic test_fills();
       int a = slot_of(3, 100);
       int b = slot_of(3, 101);
@@ -898,6 +1076,9 @@
         wait_packet(mark, SO_LINE_FILL_REFUSED, line_of(mixed ^ 32'hFFFF_FE00), "refusal of mixed bits");
       end
 
+      record_behind_writeback();
+      page_move();
+
       // count loads below and above the first boundary, to zero, and to the top
       sync(0);
       count_load(40, 5);
@@ -950,6 +1131,56 @@
       end
       wait_quiet("unknown inbound types");
       sync(1);
+    endtask
+
+    // REUSE ON A FREE EVENT
+    // Superblock 66 holds one unit, B, mapped from map bank 0. Map bank 1 commits unit A of 66 while its head is held
+    // behind a bitmap operation that cannot leave, and map bank 0 then trims B. The count reaches zero and posts
+    // FREE_SUPERBLOCK while the +1 of A still waits behind the held head of map bank 1. A read count sent after the
+    // event and after A's commit answered must return 1.
+    task automatic reuse_race();
+      int mark;
+      bit [31:0] unit_a = unit_base(66, 0) + 3;
+      bit [31:0] unit_b = unit_base(66, 0) + 2;
+      bit [31:0] answer;
+
+      push_host(OP_WRITE, slot_of(0, 210), 0, unit_b);
+      wait_lanes();
+      read_count(66);
+      sync(0);
+
+      hold_map_bank_1(67, 212);
+      push_host(OP_WRITE, slot_of(1, 240), 0, unit_a);
+      push_host(OP_TRIM, slot_of(0, 210), 0, 0);
+      wait_host("reuse race");
+      mark = recent_mark();
+      wait_edges(20);
+      set_ready_modes(0, 100, 0, 100);
+      wait_free(mark, 66, "reuse race, free event while the increment of A waits");
+      if (saw_packet(mark, SO_MISS_LOG, unit_a)) fail("reuse race not built: the commit of A left map bank 1 before the free event");
+      wait_lanes();
+
+      // firmware keeps 66: the count read after the event sees A
+      read_count(66);
+      read_bucket(0, 2);
+      read_register(REG_BUCKET_POPULATION);
+      drain_answer(OP_READ_COUNT, 66, "reuse race", answer);
+      if (answer != 1) fail($sformatf("reuse race: read count of superblock 66 after its free event returned %0d, expected 1", answer));
+      sync(0);
+
+      // A trimmed, the next event, and a count read of zero allows the reuse
+      mark = recent_mark();
+      push_host(OP_TRIM, slot_of(1, 240), 0, 0);
+      wait_lanes();
+      wait_free(mark, 66, "reuse race, free event of the last unit");
+      read_count(66);
+      drain_answer(OP_READ_COUNT, 66, "reuse race", answer);
+      if (answer != 0) fail($sformatf("reuse race: read count of superblock 66 after the trim of A returned %0d, expected 0", answer));
+      push_host(OP_WRITE, slot_of(0, 210), 0, unit_b);
+      wait_lanes();
+      read_count(66);
+      read_buckets_of(66);
+      sync(0);
     endtask
 
     task automatic test_counts();
@@ -1087,6 +1318,8 @@
       read_count(63);
       read_buckets_of(63);
       sync(0);
+
+      reuse_race();
 
       // counts wrap modulo 2^32
       map_fill(slot_of(2, 160), entry_of(unit_base(70, 0)));
