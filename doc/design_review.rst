@@ -125,9 +125,9 @@ high where data is lost and medium for stalls or stale state.
      - Firmware reuses a superblock only after its free event and then a count read of that superblock, sent after
        the event, that returns zero. The count read is a drain packet, so it sees every commit accepted before it.
        This changes the specification only.
-     - ``make model`` (``reuse_on_free_event``). ``+test=counts`` sends a burst on one superblock from five map banks
-       that may pass through zero, and reuses a superblock only after its free event and a zero count read, but no
-       run requires the event while a commit into the superblock still waits, so the counterexample is not repeated.
+     - ``make model`` (``reuse_on_free_event``). ``+test=counts``, phase ``reuse_race``, holds map bank 1's queue so
+       that a trim in bank 0 posts the free event while the +1 of a write in bank 1 still waits. The count read
+       sent after the event returns 1, and the superblock is reused only after a second event and a zero read.
    * - SR2
      - A map fill or count load gives no sign of when it has taken effect. A commit that reaches the slot ahead of its
        fill is then overwritten by the fill, and a count change applied ahead of a load is lost in the same way.
@@ -144,9 +144,9 @@ high where data is lost and medium for stalls or stale state.
      - Each bitmap bank keeps its miss records, line write-backs and other outbound packets in one FIFO in the order
        they arose, through to ``seg_out``. A miss-log beat packs up to three records from the head of one bank's FIFO
        and goes out partly filled rather than wait behind a later write-back.
-     - ``make model`` (``split_outbound_fifo``). ``+test=fills`` checks a record that leaves ahead of a later
-       write-back of its bank, and dirty eviction. No bench run repeats the counterexample, because the testbench
-       keeps a line quiet while it is evicted or flushed, so no record of a line arises after its write-back.
+     - ``make model`` (``split_outbound_fifo``). ``+test=fills``, phase ``record_behind_writeback``, evicts a dirty
+       line with a fill and then misses a clear on it. The write-back leaves ``seg_out`` before the record, and the
+       DRAM copy applied in order holds the clear. The same run checks a record ahead of a later write-back.
    * - SR4
      - Firmware reads a bitmap line from DRAM while miss records for that line are still on their way, and the fill
        installs the line without them. Later operations hit the stale line, and its write-back overwrites the
@@ -168,7 +168,7 @@ high where data is lost and medium for stalls or stale state.
        write buffer has four entries.
      - ``make model`` (``map_half``, ``half_credit_4``, ``half_credit_5``, ``half_buffer_3``). ``+test=same_entry``
        repeats the credit counterexamples with 200 commits on one entry from one lane at one per cycle and request
-       ready checked high (the model's trace adds the fill port, which no bench run puts into such a stream).
+       ready checked high, and phase ``fill_port_stream`` adds the fill port to the stream as the model's trace does.
        ``+test=half_stream`` repeats the buffer counterexample with 32 distinct entries back to back on one half.
    * - SR6
      - A write of the bucket shift while superblocks are in buckets leaves them filed under the old shift. The next
@@ -245,8 +245,9 @@ changes between the front and the update path from bench runs that failed. Sever
      - high
      - The specification adds that a page moves to another map bank only after a count read, sent after its
        ENTRY_WRITEBACK arrived, has answered. It may return to its own bank at once.
-     - ``make model`` (``move_without_drain``). No bench run moves a page between map banks, so the counterexample
-       is not repeated.
+     - ``make model`` (``move_without_drain``). ``+test=fills``, phase ``page_move``, writes a page back from map
+       bank 1 while its bitmap set still waits, and fills it into bank 0 after the count read. The run does not show
+       that the +1 itself still waited in bank 1.
    * - TR7
      - With the entry event credit returned when an event leaves ``seg_out``, four credits hold the map fill port to
        four fills for each trip through the map pipeline and ``seg_out``. The workload run's 4,096 map fills did not

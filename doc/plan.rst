@@ -607,10 +607,8 @@ bank RTL is written:
 - a model of one map bank half, cycle by cycle, with its write buffer, forwarding and credits, checking that no write
   is lost and that a stream of commits to one entry never stalls.
 
-``make model`` runs them outside CI. Each counterexample is to be repeated by a bench run, and the design review
-names the run for each one. Three are not repeated yet: a superblock reused on its free event while a commit into it
-still waits, a page moved between map banks before a drain, and a miss record of a line that arises after the line's
-dirty copy was evicted. A model that runs past five minutes is cut down, and the protocol models' notes say what it
+``make model`` runs them outside CI. A phase of a bench run repeats each counterexample, and the design review
+names the run and phase for each one. A model that runs past five minutes is cut down, and the protocol models' notes say what it
 leaves out.
 
 The self-checking testbench is written from the specification by an author other than the RTL's and compares every
