@@ -52,20 +52,33 @@ proc clock_arrival {pin corner} {
 
 # MACRO TREE
 # The macros hang on the clock net at the root of the register tree, through a buffer of their own and a tree
-# that the builder balances among the macros alone. Its slew bound keeps it shallow, so that it comes out ahead
-# of the registers (about 45 ps at SS and 20 ps at FF against the plan's 30 ps), and hold repair makes up the
-# rest at the macro inputs. A lead taken from nets inside the register tree slowed the registers it shared them
-# with.
+# that the builder balances among the macros alone. Its slew bound keeps it shallow. A lead taken from nets
+# inside the register tree slowed the registers it shared them with.
 set clock_net [[$block findBTerm clk] getNet]
 set macro_net [odb::dbNet_create $block clknet_macro]
 $macro_net setSigType CLOCK
 foreach iterm $macro_pins {
   $iterm connect $macro_net
 }
+set root_x [[[$block findBTerm clk] getBBox] xMin]
+set root_y [[$block getCoreArea] yMin]
+
+# MACRO ROOT DELAY
+# With the root buffer alone on the clock net the macros came out 54 ps ahead at SS in R9, and 65 ps on the
+# extracted layout. A small buffer ahead of the root delays the whole macro tree, and its small input load keeps
+# the register tree's root net fast.
+set delay_net [odb::dbNet_create $block clknet_macro_delay]
+$delay_net setSigType CLOCK
+set delay_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_root_delay_cell] clkbuf_macro_delay]
+$delay_buffer setLocation $root_x $root_y
+$delay_buffer setPlacementStatus PLACED
+[$delay_buffer findITerm A] connect $clock_net
+[$delay_buffer findITerm Y] connect $delay_net
+
 set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_macro_root]
-$macro_root setLocation [[[$block findBTerm clk] getBBox] xMin] [[$block getCoreArea] yMin]
+$macro_root setLocation $root_x $root_y
 $macro_root setPlacementStatus PLACED
-[$macro_root findITerm A] connect $clock_net
+[$macro_root findITerm A] connect $delay_net
 [$macro_root findITerm Y] connect $macro_net
 global_connect
 detailed_placement

@@ -80,6 +80,7 @@ set clock_wire_layer M5
 set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 20
 set macro_clock_slew 40
+set macro_root_delay_cell BUFx2_ASAP7_75t_L
 set cts_setup_margin 20
 set hold_margin 5
 
