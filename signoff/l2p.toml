@@ -76,10 +76,14 @@ output_ns = [0.0, 0.455]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# The flow's build folder; another is given with -D build=FOLDER.
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/l2p.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/l2p.gds"
+synth = "$build/synth/l2p.v"
+def = "$build/results/final.def"
+gds = "$build/results/l2p.gds"
 
 # UNREAD INPUTS
 # No inbound segment type carries a field in bits 111:106, a line address names its line with bits 8:3 zero, and
