@@ -9,7 +9,7 @@ SDC_SHIFT = constraints/l2p_shift.sdc
 SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAGE_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) SDC_FILE=$(SDC_FUNC) SYNTH_NETLIST=$(BUILD)/synth/l2p.v
 
-.PHONY: ci all synth floorplan scan pdn place_global stitch place cts route_global route_detail eco finish gds ir image check check_routed early eqcheck model flow-ci clean FORCE
+.PHONY: ci all synth floorplan scan pdn place_global stitch place cts route_global route_detail eco finish gds ir image image_routed check check_routed early eqcheck model flow-ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -134,6 +134,11 @@ image: doc/layout_placed.png
 doc/layout_placed.png: $(RESULTS)/placed.def flow/image.tcl
 	IMAGE_DEF=$(RESULTS)/placed.def IMAGE_FILE=$(abspath $(REPORTS)/layout_placed.png) $(PICTURE) flow/image.tcl > $(LOGS)/image.log 2>&1 || (tail -20 $(LOGS)/image.log; false)
 	convert $(REPORTS)/layout_placed.png -resize 640x640 -colors 32 $@
+
+image_routed: doc/layout_routed.png
+doc/layout_routed.png: $(RESULTS)/final.def flow/image.tcl
+	IMAGE_DEF=$(RESULTS)/final.def IMAGE_FILE=$(abspath $(REPORTS)/layout_routed.png) $(PICTURE) flow/image.tcl > $(LOGS)/image_routed.log 2>&1 || (tail -20 $(LOGS)/image_routed.log; false)
+	convert $(REPORTS)/layout_routed.png -resize 640x640 -colors 32 $@
 
 # CHECKS
 # The placed design and the flow's settings against the floorplan and scan targets.
