@@ -20,13 +20,25 @@ set width [expr {double([$die dx]) / $dbu}]
 set height [expr {double([$die dy]) / $dbu}]
 
 # POWER
-# Cells get the timer's estimate at its default activity. Each macro counts 2 mW, as the specification states.
+# Sign-off takes each macro's own power at the workload and adds the specification's 2 mW on top. There is no
+# workload at placement, so a macro gets the timer's estimate plus 2 mW, and a cell the timer's estimate scaled
+# by the cells' share of power in the workload. At its default activity the timer reads the cells about seven
+# times too high.
+set scene [sta::cmd_scene]
 set macro_count 0
+set cell_power 0.0
+set macro_power 0.0
 foreach inst [$block getInsts] {
+  set power [lindex [sta::instance_power [sta::db_to_sta_inst $inst] $scene] 3]
   if {[[$inst getMaster] isBlock]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power $macro_power_w
+    set power [expr {$power + $macro_power_w}]
+    set macro_power [expr {$macro_power + $power}]
     incr macro_count
+  } else {
+    set power [expr {$power * $cell_activity_scale}]
+    set cell_power [expr {$cell_power + $power}]
   }
+  set_pdnsim_inst_power -inst [$inst getName] -power $power
 }
 report_power > $reports/ir_early_power.rpt
 
@@ -87,7 +99,8 @@ foreach inst [$block getInsts] {
 set south_top [expr {double($south_top) / $dbu}]
 
 set report [open $reports/ir_early.rpt w]
-puts $report "macros counted at [expr {1000 * $macro_power_w}] mW: $macro_count"
+puts $report [format "%d macros at %.1f mW with %.0f mW added to each, cells at %.1f mW" $macro_count \
+  [expr {1000 * $macro_power}] [expr {1000 * $macro_power_w}] [expr {1000 * $cell_power}]]
 puts $report [format "south band up to y = %.2f um" $south_top]
 foreach net {VDD VSS} {
   set worst 0.0

@@ -46,15 +46,22 @@ set m6_offset 0.513
 set macro_m5_width 0.12
 set macro_m5_pitch 2.16
 set macro_m5_offset 1.0
+# M7 at 5.4 um, one strap a rail over every M6 pitch. At 10.8 um the south band's macro current ran up to 5 um
+# along M6 to reach M7.
 set m7_width 0.544
-set m7_spacing 4.856
-set m7_pitch 10.8
+set m7_spacing 2.156
+set m7_pitch 5.4
 set m7_offset 5.0
-set mesh_width 1.6
-set mesh_spacing 1.6
-set mesh_offset 2.0
-set m8_pitch 10.0
+# M8 is held to 2 um wide and 1 um apart by the rules, so it doubles in count instead. M9 widens about the same
+# centres, which keeps the bump feed points on the straps.
+set m8_width 1.5
+set m8_spacing 1.0
+set m8_pitch 5.0
+set m8_offset 2.0
+set m9_width 2.2
+set m9_spacing 1.0
 set m9_pitch 10.0
+set m9_offset 2.0
 # The default via arrays from M6 up break the deck's cut spacing (V6 wants 45 nm), hence these cut pitches.
 set cut_pitch_m6_m7 {0.34 0.08}
 set cut_pitch_m8_m9 0.114
@@ -71,6 +78,8 @@ set mesh_resistance 0.01
 set bump_pitch 40.0
 set bump_pad 16.0
 set macro_power_w 0.002
+# Cells drew 25 mW in the workload on the R9 layout, against 183 mW from the timer on its placement.
+set cell_activity_scale 0.13
 set south_band_ir_budget_pct 1.5
 
 # CLOCK TREE
