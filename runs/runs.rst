@@ -1,10 +1,11 @@
 Layout runs
 ===========
 
-Each run went from synthesis through detailed placement at full size, in one build folder under ``build/``.
-Timing is setup at SS in the functional mode with ideal clocks, 5% derates and 27 ps of uncertainty; hold is the
-same corner and also ideal. Every figure that passes through an SRAM or register-file pin rests on the kit's
-typical-only models, so those figures are estimates. Nothing was routed, so there is no DRC count.
+Each run went from synthesis at full size, in one build folder under ``build/``. Up to R6 the runs ended at
+detailed placement, with setup and hold at SS and ideal clocks. From R7 on the clock tree is built, setup is at SS
+and hold at FF, and from R8 on the figures are the flow's own after extraction. All carry 5% derates and 27 ps of
+setup uncertainty. Every figure that passes through an SRAM or register-file pin rests on the kit's typical-only
+models, so those figures are estimates.
 
 ======  ==========================  ===============  =========  ==========  ========  =========================  ========  ============
 run     netlist                     stage reached    WNS (ps)   TNS (ps)    hold      overflow                   DRC       area (um2)
@@ -15,10 +16,16 @@ R3      RTL, 100,408 cells          detailed place   +36.9      0.0         14.3
 R4      RTL, 100,600 cells          detailed place   -40.8      -416.9      12.0      placement 0.099            not run   not recorded
 R5      RTL, 100,523 cells          detailed place   +47.9      0.0         11.8      placement 0.099, route 0   not run   32,988
 R6      RTL, 107,388 cells          detailed place   +32.0      0.0         12.1      not recorded               not run   not recorded
+R7      R6                          clock tree       +20.9      0.0         +5.7      not routed                 not run   35,171
+R8      R6                          GDS              +27.4      0.0         +6.5      route 0                    8         35,629
+R9      R6                          GDS              +35.4      0.0         +5.0      route 0                    0         35,461
+R10     R6                          GDS              +28.6      0.0         +6.6      route 0                    0         35,713
+R11     R6                          GDS              +34.0      0.0         +7.1      route 0                    0         35,604
 ======  ==========================  ===============  =========  ==========  ========  =========================  ========  ============
 
-Overflow is the global placer's final density overflow. For R5 a trial global route, outside the flow, ended
-with no overflow. Area is the cell, tap and macro area after placement (58% of the core in R5).
+Overflow is the global placer's final density overflow up to R6, and from R8 the global router's gcell edges
+over capacity. DRC is the router's marker count. For R5 a trial global route, outside the flow, ended with no
+overflow. Area is the cell, tap and macro area after placement (58% of the core in R5).
 
 R1, flow bring-up and the power grid
 ------------------------------------
@@ -145,6 +152,6 @@ at 57% to a core of 241.11 um square.
 
 - Placed setup at SS is +32.0 ps and hold +12.1 ps, ideal clocks (``place_detail_slack.rpt``).
 - The early static drop is 1.48% on VDD and 1.34% on VSS, 1.25% in the south band (estimate, default activity).
-- SLVT is 5.2% of cells. The floorplan check passed.
+- SLVT is 9.5% of the placed cells (10,813 of 113,808 in the floorplan check's log), which passed.
 
 Not run on R6: clock tree, routing, hold at FF, shift-mode timing and any netlist simulation.
