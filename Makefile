@@ -9,7 +9,7 @@ SDC_SHIFT = constraints/l2p_shift.sdc
 SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAGE_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) SDC_FILE=$(SDC_FUNC) SYNTH_NETLIST=$(BUILD)/synth/l2p.v
 
-.PHONY: ci all synth floorplan scan pdn place_global stitch place cts route_global route_detail eco finish gds ir image image_routed check check_routed early eqcheck model flow-ci clean FORCE
+.PHONY: ci signoff all synth floorplan scan pdn place_global stitch place cts route_global route_detail eco finish gds ir image image_routed check check_routed early eqcheck model flow-ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -159,6 +159,17 @@ eqcheck: $(RESULTS)/final.v
 	printf '%s\n' $(SOURCES) > $(BUILD)/equivalence_sources.txt
 	$(EQUIVALENCE) $(BUILD) $(BUILD)/equivalence_sources.txt $(RESULTS)/final.v > $(LOGS)/equivalence.log 2>&1 || (tail -30 $(LOGS)/equivalence.log; false)
 	tail -5 $(LOGS)/equivalence.log
+
+# FULL SIGN-OFF
+# From the RTL to the GDS, then sign-off in full and our own checks, outside CI. A whole run takes about 35 GB at
+# four jobs, so it runs alone.
+signoff: gds
+	@status=0; \
+	$(SIGNOFF) run -j 4 signoff/l2p.toml --out build/signoff/full || status=1; \
+	$(MAKE) check_routed || status=1; \
+	$(MAKE) netlist_checks || status=1; \
+	$(MAKE) eqcheck || status=1; \
+	exit $$status
 
 # MODELS
 model:
