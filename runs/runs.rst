@@ -27,6 +27,8 @@ Overflow is the global placer's final density overflow up to R6, and from R8 the
 over capacity. DRC is the router's marker count. For R5 a trial global route, outside the flow, ended with no
 overflow. Area is the cell, tap and macro area after placement (58% of the core in R5).
 
+R1 to R6 are recorded below. R7 to R11 each have a record of their own in this folder, under the run's name.
+
 R1, flow bring-up and the power grid
 ------------------------------------
 
