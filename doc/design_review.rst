@@ -266,6 +266,20 @@ changes between the front and the update path from bench runs that failed. Sever
      - Count slots hold two operations, each map bank shares one spare bitmap place behind its eight bitmap slots,
        and X1 spends a returned commit credit in the cycle it returns, which takes that loop from 7 to 6 cycles.
      - ``+test=same_entry`` (both lanes taking turns, superblocks 30 and 38 in one count bank), ``+test=workload``
+   * - TR9
+     - Sign-off counts each macro's workload power from its Liberty and adds the specification's 2 mW on top, so the
+       south band's 24 macros draw about 170 mW, not 48. On the routed R9 layout the drop was 2.75% on VDD and 2.36%
+       on VSS at the count register files, against 2%, while the early analysis had read 1.48%.
+     - high
+     - M7 straps at 5.4 um instead of 10.8, M8 straps at 5 um instead of 10 and M9 straps 2.2 um wide. The early
+       analysis counts each macro at the timer's power plus 2 mW and scales the cells to the workload's share.
+     - sign-off ``ir`` on the routed layout (R11), ``make ir`` at placement
+   * - TR10
+     - Stacked macros that abut leave the lowest pin of the upper macro 48 nm from the lower macro's M4 obstruction,
+       which the rules treat as wide metal and keep 72 nm away. R8 ended with 8 router markers at those seams.
+     - medium
+     - Stacked macros on the map columns and the tag stacks stand 96 nm apart.
+     - ``make check_routed`` (``router_drc``), sign-off ``routing`` and ``drc`` (R11)
 
 Checked and found sound: the request and response field widths, the bitmap, count and victim address splits and their
 coverage of all 1,024 superblocks at 8 and at 4 banks, forwarding at distances one to three, both lanes on one entry

@@ -388,6 +388,29 @@ The floorplan script computes the outline from the synthesized area, and the out
 R6 the cells with their scan twins take 18,714 um2, which gives a core of 241.11 um a side. The bands keep their
 depths and gain width.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 966b946, the last that changed ``rtl/``. The routed runs R7 to R11 and the
+sign-off checks that reported on R11 asked for no RTL change. From now on an RTL change needs a reason from a
+report, a review or a failing test. The outline is frozen with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - die
+     - 245.43
+     - 245.43
+     - 60,235.9
+   * - core
+     - 241.11
+     - 241.11
+     - 58,134.0
+
 The macros form a ring around the crossbar. Every macro has its signal pins on its left edge on M4 and obstructs M1
 to M4, so M5 to M7 pass over it. Each macro faces a channel or the center: west-column macros are mirrored (MY),
 east-column macros are not, and the bands stand in face-to-face pairs, one mirrored and one not, with 6 um channels
@@ -581,14 +604,16 @@ Power grid and IR
 - Signals stay on M1 to M7, and M8 and M9 carry power only.
 - Bumps sit at a 40 um pitch for each rail. Each is modeled by source points spread over its 16 um pad on the M9
   straps, because a single point overstates the drop near it.
-- Static drop is judged with 2 mW for each macro, 84 mW in all, plus the cells' power from the workload activity. It
-  must stay within the specification's 2% on each rail.
+- Static drop is judged at the workload's power. Each macro counts its own Liberty power at the workload plus the
+  specification's 2 mW, and the cells count their power from the workload activity. It must stay within the
+  specification's 2% on each rail.
 
-The south band holds 24 macros, 48 mW in 191 x 63 um, about 4.0 W/mm2 from the macros alone, with about eight bump
-sites of each rail above it. Its M8 and M9 straps are sized from a drop budget of 1.5%, and the floorplan is
-rebalanced if the early analysis at placement shows more. The early analysis of run R6, with the timer's default
-activity rather than the workload's, gives 1.48% on VDD and 1.34% on VSS at worst, and 1.25% in the south band
-(estimate).
+The south band holds 24 macros in 191 x 63 um, with about eight bump sites of each rail above it. We first sized
+its grid from 2 mW a macro, 48 mW in all. Counted as sign-off counts them, the band's macros draw about 170 mW
+(estimate, typical-only models), and the routed R9 layout dropped 2.75% on VDD. M7 straps at 5.4 um, M8 straps
+at 5 um and M9 straps 2.2 um wide serve it now. The early analysis at placement counts the macros the same way and
+scales the cells' power to the workload's share, and reads about half a point above sign-off. Its south-band
+budget of 1.5% is kept as a warning line only, since the early figure overstates the drop.
 
 Vt
 --

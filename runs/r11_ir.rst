@@ -122,3 +122,32 @@ Not checked
 - Sign-off was not run on R11. Its ir check, drc on the denser M7 to M9 straps, and the GDS's wires are open.
 - The cell scale of 0.13 is fitted to one workload on one layout.
 - The drop at 2 mW a macro on top of the typical-only models rests on those models' internal power.
+
+Whole sign-off run on R11
+-------------------------
+
+We ran ``signoff run signoff/l2p.toml -j 4`` on R11 as built in ``build/flow`` from the committed files. These
+checks reported before the session ended, all passing::
+
+    PASS  lvs          7 of 7 items passed, 745 s
+    PASS  rtl          6 of 6 items passed, 804 s
+    PASS  bench        15 of 15 items passed, 804 s
+    PASS  slack        36 of 36 items passed, 1211 s
+    PASS  corners      11 of 11 items passed, 1211 s
+    PASS  equiv        6 of 6 items passed, 1300 s
+    PASS  power        3 of 3 items passed, 1916 s
+    PASS  clocks       10 of 10 items passed, 2715 s
+    PASS  ir           2 of 2 items passed, 2720 s
+    PASS  gatesim      24 of 24 items passed, 2748 s
+
+lock, size, structure, placement, design, coverage, crossings, grid, parasitics, electrical, exceptions,
+constrained, sdc and macros passed as well, and antenna is N/A (the kit has no antenna rules). Sign-off's solver
+gives 1.58% (11.1 mV) on VDD and 1.52% (10.6 mV) on VSS with R11's own workload powers.
+
+The run was stopped at the end of the session with 52 of 125 DRC windows done, so ``drc``, ``routing``,
+``mutants``, ``goals``, ``record`` and ``faults`` did not report and the run has no verdict. The router's own
+checker found no marker on R11 (``make check_routed``), and mutants passed in CI on the same RTL and bench. No
+``runs/signoff.csv`` is written yet, since only a whole run can record it.
+
+Hold cells on R11: 8,994 after the tree, 2,764 at global route and 2,779 in the ECO stage, 14,537 in all against
+the plan's budget of 18,620.
