@@ -406,7 +406,7 @@ traffic.
 Segment streams
 ---------------
 
-Every beat is a whole packet. ``seg_out_tlast`` is always high and ``seg_in_tlast`` is ignored. The type is in
+Every beat is a whole packet. ``seg_out_tlast`` is high on every beat and ``seg_in_tlast`` is ignored. The type is in
 ``tdata[127:124]``. Bits that a type does not use are zero on output and ignored on input.
 
 Inbound
