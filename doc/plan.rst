@@ -392,7 +392,7 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 966b946, the last that changed ``rtl/``. The routed runs R7 to R11 and the
-sign-off checks that reported on R11 asked for no RTL change. From now on an RTL change needs a reason from a
+whole sign-off run on R11, which passed, asked for no RTL change. From now on an RTL change needs a reason from a
 report, a review or a failing test. The outline is frozen with it.
 
 .. list-table::

@@ -119,7 +119,8 @@ reads about 0.5 points above sign-off. Its south band budget of 1.5% still fails
 Not checked
 -----------
 
-- Sign-off was not run on R11. Its ir check, drc on the denser M7 to M9 straps, and the GDS's wires are open.
+- Sign-off had not yet run on R11 when this stage was built. Its ir, drc and GDS checks passed later, in the
+  whole run recorded under "Sign-off of R11".
 - The cell scale of 0.13 is fitted to one workload on one layout.
 - The drop at 2 mW a macro on top of the typical-only models rests on those models' internal power.
 
@@ -144,10 +145,9 @@ lock, size, structure, placement, design, coverage, crossings, grid, parasitics,
 constrained, sdc and macros passed as well, and antenna is N/A (the kit has no antenna rules). Sign-off's solver
 gives 1.58% (11.1 mV) on VDD and 1.52% (10.6 mV) on VSS with R11's own workload powers.
 
-The run was stopped at the end of the session with 52 of 125 DRC windows done, so ``drc``, ``routing``,
-``mutants``, ``goals``, ``record`` and ``faults`` did not report and the run has no verdict. The router's own
-checker found no marker on R11 (``make check_routed``), and mutants passed in CI on the same RTL and bench. No
-``runs/signoff.csv`` is written yet, since only a whole run can record it.
+That run was stopped with 52 of 125 DRC windows done, so it has no verdict. A second whole run on R11, rebuilt
+from the same commits, finished with ``SIGNOFF PASS`` and wrote ``runs/signoff.csv``. Its record is "Sign-off of
+R11".
 
 Hold cells on R11: 8,994 after the tree, 2,764 at global route and 2,779 in the ECO stage, 14,537 in all against
 the plan's budget of 18,620.

@@ -28,6 +28,9 @@ over capacity. DRC is the router's marker count. For R5 a trial global route, ou
 overflow. Area is the cell, tap and macro area after placement (58% of the core in R5).
 
 R1 to R6 are recorded below. R7 to R11 each have a record of their own in this folder, under the run's name.
+The whole sign-off run on R11, which passed, has its own record with the report's lines. ``runs/signoff.csv``
+holds that run's main figures. ``signoff run signoff/l2p.toml --record`` wrote it, and the ``record`` check of
+later runs compares against it.
 
 R1, flow bring-up and the power grid
 ------------------------------------
