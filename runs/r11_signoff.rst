@@ -74,13 +74,29 @@ Other items::
 
 Power is an estimate. The macros account for 261.1 mW of the 284.8 mW, from their typical-only Liberty.
 
+Further DRC draws
+-----------------
+
+Since the whole run judged a fifth of the windows, we ran the deck three more times on the same GDS with
+``signoff run signoff/l2p.toml --only drc --seed N``. Each draw passed.
+
+====  ========  =========================
+seed  windows   unjudged stock markers
+====  ========  =========================
+2     125       222,540
+3     125       218,182
+4     125       222,595
+====  ========  =========================
+
+Draws can repeat windows, and we did not count how many distinct windows the four draws covered.
+
 What the run did not judge
 --------------------------
 
 The run's notes say plainly what it left out. We list them here, since a pass does not cover them.
 
-- drc ran the deck on 125 of the die's 625 windows. Another ``--seed`` draws other windows. Its 214,068 markers
-  in 15 rules that stock blocks also break were not judged. Most are via enclosure rules on the grid
+- drc ran the deck on 125 of the die's 625 windows, and the three further draws above added others. Its
+  214,068 markers in 15 rules that stock blocks also break were not judged. Most are via enclosure rules on the grid
   (``V7.M8.AUX.2`` 119,272, ``V4.M5.AUX.2`` 30,671, ``V5.M6.AUX.2`` 20,163).
 - antenna is not applicable, since the kit has no antenna rules.
 - lvs traced the GDS's metal and vias to the cells' pins. The kit has no LVS deck, so no device was extracted.
