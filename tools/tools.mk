@@ -1,6 +1,7 @@
 # SYNTHESIS
 # gatesyn runs tools/synth.tcl with the output folder, the SDC and a file of RTL sources, one a line.
-SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTHESIZE = gatesyn $(SYNTH_SCRIPT)
 
 # LAYOUT
 # laypnr takes OpenROAD's commands; -exit ends the session after the script.
@@ -9,6 +10,10 @@ LAYOUT = laypnr -exit
 # GDS
 # KLayout's Python streams the routed DEF with the kit's cell layouts.
 MERGE_GDS = $(PYTHON_EXE) scripts/merge_gds.py
+
+# OPEN TIMER
+# OpenSTA alone reads the hand-off SDC, apart from the layout tool that wrote it.
+TIMER = sta -no_init -no_splash -threads 4 -exit
 
 # PICTURES
 # laypnr draws nothing, so OpenROAD's own viewer renders the DEF without a display.
