@@ -10,10 +10,11 @@ BANKS = 8
 
 
 # LATENCY MONITOR
-# The bench prints only the worst latency over all banks. A monitor beside it times every request on the ports,
-# from its transfer to its response's, as the bench does, and keeps the worst for each lane and bank. Rejected
-# requests are kept apart and drain packets left out. Ports are sampled a quarter period before each rising
-# edge, after the bench's drivers and the netlist have settled.
+# The bench prints the fastest and slowest latency of each map bank and lane, and the worst over all requests. A
+# monitor beside it times every request on the ports, from its transfer to its response's, as the bench does, so
+# that the bench's table is checked against a second count. Rejected requests are kept apart and drain packets left
+# out. Ports are sampled a quarter period before each rising edge, after the bench's drivers and the netlist have
+# settled.
 MONITOR = """`timescale 1ns/1ps
 module netlist_bench;
   l2p_tb bench ();
@@ -68,7 +69,7 @@ module netlist_bench;
   final begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int bank = 0; bank < 8; bank++) begin
-        $display("LATENCY lane %0d bank %0d requests %0d fastest %0d slowest %0d",
+        $display("MONITOR lane %0d bank %0d requests %0d fastest %0d slowest %0d",
                  lane, bank, count[lane][bank], fastest[lane][bank], slowest[lane][bank]);
       end
       $display("REJECTED lane %0d requests %0d slowest %0d", lane, rejected_count[lane], rejected_slowest[lane]);
@@ -109,6 +110,23 @@ def figure(output, name):
     return int(found[-1]) if found else None
 
 
+# The bench's table: one line for each map bank and lane, every one present once and parsed.
+def bench_latency_table(output, problems):
+    table = {}
+    for line in output.splitlines():
+        if not line.startswith("LATENCY"):
+            continue
+        found = re.fullmatch(r"LATENCY bank=(\d+) lane=(\w+) min=(\d+) max=(\d+)\s*", line)
+        if not found or int(found.group(1)) >= BANKS or found.group(2) not in LANES:
+            problems.append(f"unparsed bench line '{line.strip()}'")
+            continue
+        bank, lane, fastest, slowest = int(found.group(1)), found.group(2), int(found.group(3)), int(found.group(4))
+        if (bank, lane) in table:
+            problems.append(f"bank {bank} from the {lane} lane printed twice")
+        table[(bank, lane)] = (fastest, slowest)
+    return table
+
+
 def check():
     latency_limit, rate_limit = goal_limits()
     folder = work_folder("latency_rate")
@@ -126,24 +144,34 @@ def check():
     if failure:
         problems.append(failure)
     bench_worst = figure(output, "uncontended_latency_cycles")
-    table = re.findall(r"^LATENCY lane (\d) bank (\d) requests (\d+) fastest (\d+) slowest (\d+)", output, re.MULTILINE)
+    bench_table = bench_latency_table(output, problems)
+    table = re.findall(r"^MONITOR lane (\d) bank (\d) requests (\d+) fastest (\d+) slowest (\d+)", output, re.MULTILINE)
     rejected = re.findall(r"^REJECTED lane (\d) requests (\d+) slowest (\d+)", output, re.MULTILINE)
     if len(table) != len(LANES) * BANKS or len(rejected) != len(LANES):
         raise CheckError(f"the latency monitor printed {len(table)} of {len(LANES) * BANKS} bank lines "
                          f"(see {folder}/latency.log)")
-    print(f"{'bank':>4s}  {'host':>10s}  {'relocation':>10s}   uncontended latency in cycles, netlist")
     by_bank = {(int(lane), int(bank)): (int(requests), int(fastest), int(slowest))
                for lane, bank, requests, fastest, slowest in table}
+
+    # BENCH TABLE
+    print("uncontended latency in cycles on the netlist, bench run test=latency")
+    print(f"{'bank':>4s}  {'host min':>8s}  {'host max':>8s}  {'relocation min':>14s}  {'relocation max':>14s}")
     for bank in range(BANKS):
         cells = []
-        for lane in range(len(LANES)):
-            requests, fastest, slowest = by_bank[(lane, bank)]
-            cells.append("none" if requests == 0 else f"{slowest}" if fastest == slowest else f"{fastest}-{slowest}")
-            if requests == 0:
-                problems.append(f"no request to bank {bank} from the {LANES[lane]} lane")
-            elif slowest > latency_limit:
-                problems.append(f"bank {bank} from the {LANES[lane]} lane takes {slowest} cycles")
-        print(f"{bank:4d}  {cells[0]:>10s}  {cells[1]:>10s}")
+        for lane, name in enumerate(LANES):
+            if (bank, name) not in bench_table:
+                problems.append(f"the bench printed no latency of bank {bank} from the {name} lane")
+                cells += ["none", "none"]
+                continue
+            fastest, slowest = bench_table[(bank, name)]
+            cells += [str(fastest), str(slowest)]
+            if slowest > latency_limit:
+                problems.append(f"bank {bank} from the {name} lane takes {slowest} cycles")
+            requests, monitor_fastest, monitor_slowest = by_bank[(lane, bank)]
+            if requests == 0 or (monitor_fastest, monitor_slowest) != (fastest, slowest):
+                problems.append(f"bank {bank} from the {name} lane: the bench gives {fastest} to {slowest} cycles, "
+                                f"the monitor {monitor_fastest} to {monitor_slowest} over {requests} requests")
+        print(f"{bank:4d}  {cells[0]:>8s}  {cells[1]:>8s}  {cells[2]:>14s}  {cells[3]:>14s}")
     for lane, requests, slowest in rejected:
         print(f"rejected requests on the {LANES[int(lane)]} lane: {requests}, slowest {slowest} cycles")
     monitor_worst = max([slowest for requests, _, slowest in by_bank.values() if requests] +

@@ -377,6 +377,9 @@ module l2p_tb;
     bit     latency_watch;
     int     latency_worst;
     int     latency_count;
+    int     latency_requests[2][8];
+    int     latency_fastest[2][8];
+    int     latency_slowest[2][8];
     bit     window_open;
     int     window_commits;
     int     stall_edges;
@@ -451,6 +454,13 @@ module l2p_tb;
       latency_watch = 0;
       latency_worst = 0;
       latency_count = 0;
+      for (int l = 0; l < 2; l++) begin
+        for (int b = 0; b < 8; b++) begin
+          latency_requests[l][b] = 0;
+          latency_fastest[l][b] = 0;
+          latency_slowest[l][b] = 0;
+        end
+      end
       window_open = 0;
       window_commits = 0;
       stall_edges = 0;
@@ -844,6 +854,12 @@ module l2p_tb;
       if (latency_watch && item.kind != KIND_DRAIN) begin
         latency_count++;
         if (latency > latency_worst) latency_worst = latency;
+        if (item.kind == KIND_MAP) begin
+          int bank = int'(item.word[85:83]);
+          if (latency_requests[lane][bank] == 0 || latency < latency_fastest[lane][bank]) latency_fastest[lane][bank] = latency;
+          if (latency > latency_slowest[lane][bank]) latency_slowest[lane][bank] = latency;
+          latency_requests[lane][bank]++;
+        end
         if (latency > LATENCY_LIMIT) begin
           fail($sformatf("%s request to slot %03h answered after %0d cycles, over the limit of %0d", name,
                          item.word[85:74], latency, LATENCY_LIMIT));

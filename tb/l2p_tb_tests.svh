@@ -213,6 +213,7 @@
           host_cursor++;
           push_host(OP_RELOCATE, slot, old, unit);
         end else begin
+          if (!request_allowed(slot, OP_READ_ENTRY, 0)) continue;
           push_host(OP_READ_ENTRY, slot, 0, 0);
         end
         return;
@@ -409,6 +410,21 @@
       end
       latency_watch = 0;
       if (latency_count != expected) fail($sformatf("latency run measured %0d of %0d requests", latency_count, expected));
+
+      // one line per map bank and lane, map requests only; rejected requests count in the worst figure alone
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          string name;
+          if (lane == HOST) name = "host";
+          else name = "relocation";
+          if (latency_requests[lane][bank] == 0) begin
+            fail($sformatf("latency run sent no map request to bank %0d from the %s lane", bank, name));
+          end else begin
+            $display("LATENCY bank=%0d lane=%s min=%0d max=%0d", bank, name, latency_fastest[lane][bank],
+                     latency_slowest[lane][bank]);
+          end
+        end
+      end
       $display("FIGURE uncontended_latency_cycles %0d", latency_worst);
       if (latency_worst > LATENCY_LIMIT) fail($sformatf("uncontended latency %0d, limit %0d", latency_worst, LATENCY_LIMIT));
     endtask
@@ -638,6 +654,90 @@
       read_count(48);
     endtask
 
+    // BAD PARITY IN THE WRITE BUFFER
+    // A map fill with bad parity and a lane request on the same unmapped entry enter at a chosen offset. The request
+    // that X1 grants two cycles behind the fill reads while the fill's write waits in the write buffer, because the
+    // read holds the macro port, so its answer rests on the parity flag stored with the buffered word. Offsets of
+    // three edges before the fill to eight after it cover that grant distance from either lane. A request placed
+    // ahead of the fill sees the entry unmapped, and one behind it answers parity error and changes nothing. Like the
+    // fill-port stream these fills bypass the slot rule, and each answer places them in the serial order. A host
+    // write placed ahead of its fill commits, so those units lie in superblock 65, whose count is read at the end.
+    task automatic parity_race(int lane, bit [3:0] opcode, int slot, bit [33:0] word, bit [31:0] new_address,
+                               int offset);
+      if (offset >= 0) begin
+        seg_queue.push_back(seg_map_fill(slot[11:0], word));
+        wait_edges(offset);
+        push_lane(lane, opcode, slot, word[31:0], new_address);
+      end else begin
+        push_lane(lane, opcode, slot, word[31:0], new_address);
+        wait_edges(-offset);
+        seg_queue.push_back(seg_map_fill(slot[11:0], word));
+      end
+      predicted[slot] = word[31:0];
+      wait_quiet("parity race");
+    endtask
+
+    task automatic parity_races();
+      int raced[$];
+      int index = 0;
+      bit [31:0] write_cursor = unit_base(65, 0);
+      for (int offset = -3; offset <= 8; offset++) begin
+        for (int variant = 0; variant < 3; variant++) begin
+          int bank = (offset + 3 + variant) % 8;
+          int slot = slot_of(bank, 2 * (160 + index / 2) + index % 2);
+          bit [33:0] word = entry_of(unit_base(66, 0) + 32'(index)) ^ {2'(1 + index % 3), 32'd0};
+          case (variant)
+            0: parity_race(HOST, OP_READ_ENTRY, slot, word, 0, offset);
+            1: parity_race(HOST, OP_WRITE, slot, word, take(write_cursor), offset);
+            default: parity_race(RELOCATION, OP_RELOCATE, slot, word, take(rel_cursor), offset);
+          endcase
+          raced.push_back(slot);
+          index++;
+        end
+      end
+
+      // each raced entry still holds the fill's word, bad parity included
+      foreach (raced[i]) seg_queue.push_back(seg_writeback_request(raced[i][11:0]));
+      wait_quiet("parity race write-back");
+      sync(1);
+      read_count(65);
+      read_count(66);
+      sync(0);
+    endtask
+
+    // BAD PARITY HELD IN THE WRITE BUFFER
+    // A host stream of entry reads, alternating between two other entries of the half, keeps its macro port busy, so
+    // a map fill with bad parity lands in the write buffer and stays there for a few cycles, until a credit that the
+    // buffered write holds leaves a cycle without a read. A relocation-lane request on the entry, sent three edges
+    // behind the fill, is granted in that window and takes the buffered word with its parity flag. As in the races
+    // above, the fill bypasses the slot rule. The fill is the half's only buffered write, so four rounds in a row
+    // take the four buffer places in turn.
+    task automatic buffered_parity(int bank, int half, int round);
+      int reads[2] = '{slot_of(bank, 360 + half), slot_of(bank, 362 + half)};
+      int filled = slot_of(bank, 2 * (182 + round) + half);
+      bit [33:0] word = entry_of(unit_base(67, round) + 32'(bank * 2 + half)) ^ {2'(1 + round % 3), 32'd0};
+      int next = 0;
+      for (int step = 0; step < 200; step++) begin
+        while (lane_queue[HOST].size() < 2) begin
+          push_host(OP_READ_ENTRY, reads[next % 2], 0, 0);
+          next++;
+        end
+        if (step == 8) seg_queue.push_back(seg_map_fill(filled[11:0], word));
+        if (step == 11) begin
+          case (round % 3)
+            0: push_rel(OP_RELOCATE, filled, word[31:0], take(rel_cursor));
+            1: push_rel(OP_WRITE, filled, 0, take(rel_cursor));
+            default: push_rel(OP_TRIM, filled, 0, 0);
+          endcase
+        end
+        if (step > 11 && lane_queue[RELOCATION].size() == 0 && !lane_hold_valid[RELOCATION] &&
+            outstanding[RELOCATION].size() == 0) break;
+        tick();
+      end
+      predicted[filled] = word[31:0];
+      wait_quiet("buffered parity");
+    endtask
+
     task automatic test_compare();
       int a = slot_of(4, 17);
       int b = slot_of(1, 300);
@@ -731,6 +831,19 @@
         end
       end
 
+      // bad parity in every place of every write buffer, each entry still holding the fill's word afterwards
+      parity_races();
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int half = 0; half < 2; half++) begin
+          for (int round = 0; round < 4; round++) buffered_parity(bank, half, round);
+        end
+      end
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int i = 0; i < 8; i++) seg_queue.push_back(seg_writeback_request(12'(slot_of(bank, 364 + i))));
+      end
+      wait_quiet("buffered parity write-back");
+      sync(0);
+
       // a fill with good parity puts the entry back in service
       map_fill(bad[0], entry_of(unit_base(63, 9)));
       wait_quiet("parity repair");
@@ -738,7 +851,7 @@
       push_rel(OP_RELOCATE, bad[0], predicted[bad[0]], take(rel_cursor));
       wait_lanes();
       sync(1);
-      for (int sb = 60; sb < 64; sb++) read_count(sb);
+      for (int sb = 60; sb < 67; sb++) read_count(sb);
       read_register(REG_BUCKET_POPULATION);
     endtask
 
@@ -862,14 +975,20 @@
     // Firmware then sends a read count, fills Q into entry 250 of map bank 0 only after its answer, and writes it
     // there with a unit of superblock 102, which clears A and takes 100 back to zero. Without the read count, map
     // bank 0's -1 and clear could overtake map bank 1's +1 and set.
+    // The +1 of A leaves no packet, so a probe shows that it still waits after the write-back request is taken:
+    // unit B of 100, mapped from map bank 0 before the hold, is trimmed then. Superblock 100 holds B's 1 with A's +1
+    // in flight, so its count reaches zero and posts FREE_SUPERBLOCK only if B's -1 is applied ahead of A's +1.
     task automatic page_move();
       int old_slot = slot_of(1, 250);
       int new_slot = slot_of(0, 250);
+      int probe_slot = slot_of(0, 251);
       bit [31:0] unit_a = unit_base(100, 0) + 5;
+      bit [31:0] unit_b = unit_base(100, 1) + 2;
       bit [31:0] answer;
       int mark;
 
       map_fill(old_slot, entry_of(UNMAPPED));
+      push_host(OP_WRITE, probe_slot, 0, unit_b);
       wait_quiet("page move fill");
       sync(0);
       hold_map_bank_1(101, 300);
@@ -877,10 +996,14 @@
       wait_host("page move");
       mark = recent_mark();
       seg_queue.push_back(seg_writeback_request(old_slot[11:0]));
-      wait_edges(20);
+      wait_edges(10);
+      push_host(OP_TRIM, probe_slot, 0, 0);
+      wait_host("page move probe");
+      wait_edges(10);
       set_ready_modes(0, 100, 0, 100);
       wait_packet(mark, SO_ENTRY_WRITEBACK, 32'(old_slot), "page move write-back");
       if (saw_packet(mark, SO_MISS_LOG, unit_a)) fail("page move not built: the set of A left seg_out before ENTRY_WRITEBACK");
+      wait_free(mark, 100, "page move, free event of the probe while the +1 of A waits");
 
       // the read count that the page move rule asks for, then the fill into the other map bank
       read_count(100);
