@@ -7,9 +7,10 @@ LOGS = $(BUILD)/logs
 SDC_FUNC = constraints/l2p_func.sdc
 SDC_SHIFT = constraints/l2p_shift.sdc
 SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-STAGE_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) SDC_FILE=$(SDC_FUNC) SYNTH_NETLIST=$(BUILD)/synth/l2p.v
+STAGE_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) SDC_FILE=$(SDC_FUNC) SDC_SHIFT_FILE=$(SDC_SHIFT) \
+  SYNTH_NETLIST=$(BUILD)/synth/l2p.v
 
-.PHONY: ci signoff all synth floorplan scan pdn place_global stitch place cts route_global route_detail eco finish gds ir image image_routed check check_routed early eqcheck model flow-ci clean FORCE
+.PHONY: ci signoff all synth floorplan scan pdn place_global stitch place cts route_global route_detail eco finish gds ir image image_routed check check_routed hold_cells early equivalence model flow-ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -23,9 +24,9 @@ define input_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(SDC_FUNC)
+FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/modes.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
-$(BUILD)/sums/synth: tools/synth.tcl $(SDC_FUNC) design.json $(SOURCES) FORCE
+$(BUILD)/sums/synth: $(SYNTH_SCRIPT) $(SDC_FUNC) design.json $(SOURCES) FORCE
 	$(input_sum)
 $(BUILD)/sums/floorplan: flow/floorplan.tcl $(FLOW_COMMON) $(BUILD)/synth/l2p.v FORCE
 	$(input_sum)
@@ -151,24 +152,31 @@ check_routed: $(RESULTS)/final.odb
 	CHECK_DB=$(RESULTS)/final.odb CHECK_REPORTS=$(REPORTS) $(LAYOUT) scripts/check_routed.tcl 2>&1 | tee $(LOGS)/check_routed.log | grep -E '^(PASS|FAIL|CHECK)'; \
 	  grep -q '^CHECK PASS' $(LOGS)/check_routed.log
 
+# Hold cells of the routed design by the stage that added them and the class of endpoint they serve.
+hold_cells: $(RESULTS)/routed.odb
+	HOLD_RESULTS=$(RESULTS) $(LAYOUT) scripts/hold_cells.tcl 2>&1 | tee $(LOGS)/hold_cells.log | grep -E '^(HOLD|FAIL) '; \
+	  grep -q '^HOLD PASS' $(LOGS)/hold_cells.log
+
 early: $(RESULTS)/placed.def
 	$(SIGNOFF) run -j 8 signoff/l2p.toml --early $(RESULTS)/placed.def --out $(BUILD)/signoff_early
 
 # The final routed netlist against the RTL, in the functional mode.
-eqcheck: $(RESULTS)/final.v
+equivalence: $(RESULTS)/final.v
 	printf '%s\n' $(SOURCES) > $(BUILD)/equivalence_sources.txt
 	$(EQUIVALENCE) $(BUILD) $(BUILD)/equivalence_sources.txt $(RESULTS)/final.v > $(LOGS)/equivalence.log 2>&1 || (tail -30 $(LOGS)/equivalence.log; false)
 	tail -5 $(LOGS)/equivalence.log
 
 # FULL SIGN-OFF
 # From the RTL to the GDS, then sign-off in full and our own checks, outside CI. A whole run takes about 35 GB at
-# four jobs, so it runs alone.
+# four jobs, so it runs alone. SIGNOFF_FLAGS takes --record after a change that moves the figures, and --release
+# for a release.
+SIGNOFF_FLAGS ?=
 signoff: gds
 	@status=0; \
-	$(SIGNOFF) run -j 4 signoff/l2p.toml --out build/signoff/full || status=1; \
+	$(SIGNOFF) run -j 4 signoff/l2p.toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check_routed || status=1; \
 	$(MAKE) netlist_checks || status=1; \
-	$(MAKE) eqcheck || status=1; \
+	$(MAKE) equivalence || status=1; \
 	exit $$status
 
 # MODELS
@@ -177,7 +185,7 @@ model:
 
 # CI
 # The full-size flow as far as it goes, then the checks that hold it to the plan.
-flow-ci: place check ir early eqcheck
+flow-ci: place check ir early equivalence
 
 # The landing test: sign-off's function checks, the flow and its checks, each step tallied.
 ci:
@@ -217,5 +225,95 @@ netlist_checks:
 	for check in scan_shift reset_x netlist_figures; do \
 	  $(NETLIST_CHECK_ENV) python3 scripts/$$check.py > $(NETLIST_CHECKS)/$$check.log 2>&1 || failed=1; \
 	  cat $(NETLIST_CHECKS)/$$check.log; \
+	done; \
+	exit $$failed
+
+# HAND-OFF VIEWS
+# The routed block for the top level, from the final database. The flow's outputs are read as they stand and are
+# no prerequisites here, so that views never rerun the flow: a missing one stops its view. Each view is rebuilt
+# when the sum of its inputs' content changes. Each timing model has a layout session of its own with one corner
+# loaded, and is written from the functional SDC without its driving cells. The kit has one set of RC rules, which
+# sign-off extracts for SS, FF and TT alike, so one SPEF serves every corner.
+VIEWS ?= build/views
+FINAL_DEF ?= $(RESULTS)/final.def
+FINAL_GDS ?= $(RESULTS)/l2p.gds
+VIEW_MODES = func shift
+VIEW_CORNERS = SS FF
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEWS)/l2p_$(mode).sdc)
+VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/l2p_$(corner).lib)
+VIEW_ENV = FINAL_DB=$(FINAL_DB) VIEW_SPEF=$(VIEWS)/l2p.spef VIEW_THREADS=4
+
+# The sum of the flow's files named in $(1) and of the prerequisites.
+define view_sum
+	@mkdir -p $(@D)
+	@sha256sum $(1) $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define view_session
+	@mkdir -p $(VIEWS)/logs
+	$(VIEW_ENV) $(2) $(LAYOUT) flow/$(1).tcl > $(VIEWS)/logs/$(3).log 2>&1 || (tail -20 $(VIEWS)/logs/$(3).log; false)
+endef
+
+.PHONY: views check_views
+views: $(addprefix $(VIEWS)/,l2p.gds l2p.odb l2p.def l2p.v l2p.lef l2p.spef) $(VIEW_SDCS) $(VIEW_MODELS)
+	@cd $(VIEWS) && ls -l l2p*
+
+$(VIEWS)/sums/gds: FORCE
+	$(call view_sum,$(FINAL_GDS))
+$(VIEWS)/sums/odb: FORCE
+	$(call view_sum,$(FINAL_DB))
+$(VIEWS)/sums/def: FORCE
+	$(call view_sum,$(FINAL_DEF))
+$(VIEWS)/sums/netlist: FORCE
+	$(call view_sum,$(FINAL_NETLIST))
+$(VIEWS)/sums/lef: flow/views_abstract.tcl flow/settings.tcl FORCE
+	$(call view_sum,$(FINAL_DB))
+$(VIEWS)/sums/spef: flow/views_parasitics.tcl flow/settings.tcl FORCE
+	$(call view_sum,$(FINAL_DB))
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/sums/sdc_$(mode)): $(VIEWS)/sums/sdc_%: flow/views_sdc.tcl flow/settings.tcl \
+  flow/libraries.tcl constraints/l2p_%.sdc $(VIEWS)/l2p.spef FORCE
+	$(call view_sum,$(FINAL_DB))
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sums/model_$(corner)): $(VIEWS)/sums/model_%: flow/views_model.tcl \
+  flow/settings.tcl flow/libraries.tcl $(VIEWS)/work/l2p_func_model.sdc $(VIEWS)/l2p.spef FORCE
+	$(call view_sum,$(FINAL_DB))
+
+# Layout, routed database and netlist as the flow wrote them.
+$(VIEWS)/l2p.gds: $(VIEWS)/sums/gds
+	cp $(FINAL_GDS) $@
+$(VIEWS)/l2p.odb: $(VIEWS)/sums/odb
+	cp $(FINAL_DB) $@
+$(VIEWS)/l2p.def: $(VIEWS)/sums/def
+	cp $(FINAL_DEF) $@
+$(VIEWS)/l2p.v: $(VIEWS)/sums/netlist
+	cp $(FINAL_NETLIST) $@
+
+$(VIEWS)/l2p.lef: $(VIEWS)/sums/lef
+	$(call view_session,views_abstract,VIEW_LEF=$@,abstract)
+
+$(VIEWS)/l2p.spef: $(VIEWS)/sums/spef
+	$(call view_session,views_parasitics,,parasitics)
+
+$(VIEW_SDCS): $(VIEWS)/l2p_%.sdc: $(VIEWS)/sums/sdc_%
+	$(call view_session,views_sdc,VIEW_MODE=$* MODE_SDC=constraints/l2p_$*.sdc VIEW_SDC=$@,sdc_$*)
+
+$(VIEWS)/work/l2p_func_model.sdc: $(VIEWS)/l2p_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell ' $< > $@
+
+$(VIEW_MODELS): $(VIEWS)/l2p_%.lib: $(VIEWS)/sums/model_%
+	$(call view_session,views_model,VIEW_CORNER=$* MODEL_SDC=$(VIEWS)/work/l2p_func_model.sdc VIEW_LIB=$@,model_$*)
+
+# Each hand-off SDC read alone by the open timer with the views' netlist and SPEF at SS: SDC commands only, no
+# machine path, every name found, every input delayed, and a worst slack.
+check_views: $(VIEWS)/l2p.v $(VIEWS)/l2p.spef $(VIEW_SDCS)
+	@mkdir -p $(VIEWS)/logs
+	@failed=0; \
+	for mode in $(VIEW_MODES); do \
+	  log=$(VIEWS)/logs/check_$$mode.log; \
+	  CHECK_SDC=$(VIEWS)/l2p_$$mode.sdc CHECK_NETLIST=$(VIEWS)/l2p.v CHECK_SPEF=$(VIEWS)/l2p.spef \
+	    $(TIMER) scripts/check_handoff_sdc.tcl > $$log 2>&1; \
+	  grep -E '^(PASS|FAIL|INFO|CHECK) ' $$log; \
+	  grep -q '^CHECK PASS' $$log || { echo "FAIL check_views: $$mode (see $$log)"; failed=1; }; \
 	done; \
 	exit $$failed

@@ -88,12 +88,232 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING WITH THE TREE
-# The port budgets now count from the registers' mean arrival, so the SDC is read again with the tree built.
-# The scan enable is left free here, unlike in the functional mode of sign-off, so that hold repair also sees
-# the shift paths into the scan inputs.
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
+# The port budgets now count from the registers' mean arrival, so the constraints are read again with the tree
+# built, in both modes.
+source [file join [file dirname [info script]] modes.tcl]
+estimate_parasitics -placement
+
+# SCAN ORDER BY CLOCK LEAF
+# The chains were stitched by location before the tree stood, so most hops joined two branches of the tree,
+# often behind different clock gates, and the clock-to-output delay alone could not cover their skew at FF. In R11
+# such hops took 12,053 of the 14,642 hold cells. Each chain keeps its flip-flops and its ports and is stitched
+# again leaf by leaf, with the leaves in bins of arrival at FF from late to early, so that no hop between leaves
+# captures more than one bin later than it launches. Within a bin the order is by nearest neighbour, which keeps
+# the chains short.
+proc is_scan_flop {inst} {
+  return [regexp {^SDF[HL]x[0-9]_} [[$inst getMaster] getName]]
+}
+
+# The flip-flop or port that drives a scan input, through the buffers that repair put on the way. Each buffer
+# passed is added to scan_path_buffers.
+proc scan_source {iterm} {
+  global scan_path_buffers
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [lindex [$net getBTerms] 0]
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {[is_scan_flop $driver]} {
+      return $driver
+    }
+    if {[llength [$driver getITerms]] > 4 || [$driver findITerm A] eq "NULL"} {
+      error "cts: scan input of [[$iterm getInst] getName] is driven by [$driver getName], no buffer"
+    }
+    lappend scan_path_buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  error "cts: scan input of [[$iterm getInst] getName] has no driver"
+}
+
+proc distance {a b} {
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  return [expr {abs([$box_a xMin] - [$box_b xMin]) + abs([$box_a yMin] - [$box_b yMin])}]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set scan_order_bin 4.0
+set scan_path_buffers {}
+set next [dict create]
+set scan_flop_count 0
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    incr scan_flop_count
+    dict set next [scan_source [$inst findITerm SI]] $inst
+  }
+}
+
+set scan_report [open $reports/cts_scan_order.rpt w]
+set hops_before 0
+set hops_after 0
+set length_before 0
+set length_after 0
+set ordered_count 0
+for {set k 0} {[set scan_in [$block findBTerm "scan_in\[$k\]"]] ne "NULL"} {incr k} {
+  set chain {}
+  set node $scan_in
+  while {[dict exists $next $node]} {
+    set node [dict get $next $node]
+    lappend chain $node
+  }
+  set head_net [[[lindex $chain 0] findITerm SI] getNet]
+
+  # Leaves and their arrival
+  set leaves [dict create]
+  foreach inst $chain {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set bins [dict create]
+  dict for {leaf members} $leaves {
+    set arrival [clock_arrival [get_pins "[[lindex $members 0] getName]/CLK"] fast]
+    dict lappend bins [expr {int(floor($arrival / $scan_order_bin))}] $leaf
+  }
+
+  # Bins of arrival from late to early, and within a bin leaves and flip-flops by nearest neighbour
+  set order {}
+  set previous [lindex $chain 0]
+  foreach bin [lsort -integer -decreasing [dict keys $bins]] {
+    set left {}
+    foreach leaf [dict get $bins $bin] {
+      lappend left {*}[dict get $leaves $leaf]
+    }
+    while {[llength $left] > 0} {
+      set leaf_net [[$previous findITerm CLK] getNet]
+      set best -1
+      set best_distance inf
+      for {set i 0} {$i < [llength $left]} {incr i} {
+        set candidate [lindex $left $i]
+        set d [distance $previous $candidate]
+        # A flip-flop on the leaf of the one before comes first, so that each leaf is left once.
+        if {[[$candidate findITerm CLK] getNet] eq $leaf_net} {
+          set d [expr {$d - 1e9}]
+        }
+        if {$d < $best_distance} {
+          set best $i
+          set best_distance $d
+        }
+      }
+      set previous [lindex $left $best]
+      lappend order $previous
+      set left [lreplace $left $best $best]
+    }
+  }
+
+  # Hops and length, before and after
+  foreach {list_name hops_name length_name} {chain hops_before length_before order hops_after length_after} {
+    set items [set $list_name]
+    for {set i 1} {$i < [llength $items]} {incr i} {
+      set a [lindex $items [expr {$i - 1}]]
+      set b [lindex $items $i]
+      if {[[$a findITerm CLK] getNet] ne [[$b findITerm CLK] getNet]} {
+        incr $hops_name
+      }
+      incr $length_name [distance $a $b]
+    }
+  }
+
+  # Stitching again
+  set scan_out [$block findBTerm "scan_out\[$k\]"]
+  set out_buffer NULL
+  foreach iterm [[$scan_out getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set out_buffer [$iterm getInst]
+    }
+  }
+  if {$out_buffer eq "NULL" || [$out_buffer findITerm A] eq "NULL"} {
+    error "cts: scan_out\[$k\] is not driven by a buffer"
+  }
+  set previous_net $head_net
+  foreach inst $order {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+  }
+  [$out_buffer findITerm A] disconnect
+  [$out_buffer findITerm A] connect $previous_net
+  incr ordered_count [llength $order]
+  puts $scan_report [format "chain %2d  %5d flip-flops  %4d leaves" $k [llength $order] [dict size $leaves]]
+}
+if {$ordered_count != $scan_flop_count} {
+  error "cts: $ordered_count scan flip-flops on chains, $scan_flop_count in the design"
+}
+
+# Buffers that fed only scan inputs now drive nothing. A chain of them goes from its end.
+set removed 0
+set scan_path_buffers [lsort -unique $scan_path_buffers]
+set changed 1
+while {$changed} {
+  set changed 0
+  set kept {}
+  foreach inst $scan_path_buffers {
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getBTerms]] == 0 && [llength [$output getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set changed 1
+    } else {
+      lappend kept $inst
+    }
+  }
+  set scan_path_buffers $kept
+}
+puts $scan_report "hops between leaves before $hops_before, after $hops_after"
+puts $scan_report [format "chain length before %.0f um, after %.0f um" [expr {double($length_before) / $dbu}] \
+  [expr {double($length_after) / $dbu}]]
+puts $scan_report "buffers removed $removed"
+close $scan_report
+estimate_parasitics -placement
+
+# MACRO LEAD
+# The lead of the macro tree follows where the legaliser puts its root buffers, and on the same settings it came
+# out 43 ps at SS with them 60 um from the clock pin and 70 ps with them at the pin. Buffers go in ahead of the
+# macro root, one at a time, until the lead at SS is within macro_lead_limit. The limit sits under the plan's
+# 30 ps, since the lead grew by about 10 ps from this stage to the extracted layout.
+proc macro_lead {corner} {
+  global macro_pins
+  set times {}
+  foreach iterm $macro_pins {
+    lappend times [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $corner]
+  }
+  return [expr {[mean_clock_arrival clk $corner] - [tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set lead_report [open $reports/cts_macro_lead.rpt w]
+set lead_buffers 0
+set lead [macro_lead slow]
+puts $lead_report [format "lead at SS %.1f ps, at FF %.1f ps, before" $lead [macro_lead fast]]
+while {$lead > $macro_lead_limit} {
+  if {$lead_buffers == 8} {
+    error "cts: macro lead still $lead ps at SS after $lead_buffers buffers"
+  }
+  set lead_net [odb::dbNet_create $block clknet_macro_lead_$lead_buffers]
+  $lead_net setSigType CLOCK
+  set lead_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_root_delay_cell] clkbuf_macro_lead_$lead_buffers]
+  $lead_buffer setLocation [[$macro_root getBBox] xMin] [[$macro_root getBBox] yMin]
+  $lead_buffer setPlacementStatus PLACED
+  set root_input [$macro_root findITerm A]
+  [$lead_buffer findITerm A] connect [$root_input getNet]
+  $root_input disconnect
+  $root_input connect $lead_net
+  [$lead_buffer findITerm Y] connect $lead_net
+  incr lead_buffers
+  estimate_parasitics -placement
+  set lead [macro_lead slow]
+}
+puts $lead_report [format "lead at SS %.1f ps, at FF %.1f ps, after %d buffers" $lead [macro_lead fast] $lead_buffers]
+close $lead_report
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # Latencies at both corners, of the port registers and of the macros against the mean of all registers.
@@ -128,6 +348,16 @@ proc report_latencies {file} {
   close $report
 }
 report_latencies $reports/cts_latency_tree.rpt
+
+# MACRO PATHS BEFORE REPAIR
+# Setup into and out of the macros at SS and hold into them at FF, before any repair, bound the lead that the
+# macro tree may take.
+set macro_cells [get_cells -filter "ref_name =~ fake*"]
+set macro_inputs [get_pins -of_objects $macro_cells -filter "direction == input && !is_clock"]
+set macro_report $reports/cts_macro_paths.rpt
+report_checks -path_delay max -scenes slow -to $macro_inputs -format end -digits 1 > $macro_report
+report_checks -path_delay max -scenes slow -from $macro_cells -format end -digits 1 >> $macro_report
+report_checks -path_delay min -scenes fast -to $macro_inputs -format end -digits 1 >> $macro_report
 
 # REPAIR
 # Setup at SS and hold at FF, each corner's worst deciding. Every macro input carries a 50 ps hold check from

@@ -7,9 +7,7 @@ set timing_corners $corner_libraries
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $results/route_detail.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] modes.tcl]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

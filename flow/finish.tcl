@@ -7,8 +7,7 @@ set timing_corners $corner_libraries
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $results/routed.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] modes.tcl]
 source $platform_dir/setRC.tcl
 
 # FILL

@@ -212,6 +212,7 @@ proc put_slice {bank x orientation} {
   put $macros(data,$bank) $x $count_height $orientation
 }
 
+set tag_pockets {}
 for {set group 0} {$group < $group_count} {incr group} {
   if {$group < $left_groups} {
     set x [expr {$band_left + $group * $group_width}]
@@ -222,6 +223,7 @@ for {set group 0} {$group < $group_count} {incr group} {
   put_slice $first $x MY
   put_slice [expr {$first + 1}] [expr {$x + $slice_width + $pair_channel}] R0
   set x [expr {$x + $slice_pair_width}]
+  lappend tag_pockets [list $x [expr {$x + $tag_pair_width}]]
   put $macros(tag,$first) $x 0.0 MY
   put $macros(tag,[expr {$first + 1}]) $x [expr {$tag_height + $macro_stack_gap}] MY
   put $macros(tag,[expr {$first + 2}]) [expr {$x + $tag_width + $pair_channel}] 0.0 R0
@@ -272,9 +274,62 @@ foreach a $macro_boxes {
   block_gap [expr {$cy2 - $ay2}] $ax1 $ay2 $ax2 $cy2
 }
 
+# SOUTH WINDOW AND TAG POCKETS
+# The window between the slice groups carries only the clock, reset and scan pins, and each group has a pocket
+# above its tag stacks, which are lower than the slices. The slices beside them face away from them, so logic
+# placed there reached their pins across the macros on M6, the only horizontal layer over a macro. Hard
+# blockages up to the top of the band keep them empty, and that logic sits above the band, where the pin channels
+# open. The tag stacks' own channel opens into the pocket, so their wires climb it on vertical layers. A few rows
+# at the foot of the window stay, for the clock root and the port buffers: with none, the root stood 60 um from
+# the clock pin and the registers' insertion delay rose by 37 ps.
+set band_top 0.0
+foreach key [array names macros data,*] {
+  set band_top [expr {max($band_top, [microns [[$macros($key) getBBox] yMax]] - $core_y)}]
+}
+set tag_top [expr {2 * $tag_height + $macro_stack_gap}]
+set pockets [list [list {*}$south_window [expr {$window_root_rows * $row_height}]]]
+foreach pocket $tag_pockets {
+  lappend pockets [list {*}$pocket $tag_top]
+}
+
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo -row_min_width $narrow_channel
+
+# The row pieces in the pockets go, with their taps and end caps, since the detailed placer refuses fixed cells
+# under a hard blockage. Each blockage then ends on the top of the last row removed, so that the row above stays
+# whole.
+proc inside {box limits} {
+  lassign $limits x1 y1 x2 y2
+  return [expr {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2}]
+}
+set pocket_rows 0
+foreach pocket $pockets {
+  lassign $pocket left right bottom
+  set limits [list [expr {round(($core_x + $left) * $dbu)}] [expr {round(($core_y + $bottom) * $dbu)}] \
+    [expr {round(($core_x + $right) * $dbu)}] [expr {round(($core_y + $band_top) * $dbu)}]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell && [inside [$inst getBBox] $limits]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set rows 0
+  set bottom_row [lindex $limits 3]
+  set top_row [lindex $limits 1]
+  foreach row [$block getRows] {
+    if {[inside [$row getBBox] $limits]} {
+      set bottom_row [expr {min($bottom_row, [[$row getBBox] yMin])}]
+      set top_row [expr {max($top_row, [[$row getBBox] yMax])}]
+      odb::dbRow_destroy $row
+      incr rows
+    }
+  }
+  if {$rows == 0} {
+    error "floorplan: no row pieces in the pocket $left-$right um"
+  }
+  create_blockage -region [list [expr {$core_x + $left}] [microns $bottom_row] [expr {$core_x + $right}] [microns $top_row]]
+  incr pocket_rows $rows
+}
 
 # PORTS
 # Host on the west and relocation on the east, each between its column's lower and upper banks; segment streams
@@ -316,6 +371,8 @@ puts $report [format "utilization                %10.1f %%" [expr {100 * ($cell_
 puts $report [format "narrow channels blocked    %10d" $channel_count]
 puts $report [format "north windows              %.2f-%.2f, %.2f-%.2f um" {*}$north_window_in {*}$north_window_out]
 puts $report [format "south window               %.2f-%.2f um" {*}$south_window]
+puts $report [format "band top, tag top          %.2f, %.2f um" $band_top $tag_top]
+puts $report [format "pockets blocked            %10d, %d row pieces removed" [llength $pockets] $pocket_rows]
 close $report
 
 write_db $results/floorplan.odb

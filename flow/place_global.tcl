@@ -12,7 +12,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
 # Ports are placed already. The clock tree is still to come, so ports are timed against its estimated latency.
-global_placement -timing_driven -virtual_cts -skip_io -density $place_density -random_seed $place_seed
+# The placer swells cells where the global routes crowd, against the capacity that global routing will have.
+# -skip_io is left out, since it also turns off the timing and routability aims.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -timing_driven -virtual_cts -routability_driven -routability_target_rc_metric $routability_target -density $place_density -random_seed $place_seed
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $reports/place_global_slack.rpt

@@ -7,9 +7,7 @@ set timing_corners $corner_libraries
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $results/cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] modes.tcl]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -54,7 +52,10 @@ report_tns -digits 1 >> $reports/route_global_slack_first.rpt
 report_worst_slack -min -digits 1 >> $reports/route_global_slack_first.rpt
 
 # REPAIR
-# Setup at SS and hold at FF on the global routes, then the routes again for the cells that moved.
+# Setup at SS and hold at FF on the global routes, then the routes again for the nets that changed. A fresh
+# global route after the repair overflowed two gcell edges in the update crossbar where the first was clean, so
+# the repair runs inside an incremental session, which keeps the other routes.
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 set cells_before [llength [$block getInsts]]
@@ -64,7 +65,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 file delete $reports/route_global_congestion.rpt
-global_route -congestion_report_file $reports/route_global_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/route_global_congestion.rpt
 
 # OVERFLOW
 # Each gcell edge over its capacity is a violation in the congestion report, which the router writes only when

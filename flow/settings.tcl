@@ -16,6 +16,7 @@ set core_margin 2.16
 set column_channel 6.0
 set pair_channel 6.0
 set narrow_channel 14.0
+set window_root_rows 10
 set pin_margin 2.0
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
@@ -67,7 +68,10 @@ set cut_pitch_m6_m7 {0.34 0.08}
 set cut_pitch_m8_m9 0.114
 
 # PLACEMENT
-set place_density 0.70
+# A density target under the planned 0.7 and a routability aim under full capacity spread the update crossbar,
+# whose center overflowed M2 to M6 after the tree and hold repair.
+set place_density 0.60
+set routability_target 0.80
 set place_seed 1
 set setup_margin 50
 set improve_effort 2
@@ -90,11 +94,16 @@ set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 20
 set macro_clock_slew 40
 set macro_root_delay_cell BUFx2_ASAP7_75t_L
+set macro_lead_limit 28
 set cts_setup_margin 20
 set hold_margin 5
 
 # GLOBAL ROUTE
-set route_adjustments {M2 0.1 M3 0.1 M4 0.1 M5 0.0 M6 0.0 M7 0.0}
+# The horizontal layers keep the platform's reserve of a quarter. Each slice pair sends its 836 macro pins up out
+# of the south band through 22.7 um on M3 (in the channel), M5 and M7, where about 860 tracks are left beside
+# the straps. M5 and M7 therefore keep all their tracks and M3 gives up a tenth (implementation plan, section
+# Routing capacity).
+set route_adjustments {M2 0.25 M3 0.10 M4 0.25 M5 0.0 M6 0.25 M7 0.0}
 set route_setup_margin 10
 set macro_pin_keepout 0.06
 

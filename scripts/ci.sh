@@ -75,7 +75,9 @@ step netlist_latency_rate netlist_check netlist_latency_rate netlist_figures
 step early_ir make ir
 step power_sources power_sources_current
 step early_signoff make early
-step equivalence make eqcheck
+step equivalence make equivalence
+step views make views
+step handoff_sdc make check_views
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
