@@ -7,10 +7,10 @@ each of them to a cache of the map held in eight map banks, and keeps three deri
 commit: the unit valid bitmap, cached in eight bitmap banks with a miss log, the valid counts of all 1,024
 superblocks in eight count banks, and 32 victim buckets that sort superblocks by count.
 
-The block is one flat ASAP7 level, ``l2p``, with one clock ``clk``, about 82,000 cells and 42 SRAM macros. It has no
-hardened partition, so flat timing across a hierarchy has nothing to judge, and the static IR limit is not shared
-out between levels. The ports, packet encodings, registers, reset behaviour and ordering rules are given in the
-Lampeter-L2P interface specification and are not repeated here.
+The block is one flat ASAP7 level, ``l2p``, with one clock ``clk``, 42 SRAM macros and about 82,000 cells as
+planned. It has no hardened partition, so flat timing across a hierarchy has nothing to judge, and the static IR
+limit is not shared out between levels. The ports, packet encodings, registers, reset behaviour and ordering rules
+are given in the Lampeter-L2P interface specification and are not repeated here.
 
 Figures marked (estimate) rest on the typical-only SRAM models. Where a figure depends on a run that has not been
 made yet, we say so, and the measured value goes into the run table in runs/.
@@ -24,7 +24,7 @@ we set ``NUM_BANKS`` to 4, the lowest that the requirements accept, with 1.2 com
 banks then use 128x64 register files, so that they still cover every superblock. The first full synthesis (run R3)
 gave 100,408 cells, 22% over the plan, with the bitmap and count banks at two to three times their share. We kept
 ``NUM_BANKS`` at 8, because sign-off fits about 110,000 cells on this machine. The RTL that passes every bench run
-synthesizes to 107,388 cells (run R6), close to that capacity.
+(run R6) synthesizes close to that capacity, as the unit table below shows.
 
 The storage sizes follow from the address splits:
 
@@ -46,53 +46,92 @@ Units and cell budgets
      - Module
      - Macros
      - Cells (planned)
+     - Cells (R11)
    * - request lanes, host and relocation
      - ``l2p_lane`` x2
      -
      - 5,000
+     - 2,247
    * - request crossbar and center register
      - ``l2p_req_xbar``
      -
      - 5,000
+     - 1,114
    * - map banks
      - ``l2p_map_bank`` x8
      - two 256x34 each
      - 26,000
+     - 20,824
    * - response crossbar and center register
      - ``l2p_rsp_xbar``
      -
      - 3,000
+     - 3,033
    * - update crossbar and per-destination queues
      - ``l2p_upd_xbar``
      -
      - 18,000
+     - 28,092
    * - bitmap banks
      - ``l2p_bitmap_bank`` x8
      - 128x64 tag, 128x64 two-port data
      - 10,000
+     - 19,719
    * - count banks
      - ``l2p_count_bank`` x8
      - 64x64 two-port
      - 8,000
+     - 21,391
    * - victim buckets
      - ``l2p_victim``
      - two 256x64
      - 2,000
+     - 1,735
    * - segment streams in and out
      - ``l2p_seg_in``, ``l2p_seg_out``
      -
      - 4,000
+     - 5,420
    * - configuration, reset and sweep
      - ``l2p_cfg``, ``l2p_reset_ctrl``
      -
      - 1,000
+     - 53
+   * - top level and update path outside the units
+     - ``l2p``, ``l2p_update``
+     -
+     -
+     - 3,760
    * - total
      -
      -
      - 82,000
+     - 107,388
 
-The total is counted before scan insertion, the clock tree and hold repair. Every macro and the clock gate sit behind
-a wrapper. The footprints below are the LEF sizes.
+Both columns count cells before scan insertion, the clock tree and hold repair. The measured column is the
+synthesized netlist of run R11, which is R6's, with each macro counted as one cell as synthesis counts it. Synthesis
+flattens the design but keeps each instance's hierarchical path in its name, and ``scripts/unit_cells.py`` counts
+the instances by that path. Its counts equal synthesis's own unit report. Where the two columns differ by more than
+a third:
+
+- The lanes and X1 came out far below the plan. Each lane is a skid buffer, an 8-entry response queue and the port
+  registers, 565 flip-flops in the host lane. X1 holds 424 flip-flops of center registers and credit counters and
+  690 cells of decode, arbitration and credit logic.
+- The update crossbar measured 22,808 cells in run R3. Count slots of two operations and a spare bitmap place for
+  each map bank, which run R6 added so that every bench run passes, brought it to its present size. Its landing
+  queues and slots hold 1,042 flip-flops for each map bank.
+- A bitmap bank holds 631 flip-flops, of which the valid and dirty bits of its 128 lines take 256, each with a
+  128-way read and write selection, and its outbound FIFO 204.
+- A count bank takes a group of up to four operations a cycle (design review item DR3) and matches each against
+  the eight entries of its coalescing queue, with an adder on every entry, beside the count and bucket arithmetic.
+  Count bank 0 has 480 flip-flops and 2,193 other cells.
+- ``seg_out`` (4,601 cells) arbitrates over the eight bitmap bank queues, the count events and the entry events,
+  holds the entry event buffer and stages each 128-bit beat in three registers, 803 flip-flops in all.
+- ``l2p_cfg`` holds only the 5-bit bucket shift register, and ``l2p_reset_ctrl`` 12 flip-flops for the two reset
+  stages, the 8-bit sweep index and two flags.
+
+The top level and the update path's own logic outside its units had no line in the plan. Every macro and the
+clock gate sit behind a wrapper. The footprints below are the LEF sizes.
 
 .. list-table::
    :header-rows: 1
@@ -377,16 +416,18 @@ There is one clock, entering at the south edge. Sign-off adds 5% OCV derates on 
 Floorplan
 ---------
 
-The core is square and sized at 57% utilization, counting macros. At the planned size, with about 13,900 um2 of
-cells after scan insertion:
+The core is square and sized at 57% utilization, counting macros. The floorplan script computes it from the
+synthesized area, with each flip-flop at the size of its scan twin. We planned about 13,900 um2 of cells, about
+0.17 um2 a cell:
 
 - core area (13,900 + 14,414) / 0.57 = 49,670 um2,
 - side 223 um, and
 - macros 29% of the core.
 
-The floorplan script computes the outline from the synthesized area, and the outline is fixed at RTL freeze. In run
-R6 the cells with their scan twins take 18,714 um2, which gives a core of 241.11 um a side. The bands keep their
-depths and gain width.
+The synthesized netlist of run R6 measures 18,714 um2, the same 0.17 um2 a cell on 31% more cells than planned,
+which gives a core of 241.11 um a side. The outline is fixed at RTL freeze. The band sizes below are derived at the
+planned 223 um. At the measured size the bands keep their depths and gain width, and the Lampeter-L2P floorplan
+note derives them as built.
 
 RTL freeze
 ~~~~~~~~~~
@@ -457,7 +498,9 @@ The band sizes come from the LEF sizes:
 - Center: 223 - 42 - 63 = 118 um tall before margins.
 
 If every standard cell sat in the center, its density would be 13,900 / 20,700 = 67% before hold repair. Cells also
-fill the gaps in the bands and the 20 um above the tag stacks, but the center is where congestion shows first.
+fill the gaps in the bands, but the center is where congestion shows first. The south pin window and the pockets
+above the tag stacks stay empty under placement blockages, since the slices beside them face away and logic there
+would reach its pins across the macros on M6.
 
 Rows shorter than 14 um beside a macro get no tap cells, and a cell there could not meet the tap distance. Every such
 channel (the 6 um pin channels and the strips beside the column macros) therefore carries routing only, under a
@@ -501,6 +544,41 @@ relocation lane to the west column is the mirror case. The update crossbar regis
 a map bank also reaches a bitmap or count bank in two hops. Placed with ideal clocks, these hops meet setup in run
 R6, whose worst paths lie inside the count banks and the update crossbar. They have not been timed after clock tree
 or routing.
+
+Routing capacity
+----------------
+
+The global router takes a share of each layer's tracks off its capacity as a reserve for detailed routing. The
+platform takes a quarter on every layer. We keep that on the horizontal layers M2, M4 and M6. The vertical layers
+are set by the south band, where each slice pair sends the pins of its two register files up to the center.
+
+- A slice pair holds a data and a count register file on each side of its channel, 210 and 208 signal pins, so
+  836 wires leave the pair at the top of the band.
+- They leave within the pair's 22.72 um. M3 runs only in the 6 um channel, since the macros block M1 to M4, and
+  M5 and M7 run over the macros too.
+- Raw tracks in that width are 166 on M3 (0.036 um pitch), 473 on M5 (0.048 um) and 355 on M7 (0.064 um). The M5
+  straps of the macro grid and the core grid take about 55 of M5, and the M7 straps, two of 0.544 um every 5.4 um,
+  about 80 of M7, which leaves about 860.
+- The 836 wires need 97% of those, so M5 and M7 keep all their tracks, and M3 can give up at most 23 of its 166,
+  a seventh. We take a tenth on M3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Reserve
+   * - M2, M4, M6
+     - horizontal
+     - 0.25
+   * - M3
+     - vertical
+     - 0.10
+   * - M5, M7
+     - vertical
+     - 0
+
+The same reserves go to the placer, which swells cells where its estimate of the global routes crowds them.
 
 Port budgets
 ------------
@@ -611,9 +689,38 @@ Power grid and IR
 The south band holds 24 macros in 191 x 63 um, with about eight bump sites of each rail above it. We first sized
 its grid from 2 mW a macro, 48 mW in all. Counted as sign-off counts them, the band's macros draw about 170 mW
 (estimate, typical-only models), and the routed R9 layout dropped 2.75% on VDD. M7 straps at 5.4 um, M8 straps
-at 5 um and M9 straps 2.2 um wide serve it now. The early analysis at placement counts the macros the same way and
-scales the cells' power to the workload's share, and reads about half a point above sign-off. Its south-band
-budget of 1.5% is kept as a warning line only, since the early figure overstates the drop.
+at 5 um and M9 straps 2.2 um wide serve it now.
+
+The early analysis at placement (``make ir``) counts the macros as sign-off does. It scales the timer's cell power
+by 0.13, about the ratio of the cells' power in the workload on R9's layout to the timer's estimate on R9's
+placement. On R11 it reads above sign-off by a different amount on each rail (estimates, typical-only models):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Early, R11 placement
+     - Sign-off, R11 routed
+     - Offset (points)
+   * - VDD
+     - 2.14%
+     - 1.58%
+     - +0.56
+   * - VSS
+     - 1.62%
+     - 1.52%
+     - +0.10
+
+The stage stays a warning. It prints a line when the south band passes its budget of 1.5%, and that line fails no
+build, because:
+
+- the cell scale is fitted to one workload on one layout, and the offset differs by rail, so no one margin turns
+  the early figure into the sign-off figure,
+- the stage runs on the placed design, before the clock tree, the hold cells and routing, without the workload's own
+  instance powers,
+- on R11 the south band reads over 1.5%, while sign-off passes the 2% limit on the same design, so a failing stage
+  would stop a design that signs off, and
+- the limit is judged by sign-off on the routed layout with the workload's powers.
 
 Vt
 --

@@ -1,0 +1,191 @@
+Lampeter-L2P floorplan note
+===========================
+
+Lampeter-L2P is one flat ASAP7 block with 42 SRAM and register-file macros set in a ring around the crossbars.
+Every figure below is from the layout of run R11.
+
+.. image:: layout_routed.png
+   :width: 320
+
+The routed layout of R11, with M1 and M4 drawn. North is up.
+
+Bank ring
+---------
+
+Requests enter on the host lane in the middle of the west edge and on the relocation lane in the middle of the east
+edge, and meet at the request crossbar (X1) in the center. X1 sends each request to one of sixteen map halves, and
+the answer comes back through X2 to its lane. A commit then sends its bitmap and count operations through the update
+crossbar, also in the center, to the bitmap and count banks. The count banks pass bucket moves to the victim unit,
+and the outbound packets of every bank leave on ``seg_out`` at the north edge, beside ``seg_in``.
+
+Every map bank talks to both lanes and to all sixteen update banks, so no bank can stand next to all its partners.
+The ring puts each macro one channel away from the center, where the crossbars and their registers split every trip
+into two hops. The map banks take the west, north and east sides, next to the request and segment pins. The bitmap
+and count banks talk only to the center and to ``seg_out``, so they fill the south band, whose edge carries only the
+clock, reset and scan pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Macros
+     - Depth (um)
+   * - west column
+     - map banks 0 and 1, one stacked pair below and one above the host pin window
+     - 14.93
+   * - east column
+     - map banks 6 and 7, around the relocation pin window
+     - as the west
+   * - north band
+     - map banks 2 to 5 as four face-to-face pairs of their halves, and the victim pair in the middle
+     - 42
+   * - south band
+     - eight update slices (a bitmap data file over a count file) in face-to-face pairs, with the tag macros stacked
+       two high beside them, in two groups
+     - 61.6
+   * - center
+     - lanes, crossbars, center registers and update queues
+     - 137.5
+
+Sizes
+-----
+
+The core is square and holds the cells, with each flip-flop at the size of its scan twin, and the macros' LEF
+footprints at 57% utilization. The cells take 18,714 um2 and the macros 14,414 um2:
+
+- core area (18,714 + 14,414) / 0.57 = 58,119 um2, a side of 241.08 um, rounded up to 893 rows of 0.27 um, which
+  is 241.11 um,
+- die 241.11 + 2 x 2.16 = 245.43 um, with a margin of eight rows on each side,
+- columns of an 8.93 um map macro and its 6 um channel, 14.93 um, and bands 241.11 - 2 x 14.93 = 211.25 um wide
+  between them,
+- north band: four map pairs of 2 x 8.93 + 6 = 23.86 um and the victim pair of 2 x 16.72 + 6 = 39.44 um take
+  134.88 um, which leaves two segment windows of 38.2 um,
+- south band: a group of two slice pairs of 2 x 8.36 + 6 = 22.72 um around a pair of tag stacks of
+  2 x 16.72 + 6 = 39.44 um is 84.88 um wide, so the two groups leave 211.25 - 2 x 84.88 = 41.5 um for the south
+  window, and a slice is 28.0 + 33.6 = 61.6 um tall,
+- side windows: two stacked 42 um map macros at each end of a column leave about 73 um in the middle, and
+- center: 241.11 - 42 - 61.6 = 137.5 um tall.
+
+The routed design, with the clock tree, repair buffers and hold cells, fills 61.2% of the core.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Window
+   * - west
+     - host request and response
+     - 140
+     - M4, M6
+     - between the map pairs of banks 0 and 1
+   * - east
+     - relocation request and response
+     - 140
+     - M4, M6
+     - between the map pairs of banks 6 and 7
+   * - north
+     - ``seg_in`` and ``seg_out_tready``
+     - 131
+     - M5, M7
+     - between map bank 3 and the victim pair
+   * - north
+     - ``seg_out`` and ``seg_in_tready``
+     - 131
+     - M5, M7
+     - between the victim pair and map bank 4
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 51
+     - M5, M7
+     - between the two slice groups
+
+Pins keep 2 um from each end of their window. Each lane's request registers stand within 20 um of their pins, and
+its response registers 58 to 83 um inside, which their budgets allow.
+
+Channels and keep-outs
+----------------------
+
+Every macro has its signal pins on its left edge on M4 and obstructs M1 to M4. A channel of 6 um lies between the
+pin edges of each face-to-face pair and between each column and the bands. A map pair brings 158 signal pins into
+its channel. Each wire leaves its pin on M4 and turns onto a vertical layer to reach the center, and 6 um holds 125
+M5 tracks and 93 M7 tracks before the straps. R11 routed with no overflow and no router marker. Where no pins face
+each other, macros stand back to back.
+
+- Every gap under 14 um between two macros, or between a macro and the core edge, has rows too short for a tap
+  cell. Each is a hard placement blockage and carries wires only. The floorplan places 53 of them.
+- No cell sits in a channel, so the registers and hold cells that serve a macro stand outside it.
+- Stacked macros stand 0.096 um apart, two M4 pitches, so that the lower macro's wide M4 obstruction keeps its
+  spacing from the lowest pin of the upper one.
+- Rows keep 2 um from every macro, and a 60 nm M5 obstruction along each pin edge makes the router leave the pins on
+  M4.
+
+Macros face a channel or the center. West-column macros and the left macro of each band pair are mirrored (MY),
+east-column macros and the right macro of each pair are not (R0). No macro is turned by 90 degrees, so every pin
+stays on horizontal M4.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Basis
+   * - M1, M2
+     - along the rows
+     - 0.018
+     - 0.27
+     - one rail on every row boundary
+   * - M5
+     - vertical
+     - 0.12
+     - 2.7
+     - half the kit's pitch, since the drop collects at row ends beside macros, past the last strap
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - every 20 rows
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+     - one strap a rail for each M6 pitch, joining M6 to M8, which also runs horizontally
+   * - M8
+     - horizontal
+     - 1.5
+     - 5.0
+     - twice the straps of the first grid, since the south band's drop lay mostly on M8 and the rules cap M8 at
+       2 um wide
+   * - M9
+     - vertical
+     - 2.2
+     - 10.0
+     - two straps of a rail under each 16 um bump pad
+   * - M5 over macros
+     - vertical
+     - 0.12
+     - 2.16
+     - over the macros' M4 supply pins, with no halo, so that stacked macros keep their vias at the seam
+
+Rails that end beside a macro past their last M5 strap get a short strap of their own. The bumps stand at a 40 um
+pitch for each rail, with VSS offset by half a pitch in both directions.
+
+Clock
+-----
+
+The clock enters at the middle of the south edge, on M7 between the two slice groups. The register tree is built
+from BUFx12f with a skew bound of 20 ps. The macros hang on a tree of their own, balanced among the 42 macros with a
+slew bound of 40 ps, under a BUFx12f root with a BUFx2 ahead of it, both at the clock pin. The BUFx2 delays the
+whole macro tree so that the macros are clocked about 30 ps ahead of the registers, which gives every macro input
+margin against its 50 ps hold check. The Lampeter-L2P integration notes give the insertion delay and the lead that
+R11 reached.

@@ -1,0 +1,234 @@
+Lampeter-L2P integration notes
+==============================
+
+Lampeter-L2P is the map-update engine of the SSD controller, handed over as one flat ASAP7 block, ``l2p``, with one
+clock ``clk`` of 909 ps and 42 SRAM and register-file macros. Every result below names the run that made it, and the
+layout results are from run R11, which is signed off. Figures that rest on the kit's typical-only SRAM and
+register-file models are marked (estimate). The ports' function is given in the Lampeter-L2P interface
+specification and the floorplan in the Lampeter-L2P floorplan note.
+
+Ports and budgets
+-----------------
+
+Every port is synchronous to ``clk``. Every output comes from a flip-flop and every data input goes straight into
+one. The three response ready inputs (``host_rsp_ready``, ``rel_rsp_ready``, ``seg_out_tready``) each reach their
+output register's load enable through one mux level, within the inside budget below.
+
+The inside budget is the period less the outside delay and the 27 ps of setup uncertainty, 909 - 590 - 27 at the
+relocation port. The 5% derate and the capturing flip-flop's setup still come out of
+it. The host, relocation and segment budgets of the functional mode are the specification's limits. The others are
+ours and stand in the sign-off configuration beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Mode
+     - Outside in / out (ps)
+     - Inside in / out (ps)
+     - Reason
+   * - ``host_*``
+     - west
+     - ``func``
+     - 365 / 410
+     - 517 / 472
+     - The host interface launches and captures at its own registers after that much logic and wire.
+   * - ``rel_*``
+     - east
+     - ``func``
+     - 590 / 590
+     - 292 / 292
+     - The relocation engine drives and samples the port from unregistered arbitration logic beyond the flash
+       channels.
+   * - ``seg_*``
+     - north
+     - ``func``
+     - 455 / 455
+     - 427 / 427
+     - The DRAM-side DMA takes half the cycle on each stream.
+   * - ``rst_n``
+     - south
+     - ``func``
+     - 455 in
+     - 427 in
+     - It comes from a register of the controller's reset sequencer, and half the cycle is left to the route.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - ``func``
+     - 455 / 455
+     - 427 / 427
+     - They carry nothing in this mode but stay timed, so that their hold checks remain.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - ``shift``
+     - 2,000 / 2,000
+     - 2,973 / 2,973
+     - The tester launches ``scan_en`` and ``scan_in`` and strobes ``scan_out`` 2 ns from the clock edge.
+   * - all other ports
+     - as above
+     - ``shift``
+     - as in ``func``
+     - 4,383 to 4,608
+     - The functional budgets in picoseconds are kept, which the 5 ns shift cycle covers many times.
+
+Every port has a minimum delay of 0 in both modes, is driven by a BUFx2_ASAP7_75t_R and drives 5 fF. The worst
+setup path of the block runs from ``rel_req_data[40]`` into its lane register, +34.1 ps at SS (sign-off on R11).
+
+Clocking
+--------
+
+``clk`` enters on the south edge and is the only clock. Port budgets count from sign-off's mean clock arrival at
+the registers, not from the pin. The chip's tree must therefore clock the registers beyond each port one insertion
+delay of the block after ``clk`` reaches its pin. The records give these figures at SS only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS, ``func``
+     - Value
+     - From
+   * - late insertion delay over every register
+     - 295.2 to 324.1 ps, mean 311.6 ps, 28.9 ps of skew
+     - R11, ``make netlist_checks``, extracted
+   * - mean arrival at the 1,018 port registers
+     - 289.5 ps
+     - sign-off on R11
+   * - port registers' distance from that mean
+     - at most 9.8 ps, against sign-off's 45.5 ps (5% of the period)
+     - sign-off on R11
+   * - macros ahead of the registers' mean
+     - 36.8 ps, planned about 30 ps (20 to 40)
+     - R11, ``make netlist_checks``
+
+Every macro input has a 50 ps hold check from the typical-only Liberty, so the macros hang on a tree of their own
+and are clocked ahead of the registers around them. Clock gates (ICGx1 behind ``l2p_clock_gate``) are forced open
+while the internal reset is asserted, and their test enable is ``scan_en``. Sign-off times setup with 27 ps of
+uncertainty and hold with 8 ps, with 5% OCV derates on cells and nets and 10% on the macros.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It passes two register stages and then resets every flip-flop
+synchronously, so the clock must run while it is low. It must stay low for at least four rising edges. The ready
+and valid outputs fall after the second edge at which ``rst_n`` is low, a clearing sweep of 256 cycles follows the
+release, and the request readies rise within 264 edges of the first edge at which ``rst_n`` is high. Requests
+in flight are discarded without a response. The interface specification's section Reset gives the cycle-by-cycle
+behaviour.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Use
+   * - ``scan_en``
+     - 1
+     - high to shift, low in functional use and for capture
+   * - ``scan_in``
+     - 24
+     - chain k starts at ``scan_in[k]``
+   * - ``scan_out``
+     - 24
+     - chain k ends at ``scan_out[k]``
+
+Every flip-flop is a scan flip-flop. In R11 the layout stitched them by location into 24 chains of 1,215 or 1,216
+after global placement. The ``shift`` mode shifts at 200 MHz (5 ns). ``scan_en`` is timed like data in that
+mode, since it changes between shift and capture, and it reaches every scan enable and clock gate through a buffer
+tree of its own. Its worst setup slack at SS is +563.0 ps (sign-off on R11). The ``func`` mode holds ``scan_en`` at
+0, so a capture cycle is timed as functional. The RTL ties ``scan_out`` low until the chains are stitched, and
+equivalence with the RTL is proved with ``scan_en`` at 0. A shift simulation through every chain of the routed
+netlist covers the chains themselves (R11, ``make netlist_checks``).
+
+Power
+-----
+
+- One domain with the rails VDD and VSS at 0.7 V. The supply pins are the M9 straps of the grid.
+- M8 and M9 carry the grid's mesh and no signal. The straps and their pitches are given in the floorplan note.
+- We assumed bumps at a 40 um pitch for each rail, VDD at (20 + 40i, 20 + 40j) um and VSS at (40i, 40j) um from
+  the die's lower left corner, each a 16 um pad on the M9 straps under it. The sign-off configuration lists their
+  points on M9.
+- The specification allows 2% static drop on each rail, counting 2 mW added to each macro. The block is one level
+  and takes the whole 2%, counted from the bump pads down. Any drop above the pads, in the package or in a grid of
+  the chip's own, is the chip's and adds to it.
+- Sign-off on R11 gives 1.58% (11.1 mV) on VDD and 1.52% (10.6 mV) on VSS, at 284.8 mW on the workload run at TT,
+  of which the macros draw 261.1 mW with their 2 mW added (estimate).
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use
+   * - M1 to M7
+     - signals, the specification's limit, with routing on M2 to M7 and the clock tree on M4 to M7
+   * - M4 and M6, M5 and M7
+     - pins on the west and east edges, and on the north and south edges
+   * - M1 to M4
+     - obstructed by every macro
+   * - M8 and M9
+     - power only
+
+Sign-off on R11 found no net above M7. The block uses every layer up to M9, and we assumed that no chip signal
+crosses it.
+
+What the integrator supplies
+----------------------------
+
+- Layouts of the five macro masters. The kit has none, so the GDS holds fakeram7_256x34 (16), fakeram7_128x64 (8),
+  fakeregfile_128x64 (8), fakeregfile_64x64 (8) and fakeram_256x64 (2) as empty cells of those names. Sign-off's LVS
+  traced the metal to the macros' LEF pins only, and the kit has no LVS deck, so no device was extracted.
+- Liberty views of the macros at SS and FF, with their power. The kit gives a typical view only, which our timing
+  derates by 10%, so every slack through a macro pin, every power figure and both drop figures are estimates and
+  must be confirmed with the real views.
+- DRC and antenna checks with the macros in place. The kit has no antenna rules, and sign-off ran the DRC deck on a
+  sample of windows, as its record "Sign-off of R11" says.
+- A clock, bumps, reset and ``scan_en`` as described above.
+
+Hand-off views
+--------------
+
+We build the hand-off views with ``make views`` from the final routed database, without running the flow again.
+The views land in ``build/views`` and are never committed.
+
+- The GDS, the routed database, its DEF and the routed netlist are the flow's own files, copied.
+- The router extracts the routed wires once, with the platform's RC rules and via resistances, into one SPEF. The
+  kit has one set of rules, and sign-off extracts that set at SS, FF and TT alike, so one SPEF serves each corner.
+- For each mode a layout session loads the database with the SS and FF Liberty and the SPEF, reads the project
+  SDC with the clock tree built, and writes the constraints out. Every port delay then stands against the clock pin
+  of one register near the mean clock arrival, at both corners. Library names and derates on macros that the block
+  does not hold are left out, so the file holds SDC commands only and sources nothing.
+- ``make check_views`` reads each hand-off SDC alone in OpenSTA with the views' netlist, SPEF and SS Liberty. It
+  fails on a command outside SDC, a machine path, a name not found or an input without a delay.
+- The abstract LEF comes from write_abstract_lef, with the pins at the edge and every layer in use blocked over the
+  die.
+- Each Liberty model comes from write_timing_model in a session of its own, with only its corner's Liberty loaded,
+  the SPEF read, and the func SDC without its driving cells, whose delay on the clock port would otherwise enter
+  every arc. The models cover func only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Path in ``build/views``
+   * - GDS, macros as empty cells
+     - ``l2p.gds``
+   * - routed database
+     - ``l2p.odb``
+   * - routed DEF
+     - ``l2p.def``
+   * - routed netlist
+     - ``l2p.v``
+   * - abstract LEF
+     - ``l2p.lef``
+   * - SPEF for SS, FF and TT
+     - ``l2p.spef``
+   * - SDC, func and shift
+     - ``l2p_func.sdc``, ``l2p_shift.sdc``
+   * - Liberty model, func, SS and FF
+     - ``l2p_SS.lib``, ``l2p_FF.lib``
