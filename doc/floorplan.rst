@@ -2,12 +2,12 @@ Lampeter-L2P floorplan note
 ===========================
 
 Lampeter-L2P is one flat ASAP7 block with 42 SRAM and register-file macros set in a ring around the crossbars.
-Every figure below is from the layout of run R11.
+Every figure below is from the layout of run R12.
 
 .. image:: layout_routed.png
    :width: 320
 
-The routed layout of R11, with M1 and M4 drawn. North is up.
+The routed layout of R12, with M1 and M4 drawn. North is up.
 
 Bank ring
 ---------
@@ -66,7 +66,7 @@ footprints at 57% utilization. The cells take 18,714 um2 and the macros 14,414 u
 - side windows: two stacked 42 um map macros at each end of a column leave about 73 um in the middle, and
 - center: 241.11 - 42 - 61.6 = 137.5 um tall.
 
-The routed design, with the clock tree, repair buffers and hold cells, fills 61.2% of the core.
+The routed design, with the clock tree, repair buffers and hold cells, fills 61.3% of the core.
 
 Pins
 ----
@@ -90,13 +90,13 @@ Pins
      - M4, M6
      - between the map pairs of banks 6 and 7
    * - north
-     - ``seg_in`` and ``seg_out_tready``
-     - 131
+     - ``seg_in`` with ``seg_in_tready``, and ``seg_out_tready``
+     - 132
      - M5, M7
      - between map bank 3 and the victim pair
    * - north
-     - ``seg_out`` and ``seg_in_tready``
-     - 131
+     - ``seg_out_tdata``, ``seg_out_tvalid``, ``seg_out_tlast``
+     - 130
      - M5, M7
      - between the victim pair and map bank 4
    * - south
@@ -105,8 +105,24 @@ Pins
      - M5, M7
      - between the two slice groups
 
-Pins keep 2 um from each end of their window. Each lane's request registers stand within 20 um of their pins, and
-its response registers 58 to 83 um inside, which their budgets allow.
+Pins keep 2 um from each end of their window. We measured on the final database how far each lane's registers stand
+from their pins, as x plus y from the pin's center to the cell's center. The request registers are the two entries
+of the skid buffer behind each data and valid input, and the response registers drive the data and valid outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Request registers (um)
+     - Response registers (um)
+   * - host
+     - 3 to 38
+     - 5 to 21, and two at 43 and 59
+   * - relocation
+     - 6 to 19
+     - 3 to 12
+
+The relocation lane, which has the least of the cycle inside the block, keeps its registers nearest its pins.
 
 Channels and keep-outs
 ----------------------
@@ -114,12 +130,17 @@ Channels and keep-outs
 Every macro has its signal pins on its left edge on M4 and obstructs M1 to M4. A channel of 6 um lies between the
 pin edges of each face-to-face pair and between each column and the bands. A map pair brings 158 signal pins into
 its channel. Each wire leaves its pin on M4 and turns onto a vertical layer to reach the center, and 6 um holds 125
-M5 tracks and 93 M7 tracks before the straps. R11 routed with no overflow and no router marker. Where no pins face
-each other, macros stand back to back.
+M5 tracks and 93 M7 tracks before the straps. A slice pair in the south band brings 836 signal pins into its channel,
+which is why M5 and M7 keep all their tracks in global routing. R12 routed with no overflow and no router marker.
+Where no pins face each other, macros stand back to back.
 
 - Every gap under 14 um between two macros, or between a macro and the core edge, has rows too short for a tap
   cell. Each is a hard placement blockage and carries wires only. The floorplan places 53 of them.
 - No cell sits in a channel, so the registers and hold cells that serve a macro stand outside it.
+- The south pin window, but for ten rows at its foot, and the pockets above the two tag stacks, 18.3 um lower than
+  the slices beside them, have no rows, and three hard blockages cover them up to the top of the band. The slices
+  beside them face away, so logic placed there would reach its pins across the macros on M6. The foot of the window
+  holds the clock root and the port buffers.
 - Stacked macros stand 0.096 um apart, two M4 pitches, so that the lower macro's wide M4 obstruction keeps its
   spacing from the lowest pin of the upper one.
 - Rows keep 2 um from every macro, and a 60 nm M5 obstruction along each pin edge makes the router leave the pins on
@@ -185,7 +206,8 @@ Clock
 
 The clock enters at the middle of the south edge, on M7 between the two slice groups. The register tree is built
 from BUFx12f with a skew bound of 20 ps. The macros hang on a tree of their own, balanced among the 42 macros with a
-slew bound of 40 ps, under a BUFx12f root with a BUFx2 ahead of it, both at the clock pin. The BUFx2 delays the
-whole macro tree so that the macros are clocked about 30 ps ahead of the registers, which gives every macro input
-margin against its 50 ps hold check. The Lampeter-L2P integration notes give the insertion delay and the lead that
-R11 reached.
+slew bound of 40 ps, under a BUFx12f root with a chain of BUFx2 ahead of it, all at the clock pin. The chain delays the
+whole macro tree, and the clock-tree stage lengthens it one buffer at a time until the macros lead the registers by
+at most 28 ps at SS, so that they are clocked about 30 ps ahead once routed. The lead gives the macro inputs
+margin against their 50 ps hold check. The Lampeter-L2P integration notes give the insertion delay and the lead that
+R12 reached.

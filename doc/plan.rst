@@ -671,8 +671,78 @@ register-to-macro paths at FF are about 30 ps short of it (estimate).
      - 3,724
 
 The budget is 5 x 3,724 = 18,620 delay cells at most. At 0.058 um2 for HB1xp67, the smallest delay cell, that is
-about 1,090 um2, 2.2 points of utilization. The number of hold cells is taken from the first routed run. No run has
-been routed yet, and hold at FF has not been analysed. Placed at SS with ideal clocks, run R6 meets hold by 12.1 ps.
+about 1,090 um2, 2.2 points of utilization.
+
+Macro clock lead
+~~~~~~~~~~~~~~~~
+
+The lead that the macros need differs by corner, and by more than the tree can give. We read it off R12's
+clock-tree stage, before any repair, with the macros 17.4 ps ahead of the registers at SS and 11.9 ps at FF
+(``make hold_cells`` and ``cts_macro_paths.rpt`` of that run, estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro paths before repair
+     - Worst slack
+     - Lead that would meet it unrepaired
+   * - setup into the macros at SS
+     - -31.1 ps, a count register file's read address
+     - none, since the lead only takes from these paths
+   * - setup out of the macros at SS
+     - +17.7 ps, a read-modify-write of a count register file
+     - any lead down to -17.7 ps
+   * - hold into the macros at FF
+     - -22.3 ps, a map macro's write data
+     - 34.2 ps or more at FF
+
+The macro tree's delay scales from FF to SS by about 1.5 against the register tree, so 34 ps at FF is about
+50 ps at SS. That costs the paths into the macros 33 ps more of setup at SS, on top of the 31 ps that repair
+already recovers, while the repair of hold costs only delay cells. So no lead meets both corners without repair,
+and the plan's 30 ps is kept as the compromise. The clock-tree stage now adds buffers ahead of the macro root
+until the lead at SS is within 28 ps, because the lead on the extracted layout comes out about 10 ps above the
+stage's estimate. R12's routed lead is 26.0 ps at SS. The hold cells at the macro inputs are the price of that
+choice.
+
+Hold cells
+~~~~~~~~~~
+
+``make hold_cells`` classifies each hold cell by the stage that added it and by the endpoint it serves, tracing
+forward through buffers and inverters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint class
+     - R11
+     - R12
+   * - scan input of a flip-flop
+     - 12,053
+     - 2,615
+   * - data input of a flip-flop
+     - 1,783
+     - 3,656
+   * - SRAM or register-file input
+     - 516
+     - 1,795
+   * - gate input, other
+     - 290
+     - 617
+   * - all
+     - 14,642
+     - 8,683
+
+- In R11 most hold cells served scan hops between two branches of the clock tree, often behind different clock
+  gates, where the clock-to-output delay alone could not cover the skew at FF. The chains were stitched by
+  location before the tree existed. The clock-tree stage now stitches each chain again by clock leaf, leaves in
+  bins of 4 ps of FF arrival from late to early and nearest first within a bin. Hops between leaves fell from
+  19,033 to 3,666 and the chains grew from 43.7 to 67.5 mm of wire (R12).
+- The macro inputs gained cells because the routed lead at SS fell from 36.8 ps (R11) to 26.0 ps when it was
+  centred, and the lead at FF with it.
+- Flow timing now has the modes of sign-off, func at SS and FF and shift at FF. The SI pins of the scan
+  flip-flops carry a hold check in func too, since the cell's check has no condition on SE, so leaving scan_en
+  free had added no hold work of its own.
+
 
 Power grid and IR
 -----------------

@@ -21,13 +21,15 @@ R8      R6                          GDS              +27.4      0.0         +6.5
 R9      R6                          GDS              +35.4      0.0         +5.0      route 0                    0         35,461
 R10     R6                          GDS              +28.6      0.0         +6.6      route 0                    0         35,713
 R11     R6                          GDS              +34.0      0.0         +7.1      route 0                    0         35,604
+R12     R6                          GDS              +25.4      0.0         +7.4      route 0                    0         35,638
 ======  ==========================  ===============  =========  ==========  ========  =========================  ========  ============
 
 Overflow is the global placer's final density overflow up to R6, and from R8 the global router's gcell edges
 over capacity. DRC is the router's marker count. For R5 a trial global route, outside the flow, ended with no
 overflow. Area is the cell, tap and macro area after placement (58% of the core in R5).
 
-R1 to R6 are recorded below. R7 to R11 each have a record of their own in this folder, under the run's name.
+R1 to R6 are recorded below. R7 to R12 each have a record of their own in this folder, under the run's name,
+and R12's record holds its trials, the failed ones too.
 The whole sign-off run on R11, which passed, has its own record with the report's lines. ``runs/signoff.csv``
 holds that run's main figures. ``signoff run signoff/l2p.toml --record`` wrote it, and the ``record`` check of
 later runs compares against it.
