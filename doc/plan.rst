@@ -739,6 +739,16 @@ forward through buffers and inverters.
   19,033 to 3,666 and the chains grew from 43.7 to 67.5 mm of wire (R12).
 - The macro inputs gained cells because the routed lead at SS fell from 36.8 ps (R11) to 26.0 ps when it was
   centred, and the lead at FF with it.
+- The data inputs of flip-flops are now the largest class, and we leave them. Their cells pay for on-chip
+  variation, not skew or short logic. The 5% derates on about 190 ps of clock path at FF spread each register's
+  arrival by about 28 ps, and registers behind different clock gates share only the top of the tree, so the
+  reconvergence credit gives back 7.5 to 14 ps. The median real skew of these paths is 0.3 ps, and with equal clocks
+  none of the 2,204 flip-flop endpoints would need a cell. Port inputs take 1,288 of the 3,656 cells, 3 to 4 an
+  endpoint, since their zero minimum delay launches at the reference register's early arrival against a late
+  capture, with no credit back. Shorter gated branches or lower clock derates would cut them, and neither is ours
+  to change at this point.
+- The flip-flop paths carry more delay than hold needs, a median of about 23 ps of slack against the 5 ps margin.
+  We have not found why the repair pads them so far.
 - Flow timing now has the modes of sign-off, func at SS and FF and shift at FF. The SI pins of the scan
   flip-flops carry a hold check in func too, since the cell's check has no condition on SE, so leaving scan_en
   free had added no hold work of its own.

@@ -143,7 +143,13 @@ the flow's +30.4 ps and +8.9 ps. Its goals check could not judge with the other 
 Left open
 ---------
 
-- The data inputs of flip-flops are now the largest class of hold cells, and we have not fixed their cause.
+- The data inputs of flip-flops are now the largest class of hold cells (3,656 on 2,582 endpoints). Timed on
+  R12's routed database at FF, their paths have a median real skew of 0.3 ps, but the clock derates on the
+  unshared part of the tree leave about 19 ps of hold skew between registers behind different clock gates, and 27
+  to 30 ps from the input ports. We have not fixed that cause, and the implementation plan, section Hold cells,
+  says why.
+- Those cells leave a median of about 23 ps of hold slack against the flow's 5 ps margin, and we have not found why
+  the repair pads so far.
 - The setup margin fell by 8.6 ps. R12's worst paths run inside count bank 2 and from ``rel_rsp_ready`` into the
   relocation lane's response register. We have not traced why they lost slack.
 - The registers' insertion delay at SS rose by about 25 ps with the clock root's new place. The port budgets count
