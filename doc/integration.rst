@@ -3,8 +3,7 @@ Lampeter-L2P integration notes
 
 Lampeter-L2P is the map-update engine of the SSD controller, handed over as one flat ASAP7 block, ``l2p``, with one
 clock ``clk`` of 909 ps and 42 SRAM and register-file macros. Every result below names the run that made it. The
-layout is that of run R12, and the figures of our own flow and checks are R12's. R12 is not yet signed off, so each
-figure of sign-off is from the sign-off on R11, the layout before it, and says so. Figures that rest on the kit's
+layout is that of run R12, and its figures of sign-off come from the release run on R12, which passed. Figures that rest on the kit's
 typical-only SRAM and register-file models are marked (estimate). The ports' function is given in the Lampeter-L2P
 interface specification and the floorplan in the Lampeter-L2P floorplan note.
 
@@ -74,8 +73,8 @@ ours and stand in the sign-off configuration beside them.
      - The functional budgets in picoseconds are kept, which the 5 ns shift cycle covers many times.
 
 Every port has a minimum delay of 0 in both modes, is driven by a BUFx2_ASAP7_75t_R and drives 5 fF. In the
-sign-off on R11 the worst setup path of the block ran from ``rel_req_data[40]`` into its lane register, with a
-slack of +34.1 ps at SS.
+sign-off on R12 the worst setup path of the block ran from ``rel_rsp_ready`` into the relocation lane's response
+register, with a slack of +31.7 ps at SS.
 
 Clocking
 --------
@@ -93,12 +92,12 @@ delay of the block after ``clk`` reaches its pin. The records give these figures
    * - late insertion delay over every register
      - 326.6 to 349.1 ps, mean 336.7 ps, 22.6 ps of skew
      - R12, ``make netlist_checks``, extracted
-   * - mean arrival at the 1,018 port registers
-     - 289.5 ps
-     - sign-off on R11
+   * - mean arrival at the 1,016 port registers at SS
+     - 310.7 ps
+     - sign-off on R12
    * - port registers' distance from that mean
-     - at most 9.8 ps, against sign-off's 45.5 ps (5% of the period)
-     - sign-off on R11
+     - at most 7.8 ps, against sign-off's 45.5 ps (5% of the period)
+     - sign-off on R12
    * - macros ahead of the registers' mean
      - 26.0 ps, planned about 30 ps (20 to 40)
      - R12, ``make netlist_checks``, extracted
@@ -141,7 +140,7 @@ Every flip-flop is a scan flip-flop. In R12 the layout shares them out by locati
 1,216 after global placement, and after the clock tree stitches each chain again by clock leaf, from late to early
 arrival, so that few hops join two branches of the tree. The ``shift`` mode shifts at 200 MHz (5 ns). ``scan_en``
 is timed like data in that mode, since it changes between shift and capture, and it reaches every scan enable and
-clock gate through a buffer tree of its own. Its worst setup slack at SS was +563.0 ps in the sign-off on R11. The
+clock gate through a buffer tree of its own. Its worst setup slack at SS was +1,614.7 ps in the sign-off on R12. The
 ``func`` mode holds ``scan_en`` at 0, so a capture cycle is timed as functional. The RTL ties ``scan_out`` low until
 the chains are stitched, and equivalence with the RTL is proved with ``scan_en`` at 0. A shift simulation through
 every chain of the routed netlist covers the chains themselves (R12, ``make netlist_checks``).
@@ -157,7 +156,7 @@ Power
 - The specification allows 2% static drop on each rail, counting 2 mW added to each macro. The block is one level
   and takes the whole 2%, counted from the bump pads down. Any drop above the pads, in the package or in a grid of
   the chip's own, is the chip's and adds to it.
-- Sign-off on R11 gave 1.58% (11.1 mV) on VDD and 1.52% (10.6 mV) on VSS, at 284.8 mW on the workload run at TT,
+- Sign-off on R12 gave 1.58% (11.1 mV) on VDD and 1.52% (10.6 mV) on VSS, at 285.8 mW on the workload run at TT,
   of which the macros draw 261.1 mW with their 2 mW added (estimate).
 
 Layers
@@ -177,7 +176,7 @@ Layers
    * - M8 and M9
      - power only
 
-Sign-off on R11 found no net above M7. The block uses every layer up to M9, and we assumed that no chip signal
+Sign-off on R12 found no net above M7. The block uses every layer up to M9, and we assumed that no chip signal
 crosses it.
 
 What the integrator supplies
@@ -185,13 +184,13 @@ What the integrator supplies
 
 - Layouts of the five macro masters. The kit has none, so the GDS holds fakeram7_256x34 (16), fakeram7_128x64 (8),
   fakeregfile_128x64 (8), fakeregfile_64x64 (8) and fakeram_256x64 (2) as empty cells of those names. In the
-  sign-off on R11 LVS traced the metal to the macros' LEF pins only, and the kit has no LVS deck, so no device was
+  sign-off on R12 LVS traced the metal to the macros' LEF pins only, and the kit has no LVS deck, so no device was
   extracted.
 - Liberty views of the macros at SS and FF, with their power. The kit gives a typical view only, which our timing
   derates by 10%, so every slack through a macro pin, every power figure and both drop figures are estimates and
   must be confirmed with the real views.
-- DRC and antenna checks with the macros in place. The kit has no antenna rules, and the sign-off on R11 ran the DRC
-  deck on a sample of windows, as its record "Sign-off of R11" says.
+- DRC and antenna checks with the macros in place. The kit has no antenna rules, and the sign-off on R12 ran the DRC
+  deck on a sample of windows, as its record "Sign-off and release of R12" says.
 - A clock, bumps, reset and ``scan_en`` as described above.
 
 Hand-off views

@@ -44,19 +44,19 @@ slice pair sends 836 macro pins through 22.7 um at the top of the band, where M3
 beside the straps. The reserves on those layers follow from that count, as the implementation plan derives in
 section Routing capacity.
 
-=====================================================  ======================  ======================
-trial                                                  edges after first route edges after repair
-=====================================================  ======================  ======================
-window blocked, platform's 0.25, placement as R11      832                     908
-placement timing- and routability-driven               330                     318
-density 0.70, routability aim 0.85                     235                     189
-density 0.60, routability aim 0.85                     138                     154
-tag pockets blocked                                    94                      134
-M3 at 0.10, M5 and M7 at 0                             4                       5
-routability aim 0.80                                   0                       2
-density 0.55 instead of aim 0.80                       4                       4
-repair inside an incremental global route (R12)        0                       0
-=====================================================  ======================  ======================
+=====================================================  =========================  ======================
+trial                                                  edges after first route    edges after repair
+=====================================================  =========================  ======================
+window blocked, platform's 0.25, placement as R11      832                        908
+placement timing- and routability-driven               330                        318
+density 0.70, routability aim 0.85                     235                        189
+density 0.60, routability aim 0.85                     138                        154
+tag pockets blocked                                    94                         134
+M3 at 0.10, M5 and M7 at 0                             4                          5
+routability aim 0.80                                   0                          2
+density 0.55 instead of aim 0.80                       4                          4
+repair inside an incremental global route (R12)        0                          0
+=====================================================  =========================  ======================
 
 The fresh global route after repair left two edges in the update crossbar where the first route was clean. Run
 inside an incremental session, the repair keeps the other routes and ended with none. More rip-up rounds

@@ -30,9 +30,11 @@ overflow. Area is the cell, tap and macro area after placement (58% of the core 
 
 R1 to R6 are recorded below. R7 to R12 each have a record of their own in this folder, under the run's name,
 and R12's record holds its trials, the failed ones too.
-The whole sign-off run on R11, which passed, has its own record with the report's lines. ``runs/signoff.csv``
-holds that run's main figures. ``signoff run signoff/l2p.toml --record`` wrote it, and the ``record`` check of
-later runs compares against it.
+The whole sign-off runs on R11 and on R12 each have their own record with the report's lines. ``runs/signoff.csv``
+holds the main figures that the ``record`` check of later runs compares against. R11's whole run with ``--record``
+wrote it. For R12, ``signoff run --only placement,routing,slack,power --record`` renewed the eight figures of those
+checks, since a release run may not record, and the other seven, from synthesis, the bench, the outline and the
+exceptions, stand from R11's run on the same RTL and outline.
 
 R1, flow bring-up and the power grid
 ------------------------------------
