@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
 # Each step runs even after a failure, so one landing shows every miss. A step that fails passes only when
-# signoff/pending lists its key.
+# tb/pending, the one list of open items, lists its key.
 set -u
 cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
-pending_keys=$(awk '!/^#/ && NF {print $1}' signoff/pending 2>/dev/null)
+pending_keys=$(awk '!/^#/ && NF {print $1}' tb/pending)
 
 step() {
   local key=$1
@@ -16,7 +16,7 @@ step() {
     echo "=== $key: pass"
     passed=$((passed + 1))
   elif grep -qx -- "$key" <<<"$pending_keys"; then
-    echo "=== $key: fails, listed in signoff/pending"
+    echo "=== $key: fails, listed in tb/pending"
     passed=$((passed + 1))
   else
     echo "=== $key: FAIL"
