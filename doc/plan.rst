@@ -436,6 +436,31 @@ The RTL is frozen at commit 966b946, the last that changed ``rtl/``. The routed 
 whole sign-off run on R11, which passed, asked for no RTL change. From now on an RTL change needs a reason from a
 report, a review or a failing test. The outline is frozen with it.
 
+The changes since the freeze are listed below. Neither changes the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The 24 assertions of ``l2p_bitmap_bank``, ``l2p_count_bank``, ``l2p_upd_xbar``, ``l2p_update``,
+       ``l2p_victim``, ``l2p_seg_in`` and ``l2p_seg_out`` are disabled while ``reset`` is not a known 0
+       (``disable iff (reset !== 1'b0)``), as those of the request and response crossbars, the lanes and the map
+       banks already were.
+     - In the four-state simulator every bench run printed ``BENCH PASS`` and still exited with status 1. The run
+       ``+test=latency`` reported 106 lines ``concurrent assertion failed`` at the first clock edge (455 ps), where
+       the internal reset is still unknown and ``disable iff (reset)`` does not hold the checks off. After the change
+       eleven of the twelve runs exit 0 with no assertion message.
+   * - Comments in ``l2p_lane``, ``l2p_seg_in`` and ``l2p_seg_out`` that explained reading the port inputs only in
+       clocked blocks by the simulator's late update of ports driven from a class task are removed. The code stays
+       as it is.
+     - The testbench now applies its inputs from module code at the falling edge, so that explanation no longer
+       holds.
+
+The run ``+test=reset`` still exits with status 1 in the four-state simulator. It starts from an unknown state with
+``rst_n`` high, so the internal reset is a known 0 for 12 edges while the registers are still X, and the
+assertions fail on that state until the first reset. Its bench verdict is ``BENCH PASS``.
+
 .. list-table::
    :header-rows: 1
 

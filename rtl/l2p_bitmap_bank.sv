@@ -438,9 +438,9 @@ module l2p_bitmap_bank
   assign idle = (op_count == 2'd0) & !t_valid;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) !(op_valid && (op_count == 2'(OP_DEPTH))));
-  assert property (@(posedge clk) disable iff (reset) !(push && (fifo_count == (POINTER_BITS + 1)'(FIFO_DEPTH))));
-  assert property (@(posedge clk) disable iff (reset) (POINTER_BITS + 1)'(out_pop) <= fifo_count);
-  assert property (@(posedge clk) disable iff (reset) !(sweep_active && (op_valid || line_valid || t_valid)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(op_valid && (op_count == 2'(OP_DEPTH))));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && (fifo_count == (POINTER_BITS + 1)'(FIFO_DEPTH))));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (POINTER_BITS + 1)'(out_pop) <= fifo_count);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(sweep_active && (op_valid || line_valid || t_valid)));
 
 endmodule

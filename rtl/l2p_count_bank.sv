@@ -564,10 +564,10 @@ module l2p_count_bank
   assign idle = (group_count == 3'd0) & !(|entry_valid) & !(r_valid & !r_query) & !w_valid & !push_move & (move_count == 2'd0);
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) !(group_valid && (group_count == 3'(GROUP_DEPTH))));
-  assert property (@(posedge clk) disable iff (reset) !(push_move && (move_count == 2'(MOVE_DEPTH))));
-  assert property (@(posedge clk) disable iff (reset) !(push_event && (event_count == 2'(EVENT_DEPTH))));
-  assert property (@(posedge clk) disable iff (reset) !(sweep_active && (r_valid || w_valid || group_valid)));
-  assert property (@(posedge clk) disable iff (reset) !(event_strip && event_advance));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(group_valid && (group_count == 3'(GROUP_DEPTH))));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push_move && (move_count == 2'(MOVE_DEPTH))));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push_event && (event_count == 2'(EVENT_DEPTH))));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(sweep_active && (r_valid || w_valid || group_valid)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(event_strip && event_advance));
 
 endmodule

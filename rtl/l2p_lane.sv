@@ -32,10 +32,8 @@ module l2p_lane (
   // SKID BUFFER
   // The head register feeds X1 directly. A request goes straight into the head when it is free and nothing waits
   // in the spare register, else into the spare register.
-  // When the bench drives a port from a class task, the simulator updates a net that mixes that port with a register
-  // output only at the next clock edge, one cycle late. So req_valid and rsp_ready are read inside the register
-  // processes alone, and the data clock gates open on the registered ready. A data register that opens without a
-  // transfer takes data that its valid bit never covers.
+  // The data clock gates open on the registered ready. A data register that opens without a transfer takes data
+  // that its valid bit never covers.
   logic        head_free;
   logic        head_kept;
   logic        head_open;

@@ -45,10 +45,6 @@ module l2p_seg_in
 
   assign unused_bits = {seg_in_tdata[111:106], seg_in_tdata[72:67]};
 
-  // The port inputs are read only inside clocked blocks, and the entries load through enable multiplexers. The
-  // simulator does not re-evaluate a continuous assignment or a clock gate enable fed from a port that the bench
-  // drives between edges until the next edge, after the registers have sampled it, so the beat would load one edge
-  // late.
   for (genvar e = 0; e < 2; e++) begin : g_skid
     logic [115:0] entry_q;
 
@@ -169,9 +165,9 @@ module l2p_seg_in
   assign packet_data = head_data;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) !(seg_in_tvalid && seg_in_tready && (count == 2'd2)));
-  assert property (@(posedge clk) disable iff (reset) (({bitmap_packet_valid, count_packet_valid} & ({bitmap_packet_valid, count_packet_valid} - 16'd1)) == 16'd0));
-  assert property (@(posedge clk) disable iff (reset) !(bus_done && !bus_busy));
-  assert property (@(posedge clk) disable iff (reset) !(bus_busy && (count == 2'd0)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(seg_in_tvalid && seg_in_tready && (count == 2'd2)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (({bitmap_packet_valid, count_packet_valid} & ({bitmap_packet_valid, count_packet_valid} - 16'd1)) == 16'd0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(bus_done && !bus_busy));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(bus_busy && (count == 2'd0)));
 
 endmodule

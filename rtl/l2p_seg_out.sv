@@ -328,9 +328,6 @@ module l2p_seg_out
   end
 
   // OUTPUT REGISTER AND SKID
-  // seg_out_tready is read only inside the clocked blocks, where it selects between two next states computed from
-  // registers, one multiplexer before each load enable. The simulator does not re-evaluate logic fed from a port
-  // that the bench drives between edges until the next edge, so a continuous assignment would see the ready late.
   logic stage_next_ready;
   logic stage_next_waiting;
   logic skid_next_ready;
@@ -388,8 +385,8 @@ module l2p_seg_out
   assign seg_out_tdata = out_data;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) !(entry_event_valid && (entry_count == COUNT_BITS'(ENTRY_DEPTH))));
-  assert property (@(posedge clk) disable iff (reset) entry_owed <= OWED_BITS'(ENTRY_EVENT_CREDITS));
-  assert property (@(posedge clk) disable iff (reset) ((pick & (pick - 10'd1)) == 10'd0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(entry_event_valid && (entry_count == COUNT_BITS'(ENTRY_DEPTH))));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) entry_owed <= OWED_BITS'(ENTRY_EVENT_CREDITS));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) ((pick & (pick - 10'd1)) == 10'd0));
 
 endmodule

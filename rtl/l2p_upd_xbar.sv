@@ -408,8 +408,8 @@ module l2p_upd_xbar
     assign map_idle[m] = !head_valid & !(|slot_valid[m]) & !spare_valid & !(|count_slot_valid[m]);
 
     // The front holds at most COMMIT_CREDITS commits of this bank beyond those held here.
-    assert property (@(posedge clk) disable iff (reset) queue_count <= 4'(COMMIT_CREDITS));
-    assert property (@(posedge clk) disable iff (reset) head_valid || (queue_count == 4'd0));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) queue_count <= 4'(COMMIT_CREDITS));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) head_valid || (queue_count == 4'd0));
   end
 
   // BITMAP GRANTS
@@ -588,8 +588,8 @@ module l2p_upd_xbar
 
   // CHECKS
   for (genvar j = 0; j < 8; j++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset) g_bitmap_grant[j].credit <= 2'(BITMAP_CREDITS));
-    assert property (@(posedge clk) disable iff (reset) g_count_grant[j].credit <= 3'(COUNT_CREDITS));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) g_bitmap_grant[j].credit <= 2'(BITMAP_CREDITS));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) g_count_grant[j].credit <= 3'(COUNT_CREDITS));
   end
 
 endmodule

@@ -350,6 +350,6 @@ module l2p_update
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) (({count_result_valid, victim_result_valid} & ({count_result_valid, victim_result_valid} - 9'd1)) == 9'd0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (({count_result_valid, victim_result_valid} & ({count_result_valid, victim_result_valid} - 9'd1)) == 9'd0));
 
 endmodule

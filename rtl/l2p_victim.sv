@@ -291,8 +291,8 @@ module l2p_victim (
   assign idle = !move_held & (&engine_idle);
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) !(sweep_active && move_held));
-  assert property (@(posedge clk) disable iff (reset) !(take && chosen_add && chosen_remove && (chosen_from == chosen_to)));
-  assert property (@(posedge clk) disable iff (reset) population <= 11'd1024);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(sweep_active && move_held));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(take && chosen_add && chosen_remove && (chosen_from == chosen_to)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) population <= 11'd1024);
 
 endmodule
