@@ -231,16 +231,16 @@ netlist_checks:
 # HAND-OFF VIEWS
 # The routed block for the top level, from the final database. The flow's outputs are read as they stand and are
 # no prerequisites here, so that views never rerun the flow: a missing one stops its view. Each view is rebuilt
-# when the sum of its inputs' content changes. Each timing model has a layout session of its own with one corner
-# loaded, and is written from the functional SDC without its driving cells. The kit has one set of RC rules, which
-# sign-off extracts for SS, FF and TT alike, so one SPEF serves every corner.
+# when the sum of its inputs' content changes. Each timing model, one a mode and a corner, has a layout session of
+# its own with one corner loaded, and is written from its mode's hand-off SDC without the driving cells. The kit has
+# one set of RC rules, which sign-off extracts for SS, FF and TT alike, so one SPEF serves every corner.
 VIEWS ?= build/views
 FINAL_DEF ?= $(RESULTS)/final.def
 FINAL_GDS ?= $(RESULTS)/l2p.gds
 VIEW_MODES = func shift
 VIEW_CORNERS = SS FF
 VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEWS)/l2p_$(mode).sdc)
-VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/l2p_$(corner).lib)
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/l2p_$(mode)_$(corner).lib))
 VIEW_ENV = FINAL_DB=$(FINAL_DB) VIEW_SPEF=$(VIEWS)/l2p.spef VIEW_THREADS=4
 
 # The sum of the flow's files named in $(1) and of the prerequisites.
@@ -274,9 +274,6 @@ $(VIEWS)/sums/spef: flow/views_parasitics.tcl flow/settings.tcl FORCE
 $(foreach mode,$(VIEW_MODES),$(VIEWS)/sums/sdc_$(mode)): $(VIEWS)/sums/sdc_%: flow/views_sdc.tcl flow/settings.tcl \
   flow/libraries.tcl constraints/l2p_%.sdc $(VIEWS)/l2p.spef FORCE
 	$(call view_sum,$(FINAL_DB))
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sums/model_$(corner)): $(VIEWS)/sums/model_%: flow/views_model.tcl \
-  flow/settings.tcl flow/libraries.tcl $(VIEWS)/work/l2p_func_model.sdc $(VIEWS)/l2p.spef FORCE
-	$(call view_sum,$(FINAL_DB))
 
 # Layout, routed database and netlist as the flow wrote them.
 $(VIEWS)/l2p.gds: $(VIEWS)/sums/gds
@@ -297,16 +294,27 @@ $(VIEWS)/l2p.spef: $(VIEWS)/sums/spef
 $(VIEW_SDCS): $(VIEWS)/l2p_%.sdc: $(VIEWS)/sums/sdc_%
 	$(call view_session,views_sdc,VIEW_MODE=$* MODE_SDC=constraints/l2p_$*.sdc VIEW_SDC=$@,sdc_$*)
 
-$(VIEWS)/work/l2p_func_model.sdc: $(VIEWS)/l2p_func.sdc
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/work/l2p_$(mode)_model.sdc): $(VIEWS)/work/l2p_%_model.sdc: $(VIEWS)/l2p_%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell ' $< > $@
 
-$(VIEW_MODELS): $(VIEWS)/l2p_%.lib: $(VIEWS)/sums/model_%
-	$(call view_session,views_model,VIEW_CORNER=$* MODEL_SDC=$(VIEWS)/work/l2p_func_model.sdc VIEW_LIB=$@,model_$*)
+# The timing model of mode $(1) at corner $(2), with its sum.
+define view_model
+$(VIEWS)/sums/model_$(1)_$(2): flow/views_model.tcl flow/settings.tcl flow/libraries.tcl \
+  $(VIEWS)/work/l2p_$(1)_model.sdc $(VIEWS)/l2p.spef FORCE
+	$$(call view_sum,$$(FINAL_DB))
+
+$(VIEWS)/l2p_$(1)_$(2).lib: $(VIEWS)/sums/model_$(1)_$(2)
+	$$(call view_session,views_model,VIEW_MODE=$(1) VIEW_CORNER=$(2) MODEL_SDC=$(VIEWS)/work/l2p_$(1)_model.sdc VIEW_LIB=$$@,model_$(1)_$(2))
+endef
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
 
 # Each hand-off SDC read alone by the open timer with the views' netlist and SPEF at SS: SDC commands only, no
-# machine path, every name found, every input delayed, and a worst slack.
-check_views: $(VIEWS)/l2p.v $(VIEWS)/l2p.spef $(VIEW_SDCS)
+# machine path, every name found, every input delayed, and a worst slack. Then each timing model read alone: its
+# library and cell, the LEF's pins, its corner, and the clock's arcs to every output and to every input that drives
+# a cell and is not held constant in its mode.
+check_views: $(VIEWS)/l2p.v $(VIEWS)/l2p.spef $(VIEWS)/l2p.lef $(VIEW_SDCS) $(VIEW_MODELS)
 	@mkdir -p $(VIEWS)/logs
 	@failed=0; \
 	for mode in $(VIEW_MODES); do \
@@ -315,5 +323,15 @@ check_views: $(VIEWS)/l2p.v $(VIEWS)/l2p.spef $(VIEW_SDCS)
 	    $(TIMER) scripts/check_handoff_sdc.tcl > $$log 2>&1; \
 	  grep -E '^(PASS|FAIL|INFO|CHECK) ' $$log; \
 	  grep -q '^CHECK PASS' $$log || { echo "FAIL check_views: $$mode (see $$log)"; failed=1; }; \
+	done; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    log=$(VIEWS)/logs/check_model_$${mode}_$$corner.log; \
+	    CHECK_MODEL=$(VIEWS)/l2p_$${mode}_$$corner.lib CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      CHECK_LEF=$(VIEWS)/l2p.lef CHECK_NETLIST=$(VIEWS)/l2p.v CHECK_SDC=$(VIEWS)/l2p_$$mode.sdc \
+	      $(TIMER) scripts/check_views_models.tcl > $$log 2>&1; \
+	    grep -E '^(PASS|FAIL|INFO|CHECK) ' $$log; \
+	    grep -q '^CHECK PASS' $$log || { echo "FAIL check_views: $${mode}_$$corner (see $$log)"; failed=1; }; \
+	  done; \
 	done; \
 	exit $$failed

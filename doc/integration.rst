@@ -210,9 +210,17 @@ The views land in ``build/views`` and are never committed.
   fails on a command outside SDC, a machine path, a name not found or an input without a delay.
 - The abstract LEF comes from write_abstract_lef, with the pins at the edge and every layer in use blocked over the
   die.
-- Each Liberty model comes from write_timing_model in a session of its own, with only its corner's Liberty loaded,
-  the SPEF read, and the func SDC without its driving cells, whose delay on the clock port would otherwise enter
-  every arc. The models cover func only.
+- Each Liberty model comes from write_timing_model in a session of its own, one for each mode and corner. The
+  session loads only its corner's Liberty, reads the SPEF and then the mode's hand-off SDC without its driving
+  cells, whose delay on the clock port would otherwise enter every arc. In a trial session with both corners
+  loaded, the FF model took the SS minimum period.
+- Each model holds one cell, ``l2p``, in a library named by mode and corner (``l2p_func_SS`` and so on), so that a
+  top can load all four, each in a scene of its own.
+- ``make check_views`` also reads each model alone in OpenSTA. It fails on a warning while reading, a missing
+  library or cell, a pin or supply that differs from the abstract LEF, a nominal voltage or temperature other than
+  that of the kit's cells of its corner, or an arc from a pin other than ``clk``. It also fails on an output without
+  a clock-to-output arc, or an input whose setup and hold arcs disagree with the routed netlist and the mode's
+  hand-off SDC. An input that drives a cell and is not held constant needs both, any other input has none.
 
 .. list-table::
    :header-rows: 1
@@ -233,5 +241,66 @@ The views land in ``build/views`` and are never committed.
      - ``l2p.spef``
    * - SDC, func and shift
      - ``l2p_func.sdc``, ``l2p_shift.sdc``
-   * - Liberty model, func, SS and FF
-     - ``l2p_SS.lib``, ``l2p_FF.lib``
+   * - Liberty models, func at SS and FF
+     - ``l2p_func_SS.lib``, ``l2p_func_FF.lib``
+   * - Liberty models, shift at SS and FF
+     - ``l2p_shift_SS.lib``, ``l2p_shift_FF.lib``
+
+Timing models
+~~~~~~~~~~~~~
+
+The models stand for the block as the top sees it at the ``clk`` pin, with the routed clock tree inside.
+
+- Every output has a clock-to-output arc, early and late. The early one is the group with an ``sdf_cond``.
+- Every input that reaches a register and is not held constant in the mode has a setup and a hold arc.
+- ``clk`` has a minimum pulse width, a minimum period and the early and late insertion delay of the tree.
+- Port budgets and the period do not enter the arcs. The func and shift models differ only at ``scan_en``, apart
+  from rounding, so the top's own constraints give the budgets of each mode.
+- The minimum period covers every register path of the block, those through the macros included, and is
+  therefore an estimate.
+- No model has an arc on ``seg_in_tlast``, ``seg_in_tdata[72:67]`` or ``seg_in_tdata[111:106]``. These inputs
+  drive no cell of the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Mode
+     - Corner
+     - Arc sets
+     - Inputs with setup and hold
+     - Minimum period (ps)
+   * - ``l2p_func_SS.lib``
+     - ``func``
+     - SS
+     - 1,160
+     - 339
+     - 881.6
+   * - ``l2p_func_FF.lib``
+     - ``func``
+     - FF
+     - 1,160
+     - 339
+     - 627.4
+   * - ``l2p_shift_SS.lib``
+     - ``shift``
+     - SS
+     - 1,162
+     - 340
+     - 881.6
+   * - ``l2p_shift_FF.lib``
+     - ``shift``
+     - FF
+     - 1,162
+     - 340
+     - 627.4
+
+The figures come from ``make views`` and ``make check_views`` on the routed database of R12.
+
+- The func models hold ``scan_en`` at 0, as the func SDC does, so ``scan_en`` has no arc there and a capture cycle
+  is timed as functional. ``scan_in`` keeps its arcs, as in the func SDC.
+- The shift models add the setup and hold of ``scan_en``. Over the slews of their tables it needs 938 to 1,072 ps
+  of setup and 152 to 260 ps of hold at SS, and 498 to 588 ps and 93 to 157 ps at FF.
+- OpenSTA pairs cells of the same name across libraries. Read without scenes, a func and a shift model in one
+  session gave a warning that the ``scan_en`` checks of the shift model have no match in the func model. Each mode
+  therefore belongs in a scene or session of its own.

@@ -9,4 +9,7 @@ read_spef $::env(VIEW_SPEF)
 
 # The SDC has no driving cell, whose delay on the clock port would enter every arc of the model.
 read_sdc $::env(MODEL_SDC)
-write_timing_model -library_name l2p_$lib_corner -cell_name l2p $::env(VIEW_LIB)
+
+# Each mode and corner has a library name of its own, so that a top can read every model at once.
+set mode $::env(VIEW_MODE)
+write_timing_model -library_name l2p_${mode}_$lib_corner -cell_name l2p $::env(VIEW_LIB)
