@@ -6,6 +6,8 @@ SYNTHESIZE = gatesyn $(SYNTH_SCRIPT)
 # LAYOUT
 # laypnr takes OpenROAD's commands; -exit ends the session after the script.
 LAYOUT = laypnr -exit
+# Procedures that hold laypnr's own options, sourced by the layout stages that use them.
+LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # GDS
 # KLayout's Python streams the routed DEF with the kit's cell layouts.
