@@ -8,7 +8,7 @@ SDC_FUNC = constraints/l2p_func.sdc
 SDC_SHIFT = constraints/l2p_shift.sdc
 SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAGE_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) SDC_FILE=$(SDC_FUNC) SDC_SHIFT_FILE=$(SDC_SHIFT) \
-  SYNTH_NETLIST=$(BUILD)/synth/l2p.v
+  SYNTH_NETLIST=$(BUILD)/synth/l2p.v LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 .PHONY: ci signoff all synth floorplan scan pdn place_global stitch place cts route_global route_detail eco finish gds ir image image_routed check check_routed hold_cells early equivalence model flow-ci clean FORCE
 .DELETE_ON_ERROR:
@@ -40,9 +40,9 @@ $(BUILD)/sums/stitch: flow/scan_stitch.tcl $(FLOW_COMMON) $(RESULTS)/global.odb 
 	$(input_sum)
 $(BUILD)/sums/place: flow/place_detail.tcl $(FLOW_COMMON) $(RESULTS)/stitched.odb FORCE
 	$(input_sum)
-$(BUILD)/sums/cts: flow/cts.tcl $(FLOW_COMMON) $(RESULTS)/placed.odb FORCE
+$(BUILD)/sums/cts: flow/cts.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(RESULTS)/placed.odb FORCE
 	$(input_sum)
-$(BUILD)/sums/route_global: flow/route_global.tcl $(FLOW_COMMON) $(RESULTS)/cts.odb FORCE
+$(BUILD)/sums/route_global: flow/route_global.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(RESULTS)/cts.odb FORCE
 	$(input_sum)
 $(BUILD)/sums/route_detail: flow/route_detail.tcl $(FLOW_COMMON) $(RESULTS)/route_global.odb FORCE
 	$(input_sum)

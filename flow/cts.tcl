@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] libraries.tcl]
 read_db $results/placed.odb
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
+source $::env(LAYOUT_HOOKS)
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -32,6 +33,51 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# CLOCK GATES AS LEAVES
+# The builder gave every clock gate a subtree of two or three levels, which in R12 clocked the gates about 130 ps
+# ahead of their registers and set the depth of the whole tree. A gate with few registers now drives them itself:
+# it is sized by their count, moved to their centre, and marked as a leaf, so that the tree ends at it. Larger
+# gates keep their subtrees.
+set leaf_gates {}
+set leaf_gate_sinks 0
+set subtree_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set registers {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend registers [$iterm getInst]
+    }
+  }
+  set count [llength $registers]
+  if {$count == 0 || $count > $leaf_gate_registers} {
+    incr subtree_gates
+    continue
+  }
+  foreach {most cell} $leaf_gate_cells {
+    if {$count <= $most} {
+      break
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  set x 0
+  set y 0
+  foreach register $registers {
+    incr x [[$register getBBox] xMin]
+    incr y [[$register getBBox] yMin]
+  }
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  lappend leaf_gates [$inst getName]
+  incr leaf_gate_sinks $count
+}
+detailed_placement
+set_leaf_gates [get_cells $leaf_gates]
+set report [open $reports/cts_leaf_gates.rpt w]
+puts $report "leaf gates [llength $leaf_gates] with $leaf_gate_sinks registers, gates with a subtree $subtree_gates"
+close $report
 
 # CLOCK TREE
 # The skew bound leaves the port registers within the sign-off window around their mean arrival.
@@ -366,7 +412,9 @@ repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 set cells_before [llength [$block getInsts]]
 set area_before [rsz::design_area]
-repair_timing -hold -hold_margin $hold_margin
+# Only ends that miss the margin get cells. Padding of ends that already met it took 1,711 of the 1,762 hold cells
+# of R13's first global route.
+repair_hold $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 set hold_area [expr {([rsz::design_area] - $area_before) * 1e12}]
 

@@ -14,7 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Ports are placed already. The clock tree is still to come, so ports are timed against its estimated latency.
 # The placer swells cells where the global routes crowd, against the capacity that global routing will have.
 # -skip_io is left out, since it also turns off the timing and routability aims.
-foreach {layer adjustment} $route_adjustments {
+foreach {layer adjustment} $place_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_placement -timing_driven -virtual_cts -routability_driven -routability_target_rc_metric $routability_target -density $place_density -random_seed $place_seed

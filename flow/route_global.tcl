@@ -9,6 +9,7 @@ read_db $results/cts.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] modes.tcl]
 source $platform_dir/setRC.tcl
+source $::env(LAYOUT_HOOKS)
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -59,13 +60,19 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+# Only ends that miss the margin get cells. Padding of ends that already met it took 1,711 of the 1,762 hold cells
+# of R13's first global route.
+repair_hold $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 detailed_placement
 check_placement -verbose
 global_connect
 file delete $reports/route_global_congestion.rpt
-global_route -end_incremental -congestion_report_file $reports/route_global_congestion.rpt
+# R13's tree left four gcell edges one track over after the repair, with free tracks beside each, when the rounds
+# ended early. The router takes all its rounds here.
+set congestion_rounds 100
+global_route -end_incremental -congestion_iterations $congestion_rounds \
+  -congestion_report_file $reports/route_global_congestion.rpt
 
 # OVERFLOW
 # Each gcell edge over its capacity is a violation in the congestion report, which the router writes only when

@@ -90,7 +90,13 @@ set south_band_ir_budget_pct 1.5
 set corner_libraries {slow SS fast FF}
 set macro_clock_pins {clk rclk wclk}
 set clock_wire_layer M5
-set clock_buffer BUFx12f_ASAP7_75t_L
+# SLVT clock buffers took the tree's insertion at SS from about 317 to 257 ps on R12's placement, for about
+# 0.1 mW of leakage at TT.
+set clock_buffer BUFx12f_ASAP7_75t_SL
+# A clock gate with at most leaf_gate_registers registers drives them itself, in the first cell of
+# leaf_gate_cells whose count covers them.
+set leaf_gate_registers 24
+set leaf_gate_cells {12 ICGx4_ASAP7_75t_SL 24 ICGx5_ASAP7_75t_SL}
 set clock_max_skew 20
 set macro_clock_slew 40
 set macro_root_delay_cell BUFx2_ASAP7_75t_L
@@ -103,7 +109,10 @@ set hold_margin 5
 # of the south band through 22.7 um on M3 (in the channel), M5 and M7, where about 860 tracks are left beside
 # the straps. M5 and M7 therefore keep all their tracks and M3 gives up a tenth (implementation plan, section
 # Routing capacity).
-set route_adjustments {M2 0.25 M3 0.10 M4 0.25 M5 0.0 M6 0.25 M7 0.0}
+set place_adjustments {M2 0.25 M3 0.10 M4 0.25 M5 0.0 M6 0.25 M7 0.0}
+# The router keeps 0.22 on the horizontal layers. With a quarter there, R13's global route left four gcell edges
+# in the core one track over, each with free tracks beside it.
+set route_adjustments {M2 0.22 M3 0.10 M4 0.22 M5 0.0 M6 0.22 M7 0.0}
 set route_setup_margin 10
 set macro_pin_keepout 0.06
 
