@@ -79,12 +79,13 @@ result slvt_share [expr {$logic_cells > 0 && $slvt_share <= $slvt_limit}] \
 # Each chain is traced from scan_in[k] through SI and QN to scan_out[k], with buffers and inverters counted as
 # wire. Every scan flip-flop inverts, and so does every inverter on the way. The shift simulation takes the
 # polarity from these counts.
+# Setup repair may also pick the clock inverters (CKINVDC), as on R13's scan_in[2].
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)[x0-9]} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB|CKINVDC)[x0-9]} [[$inst getMaster] getName]]
 }
 
 proc is_inverter {inst} {
-  return [string match INV* [[$inst getMaster] getName]]
+  return [regexp {^(CK)?INV} [[$inst getMaster] getName]]
 }
 
 # Input pins and ports that a net reaches through repeaters, each with the count of inverters on its way.
