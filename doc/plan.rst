@@ -701,33 +701,32 @@ about 1,090 um2, 2.2 points of utilization.
 Macro clock lead
 ~~~~~~~~~~~~~~~~
 
-The lead that the macros need differs by corner, and by more than the tree can give. We read it off R12's
-clock-tree stage, before any repair, with the macros 17.4 ps ahead of the registers at SS and 11.9 ps at FF
-(``make hold_cells`` and ``cts_macro_paths.rpt`` of that run, estimates):
+The lead that the macros need differs by corner, and by more than the tree can give. We read it off the
+clock-tree stage, before any repair (``cts_macro_lead.rpt`` and ``cts_macro_paths.rpt``, estimates). R12's tree had
+the macros 17.4 ps ahead of the registers at SS and 11.9 ps at FF after its lead buffers. R13's faster register tree
+leaves them 20.3 ps ahead at SS and 13.1 ps at FF with no lead buffer.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro paths before repair
-     - Worst slack
-     - Lead that would meet it unrepaired
+     - R12 worst slack
+     - R13 worst slack
+     - R13 lead that would meet it unrepaired
    * - setup into the macros at SS
-     - -31.1 ps, a count register file's read address
-     - none, since the lead only takes from these paths
-   * - setup out of the macros at SS
-     - +17.7 ps, a read-modify-write of a count register file
-     - any lead down to -17.7 ps
+     - -31.1 ps
+     - +7.0 ps, a count register file's write data
+     - at most 27.3 ps at SS
    * - hold into the macros at FF
-     - -22.3 ps, a map macro's write data
-     - 34.2 ps or more at FF
+     - -22.3 ps
+     - -15.8 ps, a map macro's write data
+     - 28.9 ps or more at FF
 
-The macro tree's delay scales from FF to SS by about 1.5 against the register tree, so 34 ps at FF is about
-50 ps at SS. That costs the paths into the macros 33 ps more of setup at SS, on top of the 31 ps that repair
-already recovers, while the repair of hold costs only delay cells. So no lead meets both corners without repair,
-and the plan's 30 ps is kept as the compromise. The clock-tree stage now adds buffers ahead of the macro root
-until the lead at SS is within 28 ps, because the lead on the extracted layout comes out about 10 ps above the
-stage's estimate. R12's routed lead is 26.0 ps at SS. The hold cells at the macro inputs are the price of that
-choice.
+The macro tree's delay scales from FF to SS by about 1.5 against the register tree, so 28.9 ps at FF is about
+43 ps at SS, 16 ps more than setup into the macros allows. No lead meets both corners without repair in R13
+either, and the plan's 30 ps stays the compromise. The clock-tree stage adds buffers ahead of the macro root only
+while the lead at SS is above 28 ps, because the lead on the extracted layout comes out about 10 ps above the
+stage's estimate. The hold cells at the macro inputs are the price of that choice.
 
 Hold cells
 ~~~~~~~~~~
@@ -741,39 +740,44 @@ forward through buffers and inverters.
    * - Endpoint class
      - R11
      - R12
+     - R13
    * - scan input of a flip-flop
      - 12,053
      - 2,615
+     - 445
    * - data input of a flip-flop
      - 1,783
      - 3,656
+     - 881
    * - SRAM or register-file input
      - 516
      - 1,795
+     - 309
    * - gate input, other
      - 290
      - 617
+     - 160
    * - all
      - 14,642
      - 8,683
+     - 1,795
 
 - In R11 most hold cells served scan hops between two branches of the clock tree, often behind different clock
   gates, where the clock-to-output delay alone could not cover the skew at FF. The chains were stitched by
   location before the tree existed. The clock-tree stage now stitches each chain again by clock leaf, leaves in
   bins of 4 ps of FF arrival from late to early and nearest first within a bin. Hops between leaves fell from
   19,033 to 3,666 and the chains grew from 43.7 to 67.5 mm of wire (R12).
-- The macro inputs gained cells because the routed lead at SS fell from 36.8 ps (R11) to 26.0 ps when it was
-  centred, and the lead at FF with it.
-- The data inputs of flip-flops are now the largest class, and we leave them. Their cells pay for on-chip
-  variation, not skew or short logic. The 5% derates on about 190 ps of clock path at FF spread each register's
-  arrival by about 28 ps, and registers behind different clock gates share only the top of the tree, so the
-  reconvergence credit gives back 7.5 to 14 ps. The median real skew of these paths is 0.3 ps, and with equal clocks
-  none of the 2,204 flip-flop endpoints would need a cell. Port inputs take 1,288 of the 3,656 cells, 3 to 4 an
-  endpoint, since their zero minimum delay launches at the reference register's early arrival against a late
-  capture, with no credit back. Shorter gated branches or lower clock derates would cut them, and neither is ours
-  to change at this point.
-- The flip-flop paths carry more delay than hold needs, a median of about 23 ps of slack against the 5 ps margin.
-  We have not found why the repair pads them so far.
+- In R12 the data inputs of flip-flops were the largest class. Their cells paid for the 5% derates on the part of
+  the tree that launch and capture do not share. Registers behind different clock gates shared only the top of a
+  tree of 9 to 11 levels, and the gates sat about 130 ps above their registers. R13 shortens both. SLVT clock
+  buffers, and the gates with up to 24 registers driving them directly as the tree's leaves, took the tree to
+  7 or 8 levels and the registers' mean insertion at SS from 336.7 to 262.8 ps on the extracted layout.
+- The repair also padded ends that already met its 5 ps margin. In R12 1,134 of the 1,891 flip-flop endpoints
+  that the clock-tree stage padded had 5 ps or more before it, and global route added 2,623 cells where it found
+  29 ends that missed hold. The flip-flop paths with cells ended at a median of 24.0 ps of hold slack at FF. Both
+  repairs now give cells only to ends that miss the margin. In R13 the 345 flip-flop endpoints with cells end at a
+  median of 14.6 ps (10.5 to 18.8 ps from the 10th to the 90th percentile). The rest is the step of one delay
+  cell, about 10 ps at FF, and the slower edge that a cell gives its flip-flop's hold check.
 - Flow timing now has the modes of sign-off, func at SS and FF and shift at FF. The SI pins of the scan
   flip-flops carry a hold check in func too, since the cell's check has no condition on SE, so leaving scan_en
   free had added no hold work of its own.

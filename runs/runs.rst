@@ -22,6 +22,7 @@ R9      R6                          GDS              +35.4      0.0         +5.0
 R10     R6                          GDS              +28.6      0.0         +6.6      route 0                    0         35,713
 R11     R6                          GDS              +34.0      0.0         +7.1      route 0                    0         35,604
 R12     R6                          GDS              +25.4      0.0         +7.4      route 0                    0         35,638
+R13     R6                          GDS              +30.0      0.0         +3.5      route 0                    0         34,855
 ======  ==========================  ===============  =========  ==========  ========  =========================  ========  ============
 
 Overflow is the global placer's final density overflow up to R6, and from R8 the global router's gcell edges
