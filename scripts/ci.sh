@@ -77,7 +77,7 @@ step power_sources power_sources_current
 step early_signoff make early
 step equivalence make equivalence
 step views make views
-step handoff_sdc make check_views
+step check_views make check_views
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
