@@ -18,7 +18,7 @@ Report
 
 The check lines of the run, in the order they ended::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked limits beside the clone, so nothing was compared)
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  size         2 of 2 items passed, 98 s
