@@ -114,10 +114,44 @@ latency, rate on the routed netlist          7 cycles, 1,930         7 cycles, 1
 inverter on a scan path) and ``make hold_cells`` passed on R13. A second build from the committed flow, with the
 hook procedures, gave the same final DEF and netlist.
 
+Partial sign-off
+----------------
+
+``signoff run signoff/l2p.toml -j 4 --only placement,routing,slack,power`` on R13's build, signoff 1.6d::
+
+    PASS  placement    4 of 4 items passed, 170 s
+    PASS  slack        36 of 36 items passed, 1835 s
+    PASS  power        3 of 3 items passed, 2601 s
+    figures: die_area_um2=60236 core_area_um2=58134 cell_area_um2=20324 wire_length_um=1.2276e+06 power_mw=287.22
+      period_ns=0.909 setup_slack_ns=0.029899 hold_slack_ns=0.002465
+
+Routing passed too, with 0 opens of 123,169 signal nets. The worst setup path runs from ``seg_out_tready`` through
+an OR2x2 and an OA331x2 in LVT, with 144 ps and 90 ps edges, into ``u_seg_out.out_data[30]``. The worst hold path is
+a ``u_seg_out`` stage register into an entry register.
+
+==========================================  ==================  ==================
+figure                                      R12, whole run      R13, partial run
+==========================================  ==================  ==================
+setup, func at SS                           +31.7 ps            +29.9 ps
+hold, func and shift at FF                  +7.2 ps             +2.5 ps
+cell area                                   21,107 um2          20,324 um2
+wire                                        1.242 m             1.228 m
+power at TT, workload                       285.8 mW            287.2 mW
+  macros                                    261.1 mW            261.1 mW
+  cells (total less macros)                 24.7 mW             26.1 mW
+  clock                                     10.6 mW             12.5 mW
+==========================================  ==================  ==================
+
+The power went the wrong way. Summed by cell from sign-off's instance table, the 1,732 SLVT clock buffers of R13
+draw 11.5 mW, 4.7 mW of it internal. R11's tree, the last with a table in our build, drew 8.9 mW in 1,597 LVT
+buffers, 3.2 mW internal. We read that as the SLVT buffers' internal power, which the tree trials did not price,
+and have not yet tried LVT below the trunk. Setup at SS and the three power figures miss the 1.1 targets.
+
 Not run
 -------
 
-- No whole sign-off run on R13. The partial sign-off run is recorded in "Sign-off of R13".
+- No whole sign-off run on R13, so no drop, clocks, electrical, DRC or mutant figures of sign-off, and
+  ``runs/signoff.csv`` is not renewed.
 - The clock gates with more than 24 registers keep their subtrees, so their enables still meet a gate clocked
   well ahead of their launching registers (131 ps of setup skew at SS on the relocation lane's gate).
 - Power is not a flow figure. It comes from sign-off.
