@@ -147,10 +147,22 @@ draw 11.5 mW, 4.7 mW of it internal. R11's tree, the last with a table in our bu
 buffers, 3.2 mW internal. We read that as the SLVT buffers' internal power, which the tree trials did not price,
 and have not yet tried LVT below the trunk. Setup at SS and the three power figures miss the 1.1 targets.
 
+DRC draws
+---------
+
+``signoff run signoff/l2p.toml -j 3 --only drc --seed N`` on R13's GDS, for N of 5 and 6::
+
+    seed 5  PASS  drc          3 of 3 items passed, 3775 s
+    seed 6  PASS  drc          3 of 3 items passed, 3696 s
+
+Each draw ran the deck's 258 rules on 125 of the die's 625 windows, with 0 violations. It left 213,885 (seed 5)
+and 211,217 (seed 6) markers in the 14 rules that stock blocks break too, which sign-off does not judge. The
+macros are black boxes taken as their LEF pins.
+
 Not run
 -------
 
-- No whole sign-off run on R13, so no drop, clocks, electrical, DRC or mutant figures of sign-off, and
+- No whole sign-off run on R13, so no drop, clocks, electrical or mutant figures of sign-off, and
   ``runs/signoff.csv`` is not renewed.
 - The clock gates with more than 24 registers keep their subtrees, so their enables still meet a gate clocked
   well ahead of their launching registers (131 ps of setup skew at SS on the relocation lane's gate).
