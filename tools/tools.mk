@@ -8,6 +8,7 @@ SYNTHESIZE = gatesyn $(SYNTH_SCRIPT)
 LAYOUT = laypnr -exit
 # Procedures that hold laypnr's own options, sourced by the layout stages that use them.
 LAYOUT_HOOKS = tools/layout_hooks.tcl
+ECO_HOOKS = tools/eco_hooks.tcl
 
 # GDS
 # KLayout's Python streams the routed DEF with the kit's cell layouts.
