@@ -8,7 +8,7 @@ SDC_FUNC = constraints/l2p_func.sdc
 SDC_SHIFT = constraints/l2p_shift.sdc
 SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAGE_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) SDC_FILE=$(SDC_FUNC) SDC_SHIFT_FILE=$(SDC_SHIFT) \
-  SYNTH_NETLIST=$(BUILD)/synth/l2p.v LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+  SYNTH_NETLIST=$(BUILD)/synth/l2p.v LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_HOOKS=$(ECO_HOOKS)
 
 .PHONY: ci signoff all synth floorplan scan pdn place_global stitch place cts route_global route_detail eco finish gds ir image image_routed check check_routed hold_cells early equivalence model flow-ci clean FORCE
 .DELETE_ON_ERROR:
@@ -46,7 +46,7 @@ $(BUILD)/sums/route_global: flow/route_global.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON)
 	$(input_sum)
 $(BUILD)/sums/route_detail: flow/route_detail.tcl $(FLOW_COMMON) $(RESULTS)/route_global.odb FORCE
 	$(input_sum)
-$(BUILD)/sums/eco: flow/eco.tcl $(FLOW_COMMON) $(RESULTS)/route_detail.odb FORCE
+$(BUILD)/sums/eco: flow/eco.tcl $(ECO_HOOKS) $(FLOW_COMMON) $(RESULTS)/route_detail.odb FORCE
 	$(input_sum)
 $(BUILD)/sums/finish: flow/finish.tcl $(FLOW_COMMON) $(RESULTS)/routed.odb FORCE
 	$(input_sum)

@@ -81,7 +81,8 @@ close $report
 
 # CLOCK TREE
 # The skew bound leaves the port registers within the sign-off window around their mean arrival.
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_buffer $clock_sink_buffers \
+  -max_skew $clock_max_skew
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -128,7 +129,7 @@ $macro_root setPlacementStatus PLACED
 [$macro_root findITerm Y] connect $macro_net
 global_connect
 detailed_placement
-clock_tree_synthesis -clk_nets [$macro_net getName] -buf_list $clock_buffer -max_skew $clock_max_skew \
+clock_tree_synthesis -clk_nets [$macro_net getName] -buf_list $clock_buffer -max_skew $macro_clock_max_skew \
   -max_slew $macro_clock_slew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

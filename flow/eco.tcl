@@ -9,6 +9,7 @@ read_db $results/route_detail.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] modes.tcl]
 source $platform_dir/setRC.tcl
+source $::env(ECO_HOOKS)
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
@@ -23,8 +24,7 @@ report_worst_slack -min -digits 1 >> $reports/eco_slack_before.rpt
 report_tns -min -digits 1 >> $reports/eco_slack_before.rpt
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
-repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-  -route_args [list -droute_time_limit $eco_route_seconds]
+repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $eco_route_seconds
 set eco_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
 # REPORTS

@@ -90,14 +90,21 @@ set south_band_ir_budget_pct 1.5
 set corner_libraries {slow SS fast FF}
 set macro_clock_pins {clk rclk wclk}
 set clock_wire_layer M5
-# SLVT clock buffers took the tree's insertion at SS from about 317 to 257 ps on R12's placement, for about
-# 0.1 mW of leakage at TT.
+# SLVT clock buffers took the tree's insertion at SS from about 317 to 257 ps on R12's placement. At the leaves
+# they cost more than they gain: on R13 the 1,321 SLVT buffers that drive registers drew 3.8 mW of the clock's
+# 12.5 mW in sign-off's workload. The leaves are LVT and sized by their load, and the upper levels stay SLVT.
 set clock_buffer BUFx12f_ASAP7_75t_SL
+set clock_sink_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # A clock gate with at most leaf_gate_registers registers drives them itself, in the first cell of
 # leaf_gate_cells whose count covers them.
 set leaf_gate_registers 24
 set leaf_gate_cells {12 ICGx4_ASAP7_75t_SL 24 ICGx5_ASAP7_75t_SL}
-set clock_max_skew 20
+# With LVT leaves and a bound of 20 ps the builder held back 41 ps for routing and split the registers into 2,866
+# small clusters. A bound of 30 ps gave 1,710 clusters, 16% less clock power at SS and 2.3 ps less insertion, with
+# the port registers' spread unchanged at 19 ps (both judged after the tree on R13's placement). The macro tree
+# keeps its own bound, which sets the macros' lead.
+set clock_max_skew 30
+set macro_clock_max_skew 20
 set macro_clock_slew 40
 set macro_root_delay_cell BUFx2_ASAP7_75t_L
 set macro_lead_limit 28
@@ -128,6 +135,7 @@ set m9_resistance 8.9e-3
 
 # ECO
 set eco_rounds 3
-set eco_setup_margin 5
+# Release 1.0 left +31.7 ps of setup at sign-off, and the flow reads within 2 ps of it.
+set eco_setup_margin 35
 set eco_hold_margin 3
 set eco_route_seconds 900
