@@ -10,7 +10,7 @@ SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design
 STAGE_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) SDC_FILE=$(SDC_FUNC) SDC_SHIFT_FILE=$(SDC_SHIFT) \
   SYNTH_NETLIST=$(BUILD)/synth/l2p.v LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_HOOKS=$(ECO_HOOKS)
 
-.PHONY: ci signoff all synth floorplan scan pdn place_global stitch place cts route_global route_detail eco finish gds ir image image_routed check check_routed hold_cells early equivalence model flow-ci clean FORCE
+.PHONY: ci signoff all synth floorplan scan pdn place_global stitch place cts route_global route_detail eco finish gds ir image image_routed check check_routed hold_cells hold_padding early equivalence model flow-ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -156,6 +156,11 @@ check_routed: $(RESULTS)/final.odb
 hold_cells: $(RESULTS)/routed.odb
 	HOLD_RESULTS=$(RESULTS) $(LAYOUT) scripts/hold_cells.tcl 2>&1 | tee $(LOGS)/hold_cells.log | grep -E '^(HOLD|FAIL) '; \
 	  grep -q '^HOLD PASS' $(LOGS)/hold_cells.log
+
+# Hold slack at FF of the flip-flop inputs behind hold cells, on the extracted routed design.
+hold_padding: $(RESULTS)/routed.odb
+	HOLD_RESULTS=$(RESULTS) SDC_FILE=$(SDC_FUNC) SDC_SHIFT_FILE=$(SDC_SHIFT) $(LAYOUT) scripts/hold_padding.tcl 2>&1 | tee $(LOGS)/hold_padding.log | grep -E '^(PADDING|FAIL) '; \
+	  grep -q '^PADDING PASS' $(LOGS)/hold_padding.log
 
 early: $(RESULTS)/placed.def
 	$(SIGNOFF) run -j 8 signoff/l2p.toml --early $(RESULTS)/placed.def --out $(BUILD)/signoff_early
