@@ -205,9 +205,10 @@ Clock
 -----
 
 The clock enters at the middle of the south edge, on M7 between the two slice groups. The register tree is built
-from BUFx12f with a skew bound of 20 ps. The macros hang on a tree of their own, balanced among the 42 macros with a
+from BUFx12f in SLVT with a skew bound of 30 ps, and its leaves from LVT buffers of BUFx4f to BUFx12f, sized by their
+load. Clock gates with up to 24 registers drive them directly as leaves. The macros hang on a tree of their own, balanced among the 42 macros with a
 slew bound of 40 ps, under a BUFx12f root with a chain of BUFx2 ahead of it, all at the clock pin. The chain delays the
 whole macro tree, and the clock-tree stage lengthens it one buffer at a time until the macros lead the registers by
-at most 28 ps at SS, so that they are clocked about 30 ps ahead once routed. The lead gives the macro inputs
+at most 28 ps at SS, so that they are clocked no more than about 30 ps ahead once routed. The lead gives the macro inputs
 margin against their 50 ps hold check. The Lampeter-L2P integration notes give the insertion delay and the lead that
-R12 reached.
+the released layout reached.

@@ -703,8 +703,10 @@ Macro clock lead
 
 The lead that the macros need differs by corner, and by more than the tree can give. We read it off the
 clock-tree stage, before any repair (``cts_macro_lead.rpt`` and ``cts_macro_paths.rpt``, estimates). R12's tree had
-the macros 17.4 ps ahead of the registers at SS and 11.9 ps at FF after its lead buffers. R13's faster register tree
-leaves them 20.3 ps ahead at SS and 13.1 ps at FF with no lead buffer.
+the macros 17.4 ps ahead of the registers at SS and 11.9 ps at FF after its lead buffers, and R13's 20.3 ps and
+13.1 ps with none. In R14 the register tree's mean at SS came 6.8 ps later and the macro tree's 13.2 ps later,
+on the same macro tree settings, a shift we did not trace further. The macros lead by 14.0 ps at SS and 8.7 ps at
+FF, again with no lead buffer.
 
 .. list-table::
    :header-rows: 1
@@ -712,21 +714,25 @@ leaves them 20.3 ps ahead at SS and 13.1 ps at FF with no lead buffer.
    * - Macro paths before repair
      - R12 worst slack
      - R13 worst slack
-     - R13 lead that would meet it unrepaired
+     - R14 worst slack
+     - R14 lead that would meet it unrepaired
    * - setup into the macros at SS
      - -31.1 ps
+     - +7.0 ps
      - +7.0 ps, a count register file's write data
-     - at most 27.3 ps at SS
+     - at most 21.0 ps at SS
    * - hold into the macros at FF
      - -22.3 ps
-     - -15.8 ps, a map macro's write data
-     - 28.9 ps or more at FF
+     - -15.8 ps
+     - -17.9 ps, a map macro's write data
+     - 26.6 ps or more at FF
 
-The macro tree's delay scales from FF to SS by about 1.5 against the register tree, so 28.9 ps at FF is about
-43 ps at SS, 16 ps more than setup into the macros allows. No lead meets both corners without repair in R13
-either, and the plan's 30 ps stays the compromise. The clock-tree stage adds buffers ahead of the macro root only
-while the lead at SS is above 28 ps, because the lead on the extracted layout comes out about 10 ps above the
-stage's estimate. The hold cells at the macro inputs are the price of that choice.
+The macro tree's delay scales from FF to SS by about 1.5 against the register tree, so 26.6 ps at FF is about
+40 ps at SS, 19 ps more than setup into the macros allows. No lead meets both corners without repair, and the
+plan's 30 ps stays the compromise. The clock-tree stage adds buffers ahead of the macro root only while the lead
+at SS is above 28 ps, because the lead on the extracted layout comes out about 10 ps above the stage's estimate.
+R14 stays below that bound, and its hold cells at the macro inputs grew from R13's 309 to 635. The hold cells at
+the macro inputs are the price of that choice.
 
 Hold cells
 ~~~~~~~~~~
@@ -741,26 +747,32 @@ forward through buffers and inverters.
      - R11
      - R12
      - R13
+     - R14
    * - scan input of a flip-flop
      - 12,053
      - 2,615
      - 445
+     - 618
    * - data input of a flip-flop
      - 1,783
      - 3,656
      - 881
+     - 1,410
    * - SRAM or register-file input
      - 516
      - 1,795
      - 309
+     - 635
    * - gate input, other
      - 290
      - 617
      - 160
+     - 229
    * - all
      - 14,642
      - 8,683
      - 1,795
+     - 2,892
 
 - In R11 most hold cells served scan hops between two branches of the clock tree, often behind different clock
   gates, where the clock-to-output delay alone could not cover the skew at FF. The chains were stitched by
@@ -778,6 +790,10 @@ forward through buffers and inverters.
   repairs now give cells only to ends that miss the margin. In R13 the 345 flip-flop endpoints with cells end at a
   median of 14.6 ps (10.5 to 18.8 ps from the 10th to the 90th percentile). The rest is the step of one delay
   cell, about 10 ps at FF, and the slower edge that a cell gives its flip-flop's hold check.
+- R14 gives some of these cells back for clock power. With LVT leaves and a skew bound of 30 ps the data-input
+  class rose from 881 to 1,410 and the padded flip-flop endpoints from 345 to 587, at a median of 15.9 ps (12.9 to
+  19.9 ps). We did not separate the share of the leaves from that of the bound. The macro inputs rose with the
+  smaller macro lead.
 - Flow timing now has the modes of sign-off, func at SS and FF and shift at FF. The SI pins of the scan
   flip-flops carry a hold check in func too, since the cell's check has no condition on SE, so leaving scan_en
   free had added no hold work of its own.

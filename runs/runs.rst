@@ -23,19 +23,18 @@ R10     R6                          GDS              +28.6      0.0         +6.6
 R11     R6                          GDS              +34.0      0.0         +7.1      route 0                    0         35,604
 R12     R6                          GDS              +25.4      0.0         +7.4      route 0                    0         35,638
 R13     R6                          GDS              +30.0      0.0         +3.5      route 0                    0         34,855
+R14     R6                          GDS              +37.1      0.0         +3.6      route 0                    0         34,731
 ======  ==========================  ===============  =========  ==========  ========  =========================  ========  ============
 
 Overflow is the global placer's final density overflow up to R6, and from R8 the global router's gcell edges
 over capacity. DRC is the router's marker count. For R5 a trial global route, outside the flow, ended with no
 overflow. Area is the cell, tap and macro area after placement (58% of the core in R5).
 
-R1 to R6 are recorded below. R7 to R12 each have a record of their own in this folder, under the run's name,
-and R12's record holds its trials, the failed ones too.
-The whole sign-off runs on R11 and on R12 each have their own record with the report's lines. ``runs/signoff.csv``
-holds the main figures that the ``record`` check of later runs compares against. R11's whole run with ``--record``
-wrote it. For R12, ``signoff run --only placement,routing,slack,power --record`` renewed the eight figures of those
-checks, since a release run may not record, and the other seven, from synthesis, the bench, the outline and the
-exceptions, stand from R11's run on the same RTL and outline.
+R1 to R6 are recorded below. R7 to R14 each have a record of their own in this folder, under the run's name,
+and R12's record holds its trials, the failed ones too. The whole sign-off runs on R11, R12 and R14 each have
+their own record with the report's lines. ``runs/signoff.csv`` holds the main figures that the ``record`` check of
+later runs compares against. The whole run on R14 with ``--record`` wrote all of it, so every figure there is
+R14's.
 
 R1, flow bring-up and the power grid
 ------------------------------------
