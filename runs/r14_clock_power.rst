@@ -16,7 +16,7 @@ what each drives.
 clock cells in R13                     count    internal (mW)  switching (mW)  leakage (mW)   total (mW)
 =====================================  =======  =============  ==============  =============  ==========
 BUFx12f SLVT driving registers         1,321    1.54           2.14            0.10           3.78
-BUFx12f SLVT above them, both trees   353      2.67           3.66            0.02           6.35
+BUFx12f SLVT above them, both trees    353      2.67           3.66            0.02           6.35
 BUFx12f SLVT driving the macros        58       0.46           0.90            0.00           1.37
 clock gates, SLVT and LVT              697      0.87           0.11            0.05           1.02
 =====================================  =======  =============  ==============  =============  ==========
@@ -66,3 +66,72 @@ routed database then padded every end, as its clock-tree and global-route repair
 That repair now also gives cells only to the ends that miss (``repair_routed`` in the ECO hooks). The second
 build inserted 1 hold cell and ended at +3.6 ps. Its setup margin went from 5 to 35 ps, so that the flow keeps
 release 1.0's +31.7 ps at sign-off. It repaired two endpoints and ended at +37.1 ps.
+
+Whole sign-off run with --record
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on commit f578f42 with R14 built from it, at four jobs, in 1 h 50 min.
+It renewed all 15 figures of ``runs/signoff.csv``, and the checks that follow it in the target passed too
+(``make check_routed``, ``make netlist_checks``, ``make equivalence``)::
+
+    PASS  slack        36 of 36 items passed, 2313 s
+    PASS  power        3 of 3 items passed, 4564 s
+    PASS  ir           2 of 2 items passed, 5315 s
+    PASS  routing      6 of 6 items passed, 5423 s
+    PASS  drc          3 of 3 items passed, 6486 s
+    PASS  mutants      2 of 2 items passed, 6615 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS l2p: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst paths of that run::
+
+    setup/func/SS    0.037036 ns, seg_out_tready to u_update.u_seg_out.out_data[37]$_DFFE_PP_/D
+    hold/func/FF     0.002565 ns, u_update.u_upd_xbar.g_map[6].g_entry[2].entry_q[9]$_DFF_P_/QN to
+                     u_update.g_count_bank[6].u_count_bank.g_group[2].entry_q[12]$_DFF_P_/SI
+    drop/VDD         1.5789 % (at most 2), 11.1 mV at u_update.g_count_bank[5].u_count_bank.u_counts.u_macro
+    drop/VSS         1.5166 % (at most 2), 10.6 mV at u_update.g_count_bank[7].u_count_bank.u_counts.u_macro
+
+Sign-off put the clock at 10.0 mW, the same as the sum over its clock cells per instance. Against R13 the clock's
+internal power fell from 5.5 to 3.9 mW and its switching power from 6.8 to 6.1 mW.
+
+Before and after
+----------------
+
+R12 is release 1.0's whole run. R13 had a partial sign-off run (placement, routing, slack and power). R14's
+figures are from the whole run above, ``make hold_cells``, ``make hold_padding`` and ``make netlist_checks``.
+Power is at TT on the workload and rests on the macros' typical models (estimate).
+
+==============================================  ==============  ==============  ==============  ======================
+figure                                          R12             R13             R14             release 1.1 target
+==============================================  ==============  ==============  ==============  ======================
+hold cells                                      8,683           1,795           2,892           at most 4,500
+hold cells on flip-flop data inputs             3,656           881             1,410
+hold cells on scan inputs                       2,615           445             618
+hold cells on macro inputs                      1,795           309             635
+other hold cells                                617             160             229
+mean register insertion at SS (ps)              336.7           262.8           271.7           at most 280
+median hold slack of padded data inputs (ps)    24.0            14.6            15.9            cause found and fixed
+power (mW)                                      285.8           287.2           284.9           below 285.8
+cells' power (mW)                               24.7            26.1            23.8            at most 22.2
+clock power (mW)                                10.6            12.5            10.0            below 10.6
+routed cells                                    127,955         119,462         120,702         at most 123,000
+cell area (um2)                                 21,107          20,324          20,200          below 21,107
+setup, func at SS (ps)                          +31.7           +29.9           +37.0           at least +31.7
+hold, worst corner and mode (ps)                +7.2            +2.5            +2.6            at least 0
+static drop VDD / VSS                           1.58% / 1.52%   not run         1.58% / 1.52%   within R12's
+==============================================  ==============  ==============  ==============  ======================
+
+Misses and what was not checked
+-------------------------------
+
+- The cells' power misses its target by 1.6 mW. In R14 the flip-flops draw 9.1 mW, the clock 10.0 mW and the
+  other logic 4.7 mW. Of the clock, 6.1 mW is switching of the wire and of the 29,174 register clock pins, which a
+  layout change moves little, so the target needs the clock near 8.4 mW with the rest unchanged. R13 and R14 are
+  two attempts at it. We made no third, since a new layout needs a whole sign-off run and a release run of its
+  own, about four hours, that this release did not have.
+- Hold at sign-off is +2.6 ps at FF, positive at every corner and mode as the target asks, but 4.6 ps less than
+  R12's. The repairs aim at 5 ps and the ECO at 3 ps, and the flow read +3.6 ps.
+- We did not separate how much of the rise in data-input hold cells from R13 comes from the LVT leaves and how
+  much from the skew bound.
+- The clock power of the trials is the timer's at SS with default activity, a relative measure only. Only
+  sign-off's figures above are measured on the workload.
