@@ -731,7 +731,8 @@ The macro tree's delay scales from FF to SS by about 1.5 against the register tr
 40 ps at SS, 19 ps more than setup into the macros allows. No lead meets both corners without repair, and the
 plan's 30 ps stays the compromise. The clock-tree stage adds buffers ahead of the macro root only while the lead
 at SS is above 28 ps, because the lead on the extracted layout comes out about 10 ps above the stage's estimate.
-R14 stays below that bound, and its hold cells at the macro inputs grew from R13's 309 to 635. The hold cells at
+R14 stays below that bound, and its lead grew from 14.0 ps at the stage to 29.6 ps on the extracted layout
+(``make netlist_checks``). Its hold cells at the macro inputs grew from R13's 309 to 635. The hold cells at
 the macro inputs are the price of that choice.
 
 Hold cells
@@ -792,8 +793,9 @@ forward through buffers and inverters.
   cell, about 10 ps at FF, and the slower edge that a cell gives its flip-flop's hold check.
 - R14 gives some of these cells back for clock power. With LVT leaves and a skew bound of 30 ps the data-input
   class rose from 881 to 1,410 and the padded flip-flop endpoints from 345 to 587, at a median of 15.9 ps (12.9 to
-  19.9 ps). We did not separate the share of the leaves from that of the bound. The macro inputs rose with the
-  smaller macro lead.
+  19.9 ps, ``make hold_padding``). We did not separate the share of the leaves from that of the bound. The macro
+  inputs rose with the smaller lead at the clock-tree stage. The repair on the routed database gives cells only to
+  ends that miss its margin too, since in R14's first build it padded 1,594 ends where 2 missed.
 - Flow timing now has the modes of sign-off, func at SS and FF and shift at FF. The SI pins of the scan
   flip-flops carry a hold check in func too, since the cell's check has no condition on SE, so leaving scan_en
   free had added no hold work of its own.
