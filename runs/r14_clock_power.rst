@@ -94,6 +94,18 @@ The worst paths of that run::
 Sign-off put the clock at 10.0 mW, the same as the sum over its clock cells per instance. Against R13 the clock's
 internal power fell from 5.5 to 3.9 mW and its switching power from 6.8 to 6.1 mW.
 
+Further DRC draws
+-----------------
+
+``signoff run signoff/l2p.toml -j 3 --only drc --seed N`` on R14's GDS, for N of 7 and 8, each beside other runs::
+
+    seed 7  PASS  drc          3 of 3 items passed, 3456 s
+            note: the deck ran on 125 of the die's 625 windows; --seed draws others
+            note: 206739 markers lie in 14 rules that stock blocks break too, and are not judged
+    seed 8  PASS  drc          3 of 3 items passed, 3412 s
+            note: the deck ran on 125 of the die's 625 windows; --seed draws others
+            note: 208876 markers lie in 15 rules that stock blocks break too, and are not judged
+
 Before and after
 ----------------
 
