@@ -3,7 +3,7 @@ Lampeter-L2P integration notes
 
 Lampeter-L2P is the map-update engine of the SSD controller, handed over as one flat ASAP7 block, ``l2p``, with one
 clock ``clk`` of 909 ps and 42 SRAM and register-file macros. Every result below names the run that made it. The
-layout is that of run R12, and its figures of sign-off come from the release run on R12, which passed. Figures that rest on the kit's
+layout is that of run R14, and its figures of sign-off come from the release run on R14. Figures that rest on the kit's
 typical-only SRAM and register-file models are marked (estimate). The ports' function is given in the Lampeter-L2P
 interface specification and the floorplan in the Lampeter-L2P floorplan note.
 
@@ -73,8 +73,8 @@ ours and stand in the sign-off configuration beside them.
      - The functional budgets in picoseconds are kept, which the 5 ns shift cycle covers many times.
 
 Every port has a minimum delay of 0 in both modes, is driven by a BUFx2_ASAP7_75t_R and drives 5 fF. In the
-sign-off on R12 the worst setup path of the block ran from ``rel_rsp_ready`` into the relocation lane's response
-register, with a slack of +31.7 ps at SS.
+sign-off on R14 the worst setup path of the block ran from ``seg_out_tready`` into the segment output register,
+with a slack of +37.0 ps at SS.
 
 Clocking
 --------
@@ -90,21 +90,21 @@ delay of the block after ``clk`` reaches its pin. The records give these figures
      - Value
      - From
    * - late insertion delay over every register
-     - 326.6 to 349.1 ps, mean 336.7 ps, 22.6 ps of skew
-     - R12, ``make netlist_checks``, extracted
-   * - mean arrival at the 1,016 port registers at SS
-     - 310.7 ps
-     - sign-off on R12
+     - 257.6 to 286.8 ps, mean 271.7 ps, 29.2 ps of skew
+     - R14, ``make netlist_checks``, extracted
+   * - mean arrival at the 1,019 port registers at SS
+     - 251.3 ps
+     - sign-off on R14
    * - port registers' distance from that mean
-     - at most 7.8 ps, against sign-off's 45.5 ps (5% of the period)
-     - sign-off on R12
+     - at most 12.4 ps, against sign-off's 45.5 ps (5% of the period)
+     - sign-off on R14
    * - macros ahead of the registers' mean
-     - 26.0 ps, planned about 30 ps (20 to 40)
-     - R12, ``make netlist_checks``, extracted
+     - 29.6 ps, planned about 30 ps (20 to 40)
+     - R14, ``make netlist_checks``, extracted
 
 Every macro input has a 50 ps hold check from the typical-only Liberty, so the macros hang on a tree of their own
-and are clocked ahead of the registers around them. Clock gates (ICGx1 behind ``l2p_clock_gate``) are forced open
-while the internal reset is asserted, and their test enable is ``scan_en``. Sign-off times setup with 27 ps of
+and are clocked ahead of the registers around them. Clock gates (ICG cells behind ``l2p_clock_gate``, sized by the
+layout) are forced open while the internal reset is asserted, and their test enable is ``scan_en``. Sign-off times setup with 27 ps of
 uncertainty and hold with 8 ps, with 5% OCV derates on cells and nets and 10% on the macros.
 
 Reset
@@ -136,14 +136,14 @@ Scan
      - 24
      - chain k ends at ``scan_out[k]``
 
-Every flip-flop is a scan flip-flop. In R12 the layout shares them out by location into 24 chains of 1,215 or
+Every flip-flop is a scan flip-flop. In R14 the layout shares them out by location into 24 chains of 1,215 or
 1,216 after global placement, and after the clock tree stitches each chain again by clock leaf, from late to early
 arrival, so that few hops join two branches of the tree. The ``shift`` mode shifts at 200 MHz (5 ns). ``scan_en``
 is timed like data in that mode, since it changes between shift and capture, and it reaches every scan enable and
-clock gate through a buffer tree of its own. Its worst setup slack at SS was +1,614.7 ps in the sign-off on R12. The
+clock gate through a buffer tree of its own. Its worst setup slack at SS was +1,618.0 ps in the sign-off on R14. The
 ``func`` mode holds ``scan_en`` at 0, so a capture cycle is timed as functional. The RTL ties ``scan_out`` low until
 the chains are stitched, and equivalence with the RTL is proved with ``scan_en`` at 0. A shift simulation through
-every chain of the routed netlist covers the chains themselves (R12, ``make netlist_checks``).
+every chain of the routed netlist covers the chains themselves (R14, ``make netlist_checks``).
 
 Power
 -----
@@ -156,7 +156,7 @@ Power
 - The specification allows 2% static drop on each rail, counting 2 mW added to each macro. The block is one level
   and takes the whole 2%, counted from the bump pads down. Any drop above the pads, in the package or in a grid of
   the chip's own, is the chip's and adds to it.
-- Sign-off on R12 gave 1.58% (11.1 mV) on VDD and 1.52% (10.6 mV) on VSS, at 285.8 mW on the workload run at TT,
+- Sign-off on R14 gave 1.58% (11.1 mV) on VDD and 1.52% (10.6 mV) on VSS, at 284.9 mW on the workload run at TT,
   of which the macros draw 261.1 mW with their 2 mW added (estimate).
 
 Layers
@@ -176,7 +176,7 @@ Layers
    * - M8 and M9
      - power only
 
-Sign-off on R12 found no net above M7. The block uses every layer up to M9, and we assumed that no chip signal
+Sign-off on R14 found no net above M7. The block uses every layer up to M9, and we assumed that no chip signal
 crosses it.
 
 What the integrator supplies
@@ -184,13 +184,13 @@ What the integrator supplies
 
 - Layouts of the five macro masters. The kit has none, so the GDS holds fakeram7_256x34 (16), fakeram7_128x64 (8),
   fakeregfile_128x64 (8), fakeregfile_64x64 (8) and fakeram_256x64 (2) as empty cells of those names. In the
-  sign-off on R12 LVS traced the metal to the macros' LEF pins only, and the kit has no LVS deck, so no device was
+  sign-off on R14 LVS traced the metal to the macros' LEF pins only, and the kit has no LVS deck, so no device was
   extracted.
 - Liberty views of the macros at SS and FF, with their power. The kit gives a typical view only, which our timing
   derates by 10%, so every slack through a macro pin, every power figure and both drop figures are estimates and
   must be confirmed with the real views.
-- DRC and antenna checks with the macros in place. The kit has no antenna rules, and the sign-off on R12 ran the DRC
-  deck on a sample of windows, as its record "Sign-off and release of R12" says.
+- DRC and antenna checks with the macros in place. The kit has no antenna rules, and the sign-off on R14 ran the DRC
+  deck on a sample of windows, as its record "Release 1.1 on R14" says.
 - A clock, bumps, reset and ``scan_en`` as described above.
 
 Hand-off views
@@ -275,32 +275,33 @@ The models stand for the block as the top sees it at the ``clk`` pin, with the r
      - SS
      - 1,160
      - 339
-     - 881.6
+     - 869.2
    * - ``l2p_func_FF.lib``
      - ``func``
      - FF
      - 1,160
      - 339
-     - 627.4
+     - 622.8
    * - ``l2p_shift_SS.lib``
      - ``shift``
      - SS
      - 1,162
      - 340
-     - 881.6
+     - 869.2
    * - ``l2p_shift_FF.lib``
      - ``shift``
      - FF
      - 1,162
      - 340
-     - 627.4
+     - 622.8
 
-The figures come from ``make views`` and ``make check_views`` on the routed database of R12.
+The figures come from ``make views`` and ``make check_views`` on the routed database of R14, in the clean checkout
+of the release run.
 
 - The func models hold ``scan_en`` at 0, as the func SDC does, so ``scan_en`` has no arc there and a capture cycle
   is timed as functional. ``scan_in`` keeps its arcs, as in the func SDC.
-- The shift models add the setup and hold of ``scan_en``. Over the slews of their tables it needs 938 to 1,072 ps
-  of setup and 152 to 260 ps of hold at SS, and 498 to 588 ps and 93 to 157 ps at FF.
+- The shift models add the setup and hold of ``scan_en``. Over the slews of their tables it needs 1,021 to 1,108 ps
+  of setup and 72 to 139 ps of hold at SS, and 548 to 612 ps and 58 to 99 ps at FF.
 - OpenSTA pairs cells of the same name across libraries. Read without scenes, a func and a shift model in one
   session gave a warning that the ``scan_en`` checks of the shift model have no match in the func model. Each mode
   therefore belongs in a scene or session of its own.
