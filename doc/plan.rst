@@ -436,7 +436,9 @@ The RTL is frozen at commit 966b946, the last that changed ``rtl/``. The routed 
 whole sign-off run on R11, which passed, asked for no RTL change. From now on an RTL change needs a reason from a
 report, a review or a failing test. The outline is frozen with it.
 
-The changes since the freeze are listed below. Neither changes the synthesized netlist.
+The changes since the freeze are listed below. The first two change no synthesized netlist. Those for the
+four-bank derivative rename the eight count macros of ``l2p`` and change nothing else in its netlist, as the row of
+``l2p_rf_count`` says, so ``l2p`` is laid out again from the edited RTL.
 
 .. list-table::
    :header-rows: 1
@@ -456,6 +458,52 @@ The changes since the freeze are listed below. Neither changes the synthesized n
        as it is.
      - The testbench now applies its inputs from module code at the falling edge, so that explanation no longer
        holds.
+   * - ``l2p_upd_xbar`` takes ``NUM_BANKS``. Its commit, bitmap and count ports, operation slots, round robins and
+       bank selects have one place for each bank. Count port k takes map banks k and k + 4 at eight banks and map
+       bank k alone at four. A unit goes to its bitmap bank as tag, line index and bit within the line, with the
+       address bits between the bank bits and bit 3 on top of the line index.
+     - Lint of the four-bank elaboration of the released RTL stopped on four width errors at the ``l2p_upd_xbar``
+       instance in ``l2p_update``. At ``NUM_BANKS`` 4, ``l2p_update`` fed an 8-bit commit bus into the 16-bit port
+       of ``l2p_upd_xbar``, which still chose bitmap banks by address bits 2:0 and count banks by superblock bits 2:0
+       (DR12).
+   * - ``l2p_update`` builds ``NUM_BANKS`` bitmap banks and count banks in ``g_bitmap_bank`` and ``g_count_bank``,
+       and passes ``NUM_BANKS`` to every unit of the update path. A count query goes to the count bank of its
+       superblock.
+     - At ``NUM_BANKS`` 4 both loops still built eight banks, 34 macros in all against the 22 of the plan, and a
+       count query went to the bank of superblock bits 2:0 (DR12).
+   * - ``l2p_bitmap_bank`` holds a tag of 16 bits at eight banks and of 17 bits (address bits 31:15) at four, where
+       the line index is address bit 2 above address bits 14:9. Its operation, line and outbound entry widths follow.
+     - With 16-bit tags, address bit 2 had no place at four banks. A split of bank 1:0, bit 7:2 and line 14:8 would
+       have changed the meaning of every line packet and of the bitmap in DRAM (DR14).
+   * - ``l2p_count_bank`` indexes its counts by the superblock bits above the bank bits, 7 at eight banks and 8 at
+       four, over a file of 64 or 128 words of two counts.
+     - A count bank holds 256 counts at four banks, and its 7-bit index and 64-word file covered 128 (DR12).
+   * - ``l2p_rf_count`` takes ``WORDS`` and holds ``fakeregfile_64x64`` at 64 words and ``fakeregfile_128x64`` at
+       128, each in its own generate block (``g_64_words``, ``g_128_words``).
+     - It always held the 64x64 file (DR12). A macro chosen by a parameter sits in a generate block, whose name
+       enters the instance name. Synthesis of ``l2p`` from the edited RTL (``make synth``) gives R14's netlist with
+       the eight count macros renamed from ``u_counts.u_macro`` to ``u_counts.g_64_words.u_macro``, and no other
+       difference. Its register record, cells by unit and area are byte-identical to R14's. R14's routed netlist
+       is proven equivalent to the edited RTL by the equivalence check of ``make equivalence``, with 42 macros
+       compared at their pins.
+   * - ``l2p_seg_in`` sends line packets to the bitmap bank of their line address and count loads to the count bank
+       of their superblock, each by the low bits that ``NUM_BANKS`` needs. A line goes to its bank as tag above line
+       index.
+     - It dispatched by bits 2:0 and passed on line address bits 31:9 only, which drop address bit 2 at four banks
+       (DR14).
+   * - ``l2p_seg_out`` rebuilds the unit of a miss-log record and the address of a line from the bank's order and
+       the bank number, and the superblock of FREE_SUPERBLOCK and COUNT_LOAD_DONE from the bits above the bank bits.
+       Its round robins have ``NUM_BANKS`` + 2 and ``NUM_BANKS`` places.
+     - It appended a 3-bit bank number to records, lines and superblocks, and served eight bitmap and eight count
+       banks (DR12, DR14).
+   * - ``l2p_victim`` takes bucket moves from ``NUM_BANKS`` count banks, with the superblock bits above the bank
+       bits.
+     - It took moves from eight count banks with 7-bit superblocks (DR12).
+   * - ``l2p`` stops elaboration unless ``NUM_BANKS`` is 4 or 8.
+     - Bitmap banks can take address bits 2:0 at most, and below four banks a count bank would need more counts than
+       the kit's largest two-port register file holds.
+   * - ``l2p_b4`` is a new top. It holds one ``l2p`` at ``NUM_BANKS`` 4 and has the ports of ``l2p``.
+     - The four-bank derivative is a level of its own (DR15).
 
 The run ``+test=reset`` still exits with status 1 in the four-state simulator. It starts from an unknown state with
 ``rst_n`` high, so the internal reset is a known 0 for 12 edges while the registers are still X, and the

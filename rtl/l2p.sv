@@ -45,6 +45,12 @@ module l2p
   localparam int HALVES = 2 * NUM_BANKS;
   localparam int HALF_BITS = $clog2(HALVES);
 
+  // A line of the bitmap is 64 units 8 apart, so the bitmap banks take at most address bits 2:0. At fewer than four
+  // banks a count bank would need more than the 256 counts of the kit's largest two-port register file.
+  if ((NUM_BANKS != 4) && (NUM_BANKS != 8)) begin : g_bank_count_check
+    $error("l2p: NUM_BANKS must be 4 or 8");
+  end
+
   // RESET AND SWEEP
   logic       port_reset;
   logic       reset;

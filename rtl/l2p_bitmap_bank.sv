@@ -2,8 +2,12 @@
 module l2p_bitmap_bank
   import l2p_pkg::*;
 #(
+  parameter int NUM_BANKS = 8,
   parameter int OP_DEPTH = 3,
-  parameter int FIFO_DEPTH = 8
+  parameter int FIFO_DEPTH = 8,
+  localparam int UNIT_BITS = 32 - $clog2(NUM_BANKS),
+  localparam int LINE_BITS = UNIT_BITS - 6,
+  localparam int ENTRY_BITS = UNIT_BITS + 5
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -12,29 +16,30 @@ module l2p_bitmap_bank
   input  logic [6:0]  sweep_line,
 
   // OPERATIONS FROM THE CENTER
-  input  logic        op_valid,
-  input  logic        op_set,
-  input  logic [28:0] op_address,        // unit address bits 31:3
-  output logic        op_taken,
+  input  logic                 op_valid,
+  input  logic                 op_set,
+  input  logic [UNIT_BITS-1:0] op_address,    // tag, line index, bit within the line
+  output logic                 op_taken,
 
   // LINE PACKETS FROM SEG_IN
-  input  logic        line_valid,
-  input  logic [3:0]  line_type,         // inbound segment type
-  input  logic [22:0] line_address,      // line address bits 31:9
-  input  logic [63:0] line_bits,
-  output logic        line_done,
+  input  logic                 line_valid,
+  input  logic [3:0]           line_type,       // inbound segment type
+  input  logic [LINE_BITS-1:0] line_address,    // tag, line index
+  input  logic [63:0]          line_bits,
+  output logic                 line_done,
 
   // OUTBOUND QUEUE TO SEG_OUT
-  output logic             out_valid,
-  output logic [1:0]       out_records,
-  output logic             out_complete,
-  output logic [2:0][33:0] out_entry,    // outbound type and payload
-  output logic [63:0]      out_writeback,
-  input  logic [1:0]       out_pop,
+  output logic                       out_valid,
+  output logic [1:0]                 out_records,
+  output logic                       out_complete,
+  output logic [2:0][ENTRY_BITS-1:0] out_entry,        // outbound type and payload
+  output logic [63:0]                out_writeback,
+  input  logic [1:0]                 out_pop,
 
   output logic idle
 );
 
+  localparam int TAG_BITS = LINE_BITS - 7;
   localparam int POINTER_BITS = $clog2(FIFO_DEPTH);
   localparam int FIFO_SLOTS = 2 ** POINTER_BITS;
   localparam int OP_SLOTS = 4;
@@ -51,20 +56,20 @@ module l2p_bitmap_bank
   localparam logic [1:0] STATE_FINISH = 2'd3;
 
   // OPERATION QUEUE
-  logic [1:0]  op_write_pointer;
-  logic [1:0]  op_read_pointer;
-  logic [1:0]  op_count;
-  logic [29:0] op_queue [OP_SLOTS];
-  logic [29:0] op_head;
-  logic        op_issue;
+  logic [1:0]         op_write_pointer;
+  logic [1:0]         op_read_pointer;
+  logic [1:0]         op_count;
+  logic [UNIT_BITS:0] op_queue [OP_SLOTS];
+  logic [UNIT_BITS:0] op_head;
+  logic               op_issue;
 
   function automatic logic [1:0] op_next(input logic [1:0] pointer);
     return (pointer == 2'(OP_DEPTH - 1)) ? 2'd0 : pointer + 2'd1;
   endfunction
 
   for (genvar e = 0; e < OP_DEPTH; e++) begin : g_op
-    logic        entry_clock;
-    logic [29:0] entry_q;
+    logic               entry_clock;
+    logic [UNIT_BITS:0] entry_q;
 
     l2p_clock_gate u_gate (
       .clk(clk),
@@ -102,30 +107,30 @@ module l2p_bitmap_bank
   assign op_taken = op_issue;
 
   // STATE
-  logic [1:0]  state;
-  logic        line_seen;
-  logic        line_done_q;
-  logic        line_pending;
-  logic        line_start;
-  logic        line_reserve;
-  logic        line_fill;
-  logic        line_flush;
-  logic [15:0] line_tag;
-  logic [6:0]  line_index;
+  logic [1:0]            state;
+  logic                  line_seen;
+  logic                  line_done_q;
+  logic                  line_pending;
+  logic                  line_start;
+  logic                  line_reserve;
+  logic                  line_fill;
+  logic                  line_flush;
+  logic [TAG_BITS-1:0]   line_tag;
+  logic [6:0]            line_index;
   logic [POINTER_BITS:0] fifo_count;
 
   // T STAGE, ONE OPERATION AT THE TAG MACRO
-  logic        t_valid;
-  logic        t_set;
-  logic [15:0] t_tag;
-  logic [6:0]  t_line;
-  logic [5:0]  t_bit;
+  logic                t_valid;
+  logic                t_set;
+  logic [TAG_BITS-1:0] t_tag;
+  logic [6:0]          t_line;
+  logic [5:0]          t_bit;
 
   assign line_pending = line_valid & !line_seen;
   assign line_reserve = line_type == SEG_IN_LINE_RESERVE;
   assign line_fill = line_type == SEG_IN_LINE_FILL;
   assign line_flush = line_type == SEG_IN_LINE_FLUSH;
-  assign line_tag = line_address[22:7];
+  assign line_tag = line_address[LINE_BITS-1:7];
   assign line_index = line_address[6:0];
 
   // An operation needs room for its own record and for that of the operation ahead of it in T. A line packet runs
@@ -178,14 +183,14 @@ module l2p_bitmap_bank
     .enable(tag_enable),
     .write(tag_write),
     .address(tag_address),
-    .write_data({48'b0, line_tag}),
+    .write_data({(64 - TAG_BITS)'(0), line_tag}),
     .read_data(tag_read)
   );
 
-  // Only the low 16 bits of a tag word are written.
-  logic [47:0] unused_tag_bits;
+  // Only the low TAG_BITS bits of a tag word are written, 16 at eight banks.
+  logic [63-TAG_BITS:0] unused_tag_bits;
 
-  assign unused_tag_bits = tag_read[63:16];
+  assign unused_tag_bits = tag_read[63:TAG_BITS];
 
   // T STAGE
   logic hit;
@@ -209,13 +214,13 @@ module l2p_bitmap_bank
   );
 
   always_ff @(posedge t_clock) begin
-    t_set <= op_head[29];
-    t_tag <= op_head[28:13];
+    t_set <= op_head[UNIT_BITS];
+    t_tag <= op_head[UNIT_BITS-1:13];
     t_line <= op_head[12:6];
     t_bit <= op_head[5:0];
   end
 
-  assign hit = t_valid & indexed_valid & (tag_read[15:0] == t_tag);
+  assign hit = t_valid & indexed_valid & (tag_read[TAG_BITS-1:0] == t_tag);
   assign miss = t_valid & !hit;
 
   // LINE PACKET SEQUENCE
@@ -242,7 +247,7 @@ module l2p_bitmap_bank
     end
   end
 
-  assign cached = packet_line_valid & (tag_read[15:0] == line_tag);
+  assign cached = packet_line_valid & (tag_read[TAG_BITS-1:0] == line_tag);
   assign evict_dirty = packet_line_valid & packet_line_dirty;
   assign install_allowed = reserved & !cached;
   assign lookup_writeback = (state == STATE_LOOKUP) & ((line_flush & cached & packet_line_dirty) | (line_fill & install_allowed & evict_dirty));
@@ -276,8 +281,8 @@ module l2p_bitmap_bank
   assign dirty_value = hit;
 
   // RESERVATION
-  logic        reservation_valid;
-  logic [22:0] reservation_address;
+  logic                 reservation_valid;
+  logic [LINE_BITS-1:0] reservation_address;
 
   assign reserved = reservation_valid & (reservation_address == line_address);
 
@@ -330,12 +335,12 @@ module l2p_bitmap_bank
   assign out_writeback = data_read;
 
   // OUTBOUND QUEUE
-  logic        push;
-  logic [33:0] push_entry;
+  logic                    push;
+  logic [ENTRY_BITS-1:0]   push_entry;
   logic [POINTER_BITS-1:0] fifo_write_pointer;
   logic [POINTER_BITS-1:0] fifo_read_pointer;
   logic [POINTER_BITS-1:0] next_read_pointer;
-  logic [33:0]             fifo [FIFO_SLOTS];
+  logic [ENTRY_BITS-1:0]   fifo [FIFO_SLOTS];
 
   always_comb begin
     push = 1'b1;
@@ -345,7 +350,7 @@ module l2p_bitmap_bank
     end else if (line_start && line_reserve) begin
       push_entry = {SEG_OUT_RESERVE_ACK, 7'b0, line_address};
     end else if (lookup_writeback && line_fill) begin
-      push_entry = {SEG_OUT_LINE_WRITEBACK, 7'b0, tag_read[15:0], line_index};
+      push_entry = {SEG_OUT_LINE_WRITEBACK, 7'b0, tag_read[TAG_BITS-1:0], line_index};
     end else if (lookup_writeback) begin
       push_entry = {SEG_OUT_LINE_WRITEBACK, 7'b0, line_address};
     end else if (lookup_done && line_fill) begin
@@ -360,8 +365,8 @@ module l2p_bitmap_bank
   end
 
   for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo
-    logic        entry_clock;
-    logic [33:0] entry_q;
+    logic                  entry_clock;
+    logic [ENTRY_BITS-1:0] entry_q;
 
     l2p_clock_gate u_gate (
       .clk(clk),
@@ -385,7 +390,7 @@ module l2p_bitmap_bank
     assign out_entry[i] = fifo[fifo_advance(fifo_read_pointer, 2'(i))];
   end
 
-  assign head_type = out_entry[0][33:30];
+  assign head_type = out_entry[0][ENTRY_BITS-1:ENTRY_BITS-4];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -402,18 +407,18 @@ module l2p_bitmap_bank
   // HEAD SUMMARY FOR SEG_OUT
   // Registered from the queue as it stands after this cycle's pop, without this cycle's push, so that seg_out sees
   // a settled head. An entry shows here one cycle after it is pushed.
-  logic [POINTER_BITS:0]   next_count;
-  logic [2:0] next_record;
-  logic [1:0] next_records;
-  logic       summary_valid;
-  logic [1:0] summary_records;
-  logic       summary_complete;
+  logic [POINTER_BITS:0] next_count;
+  logic [2:0]            next_record;
+  logic [1:0]            next_records;
+  logic                  summary_valid;
+  logic [1:0]            summary_records;
+  logic                  summary_complete;
 
   assign next_read_pointer = fifo_advance(fifo_read_pointer, out_pop);
   assign next_count = fifo_count - (POINTER_BITS + 1)'(out_pop);
 
   for (genvar i = 0; i < 3; i++) begin : g_next
-    assign next_record[i] = (next_count > (POINTER_BITS + 1)'(i)) & (fifo[fifo_advance(next_read_pointer, 2'(i))][33:30] == SEG_OUT_MISS_LOG);
+    assign next_record[i] = (next_count > (POINTER_BITS + 1)'(i)) & (fifo[fifo_advance(next_read_pointer, 2'(i))][ENTRY_BITS-1:ENTRY_BITS-4] == SEG_OUT_MISS_LOG);
   end
 
   assign next_records = !next_record[0] ? 2'd0 : (!next_record[1] ? 2'd1 : (!next_record[2] ? 2'd2 : 2'd3));

@@ -1,50 +1,53 @@
-// Count bank: coalescing queue and read-modify-write of 128 superblock counts, with bucket changes and free events.
+// Count bank: coalescing queue and read-modify-write of its superblock counts, with bucket changes and free events.
 module l2p_count_bank
   import l2p_pkg::*;
 #(
-  parameter int GROUP_DEPTH = 4
+  parameter int NUM_BANKS = 8,
+  parameter int GROUP_DEPTH = 4,
+  localparam int SUPERBLOCK_BITS = 10 - $clog2(NUM_BANKS),
+  localparam int WORD_BITS = SUPERBLOCK_BITS - 1
 ) (
-  input  logic        clk,
-  input  logic        reset,
-  input  logic        test_enable,
-  input  logic        sweep_active,
-  input  logic [5:0]  sweep_word,
-  input  logic [4:0]  bucket_shift,
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 test_enable,
+  input  logic                 sweep_active,
+  input  logic [WORD_BITS-1:0] sweep_word,
+  input  logic [4:0]           bucket_shift,
 
   // OPERATION GROUPS FROM THE CENTER
-  input  logic            group_valid,
-  input  logic [3:0]      pair_valid,
-  input  logic [3:0][6:0] pair_superblock,   // superblock bits 9:3
-  input  logic [3:0][3:0] pair_delta,
-  output logic            group_taken,
+  input  logic                            group_valid,
+  input  logic [3:0]                      pair_valid,
+  input  logic [3:0][SUPERBLOCK_BITS-1:0] pair_superblock,    // above the bank bits
+  input  logic [3:0][3:0]                 pair_delta,
+  output logic                            group_taken,
 
   // COUNT LOAD FROM SEG_IN
-  input  logic        load_valid,
-  input  logic [6:0]  load_superblock,
-  input  logic [31:0] load_count,
-  output logic        load_done,
+  input  logic                       load_valid,
+  input  logic [SUPERBLOCK_BITS-1:0] load_superblock,
+  input  logic [31:0]                load_count,
+  output logic                       load_done,
 
   // COUNT QUERY
-  input  logic        query_valid,
-  input  logic [6:0]  query_superblock,
-  output logic        result_valid,
-  output logic [31:0] result_count,
+  input  logic                       query_valid,
+  input  logic [SUPERBLOCK_BITS-1:0] query_superblock,
+  output logic                       result_valid,
+  output logic [31:0]                result_count,
 
   // BUCKET MOVES TO THE VICTIM UNIT
-  output logic        move_valid,
-  output logic [6:0]  move_superblock,
-  output logic        move_remove,
-  output logic [4:0]  move_from,
-  output logic        move_add,
-  output logic [4:0]  move_to,
-  input  logic        move_pop,
+  output logic                       move_valid,
+  output logic [SUPERBLOCK_BITS-1:0] move_superblock,
+  output logic                       move_remove,
+  output logic [4:0]                 move_from,
+  output logic                       move_add,
+  output logic [4:0]                 move_to,
+  input  logic                       move_pop,
 
   // EVENTS TO SEG_OUT
-  output logic        event_valid,
-  output logic [6:0]  event_superblock,
-  output logic        event_free,
-  output logic        event_done,
-  input  logic [1:0]  event_pop,             // bit 0 pops the head, bit 1 clears its free flag
+  output logic                       event_valid,
+  output logic [SUPERBLOCK_BITS-1:0] event_superblock,
+  output logic                       event_free,
+  output logic                       event_done,
+  input  logic [1:0]                 event_pop,           // bit 0 pops the head, bit 1 clears its free flag
 
   output logic idle
 );
@@ -53,6 +56,9 @@ module l2p_count_bank
   localparam int MOVE_DEPTH = 3;
   localparam int EVENT_DEPTH = 3;
   localparam int QUEUE_SLOTS = 4;
+  localparam int GROUP_BITS = 4 + 4 * SUPERBLOCK_BITS + 16;
+  localparam int MOVE_BITS = SUPERBLOCK_BITS + 12;
+  localparam int EVENT_BITS = SUPERBLOCK_BITS + 2;
 
   // Bucket of a count: bits shift + 4 to shift of the count, or 31 when any bit above them is set. The mask marks
   // those higher bits, so that the shifter needs only its five low outputs.
@@ -66,15 +72,15 @@ module l2p_count_bank
 
   // GROUP QUEUE
   // A shift register, so that the oldest group sits in entry 0 and reaches the merge logic without a multiplexer.
-  logic [2:0]  group_count;
-  logic [47:0] group_queue [GROUP_DEPTH];
-  logic        group_accept;
+  logic [2:0]            group_count;
+  logic [GROUP_BITS-1:0] group_queue [GROUP_DEPTH];
+  logic                  group_accept;
 
   for (genvar e = 0; e < GROUP_DEPTH; e++) begin : g_group
-    logic        entry_clock;
-    logic        take_new;
-    logic [47:0] entry_q;
-    logic [47:0] shifted;
+    logic                  entry_clock;
+    logic                  take_new;
+    logic [GROUP_BITS-1:0] entry_q;
+    logic [GROUP_BITS-1:0] shifted;
 
     if (e == GROUP_DEPTH - 1) begin : g_last
       assign shifted = '0;
@@ -115,19 +121,19 @@ module l2p_count_bank
   // in order. A group is taken only when there are as many free entries as it has pairs and no delta is near its
   // limit, both decided from registered state, which keeps the merge logic off the acceptance path. An entry popped
   // in this cycle keeps a delta merged into it in the same cycle, since the count pipeline takes the delta it had.
-  logic [3:0]              head_valid;
-  logic [3:0][6:0]         head_superblock;
-  logic [3:0][3:0]         head_delta;
-  logic [ENTRIES-1:0]      entry_valid;
-  logic [6:0]              entry_superblock [ENTRIES];
-  logic [7:0]              entry_delta [ENTRIES];
-  logic [ENTRIES-1:0]      entry_popped;
-  logic [3:0][ENTRIES-1:0] pair_match;
-  logic [3:0][ENTRIES-1:0] pair_free;
-  logic [3:0]              pair_matched;
-  logic [3:0]              free_count;
-  logic [2:0]              pair_count;
-  logic                    saturated;
+  logic [3:0]                      head_valid;
+  logic [3:0][SUPERBLOCK_BITS-1:0] head_superblock;
+  logic [3:0][3:0]                 head_delta;
+  logic [ENTRIES-1:0]              entry_valid;
+  logic [SUPERBLOCK_BITS-1:0]      entry_superblock [ENTRIES];
+  logic [7:0]                      entry_delta [ENTRIES];
+  logic [ENTRIES-1:0]              entry_popped;
+  logic [3:0][ENTRIES-1:0]         pair_match;
+  logic [3:0][ENTRIES-1:0]         pair_free;
+  logic [3:0]                      pair_matched;
+  logic [3:0]                      free_count;
+  logic [2:0]                      pair_count;
+  logic                            saturated;
 
   assign {head_valid, head_superblock, head_delta} = group_queue[0];
 
@@ -160,17 +166,17 @@ module l2p_count_bank
   // A valid entry can only be matched and a free one only assigned, so the two cases are built apart and the adder
   // sees only the short match path.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic       touched;
-    logic       assigned;
-    logic [3:0] matched_delta;
-    logic [3:0] assigned_delta;
-    logic [6:0] assigned_superblock;
-    logic       entry_clock;
-    logic       valid_q;
-    logic [6:0] superblock_q;
-    logic [7:0] delta_q;
-    logic [7:0] kept_sum;
-    logic [7:0] merged;
+    logic                       touched;
+    logic                       assigned;
+    logic [3:0]                 matched_delta;
+    logic [3:0]                 assigned_delta;
+    logic [SUPERBLOCK_BITS-1:0] assigned_superblock;
+    logic                       entry_clock;
+    logic                       valid_q;
+    logic [SUPERBLOCK_BITS-1:0] superblock_q;
+    logic [7:0]                 delta_q;
+    logic [7:0]                 kept_sum;
+    logic [7:0]                 merged;
 
     always_comb begin
       logic hit;
@@ -185,7 +191,7 @@ module l2p_count_bank
         taken = taken | (pair_free[k][e] & !pair_matched[k]);
         matched_delta = matched_delta | ({4{pair_match[k][e]}} & head_delta[k]);
         assigned_delta = assigned_delta | ({4{pair_free[k][e] & !pair_matched[k]}} & head_delta[k]);
-        assigned_superblock = assigned_superblock | ({7{pair_free[k][e]}} & head_superblock[k]);
+        assigned_superblock = assigned_superblock | ({SUPERBLOCK_BITS{pair_free[k][e]}} & head_superblock[k]);
       end
       touched = group_accept & (hit | taken);
       assigned = group_accept & taken;
@@ -229,40 +235,40 @@ module l2p_count_bank
   end
 
   // PIPELINE STAGES
-  logic        r_valid;
-  logic        r_query;
-  logic        r_load;
-  logic        r_forward;
-  logic [6:0]  r_superblock;
-  logic [7:0]  r_delta;
-  logic        w_valid;
-  logic        w_load;
-  logic [6:0]  w_superblock;
-  logic [31:0] w_count;
-  logic        w_old_zero;
-  logic [4:0]  w_old_bucket;
+  logic                       r_valid;
+  logic                       r_query;
+  logic                       r_load;
+  logic                       r_forward;
+  logic [SUPERBLOCK_BITS-1:0] r_superblock;
+  logic [7:0]                 r_delta;
+  logic                       w_valid;
+  logic                       w_load;
+  logic [SUPERBLOCK_BITS-1:0] w_superblock;
+  logic [31:0]                w_count;
+  logic                       w_old_zero;
+  logic [4:0]                 w_old_bucket;
 
   // POP SELECTION
   // A query goes first, then a count load, then the coalescing queue in round-robin order. Every operation that may
   // post a bucket move or an event holds a place in both output queues from its pop on.
-  logic [2:0]  pop_pointer;
-  logic        query_pending;
-  logic [6:0]  query_held;
-  logic        load_seen;
-  logic        load_pending;
-  logic        query_go;
-  logic        load_go;
-  logic        entry_go;
-  logic        reservation_ok;
-  logic [1:0]  move_count;
-  logic [1:0]  event_count;
-  logic        push_move;
-  logic        push_event;
-  logic [2:0]  in_flight;
-  logic [ENTRIES-1:0] pop_choice;
-  logic [6:0]  pop_superblock;
-  logic [7:0]  pop_delta;
-  logic [6:0]  select_superblock;
+  logic [2:0]                 pop_pointer;
+  logic                       query_pending;
+  logic [SUPERBLOCK_BITS-1:0] query_held;
+  logic                       load_seen;
+  logic                       load_pending;
+  logic                       query_go;
+  logic                       load_go;
+  logic                       entry_go;
+  logic                       reservation_ok;
+  logic [1:0]                 move_count;
+  logic [1:0]                 event_count;
+  logic                       push_move;
+  logic                       push_event;
+  logic [2:0]                 in_flight;
+  logic [ENTRIES-1:0]         pop_choice;
+  logic [SUPERBLOCK_BITS-1:0] pop_superblock;
+  logic [7:0]                 pop_delta;
+  logic [SUPERBLOCK_BITS-1:0] select_superblock;
 
   function automatic logic [2:0] encode_pointer(input logic [ENTRIES-1:0] onehot);
     logic [2:0] index;
@@ -279,7 +285,7 @@ module l2p_count_bank
   always_comb begin
     logic [ENTRIES-1:0] upper;
     logic [ENTRIES-1:0] candidates;
-    logic seen;
+    logic               seen;
     upper = entry_valid & (8'hFF << pop_pointer);
     candidates = (upper != '0) ? upper : entry_valid;
     seen = 1'b0;
@@ -301,7 +307,7 @@ module l2p_count_bank
     pop_superblock = '0;
     pop_delta = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      pop_superblock = pop_superblock | ({7{pop_choice[e]}} & entry_superblock[e]);
+      pop_superblock = pop_superblock | ({SUPERBLOCK_BITS{pop_choice[e]}} & entry_superblock[e]);
       pop_delta = pop_delta | ({8{pop_choice[e]}} & entry_delta[e]);
     end
   end
@@ -360,13 +366,15 @@ module l2p_count_bank
   assign new_count = r_load ? load_count : {high, low_sum[7:0]};
   assign write_enable = sweep_active | (r_valid & !r_query);
 
-  l2p_rf_count u_counts (
+  l2p_rf_count #(
+    .WORDS(2 ** WORD_BITS)
+  ) u_counts (
     .clk(clk),
     .read_enable(query_go | load_go | entry_go),
-    .read_address(select_superblock[6:1]),
+    .read_address(select_superblock[WORD_BITS:1]),
     .read_data(read_data),
     .write_enable(write_enable),
-    .write_address(sweep_active ? sweep_word : r_superblock[6:1]),
+    .write_address(sweep_active ? sweep_word : r_superblock[WORD_BITS:1]),
     .write_mask(sweep_active ? '1 : (r_superblock[0] ? {32'hFFFF_FFFF, 32'h0} : {32'h0, 32'hFFFF_FFFF})),
     .write_data(sweep_active ? '0 : {new_count, new_count})
   );
@@ -419,13 +427,13 @@ module l2p_count_bank
 
   // E STAGE
   // The decisions are registered before they reach the queues' write enables.
-  logic        free_event;
-  logic        e_load;
-  logic [6:0]  e_superblock;
-  logic        e_remove;
-  logic [4:0]  e_from;
-  logic        e_add;
-  logic [4:0]  e_to;
+  logic                       free_event;
+  logic                       e_load;
+  logic [SUPERBLOCK_BITS-1:0] e_superblock;
+  logic                       e_remove;
+  logic [4:0]                 e_from;
+  logic                       e_add;
+  logic [4:0]                 e_to;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -454,15 +462,15 @@ module l2p_count_bank
   assign result_count = old_count;
 
   // MOVE QUEUE
-  logic [1:0]  move_write_pointer;
-  logic [1:0]  move_read_pointer;
-  logic [18:0] move_queue [QUEUE_SLOTS];
-  logic [18:0] move_head;
-  logic        move_summary;
+  logic [1:0]           move_write_pointer;
+  logic [1:0]           move_read_pointer;
+  logic [MOVE_BITS-1:0] move_queue [QUEUE_SLOTS];
+  logic [MOVE_BITS-1:0] move_head;
+  logic                 move_summary;
 
   for (genvar e = 0; e < MOVE_DEPTH; e++) begin : g_move
-    logic        entry_clock;
-    logic [18:0] entry_q;
+    logic                 entry_clock;
+    logic [MOVE_BITS-1:0] entry_q;
 
     l2p_clock_gate u_gate (
       .clk(clk),
@@ -505,21 +513,21 @@ module l2p_count_bank
   // EVENT QUEUE
   // A count load that frees its superblock posts one entry with both flags. seg_out sends FREE_SUPERBLOCK first and
   // clears the free flag, then COUNT_LOAD_DONE.
-  logic [1:0] event_write_pointer;
-  logic [1:0] event_read_pointer;
-  logic [8:0] event_queue [QUEUE_SLOTS];
-  logic       event_summary;
-  logic       event_strip;
-  logic       event_advance;
+  logic [1:0]            event_write_pointer;
+  logic [1:0]            event_read_pointer;
+  logic [EVENT_BITS-1:0] event_queue [QUEUE_SLOTS];
+  logic                  event_summary;
+  logic                  event_strip;
+  logic                  event_advance;
 
   assign event_advance = event_pop[0];
   assign event_strip = event_pop[1];
 
   for (genvar e = 0; e < EVENT_DEPTH; e++) begin : g_event
-    logic       entry_clock;
-    logic       write;
-    logic       strip;
-    logic [8:0] entry_q;
+    logic                  entry_clock;
+    logic                  write;
+    logic                  strip;
+    logic [EVENT_BITS-1:0] entry_q;
 
     assign write = push_event & (event_write_pointer == 2'(e));
     assign strip = event_strip & (event_read_pointer == 2'(e));
@@ -532,7 +540,7 @@ module l2p_count_bank
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_q <= strip ? {entry_q[8:2], 1'b0, entry_q[0]} : {e_superblock, free_event, e_load};
+      entry_q <= strip ? {entry_q[EVENT_BITS-1:2], 1'b0, entry_q[0]} : {e_superblock, free_event, e_load};
     end
 
     assign event_queue[e] = entry_q;

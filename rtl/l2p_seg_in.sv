@@ -1,7 +1,12 @@
 // Inbound segment stream: skid buffer and dispatch to the map fill port, the bitmap banks and the count banks.
 module l2p_seg_in
   import l2p_pkg::*;
-(
+#(
+  parameter int NUM_BANKS = 8,
+  localparam int BANK_BITS = $clog2(NUM_BANKS),
+  localparam int LINE_BITS = 26 - BANK_BITS,
+  localparam int SUPERBLOCK_BITS = 10 - BANK_BITS
+) (
   input  logic clk,
   input  logic reset,
   input  logic port_reset,
@@ -23,15 +28,25 @@ module l2p_seg_in
   // BANK PACKET
   // Held in the skid head until the bank that takes it pulses its done. Its type and addresses are registered here,
   // so that the banks' control paths start at a register; the data bits are read from the skid head.
-  output logic [7:0]  bitmap_packet_valid,
-  output logic [7:0]  count_packet_valid,
-  output logic [3:0]  packet_type,
-  output logic [22:0] packet_line,         // line address bits 31:9
-  output logic [6:0]  packet_superblock,   // superblock bits 9:3
-  output logic [63:0] packet_data,
-  input  logic [7:0]  bitmap_done,
-  input  logic [7:0]  count_done
+  output logic [NUM_BANKS-1:0]       bitmap_packet_valid,
+  output logic [NUM_BANKS-1:0]       count_packet_valid,
+  output logic [3:0]                 packet_type,
+  output logic [LINE_BITS-1:0]       packet_line,            // tag, line index
+  output logic [SUPERBLOCK_BITS-1:0] packet_superblock,      // above the bank bits
+  output logic [63:0]                packet_data,
+  input  logic [NUM_BANKS-1:0]       bitmap_done,
+  input  logic [NUM_BANKS-1:0]       count_done
 );
+
+  // BANK ORDER
+  // A bitmap bank reads a line as its tag and line index, from the top. The line address bits between the bank bits
+  // and bit 3 are rotated to the top of the line index, so that a line holds 64 units 8 apart at any bank count. At
+  // eight banks the line stays as it is.
+  function automatic logic [LINE_BITS-1:0] bank_order(input logic [LINE_BITS-1:0] line);
+    logic [6:0] index;
+    index = 7'({line[6:0], line[6:0]} >> (3 - BANK_BITS));
+    return {line[LINE_BITS-1:7], index};
+  endfunction
 
   // SKID BUFFER
   // Bits 111:106 and 72:67 are never used on input: the first are outside every field, the second are bits 8:3 of a
@@ -58,28 +73,28 @@ module l2p_seg_in
   end
 
   // HEAD
-  logic [115:0] head;
-  logic [3:0]   head_type;
-  logic [11:0]  head_slot;
-  logic [9:0]   head_superblock;
-  logic [22:0]  head_line;
-  logic [2:0]   head_line_bank;
-  logic [63:0]  head_data;
-  logic         head_valid;
-  logic         to_fill;
-  logic         to_bitmap;
-  logic         to_count;
-  logic         bus_busy;
-  logic         bus_done;
-  logic         bus_load;
-  logic         fill_load;
+  logic [115:0]         head;
+  logic [3:0]           head_type;
+  logic [11:0]          head_slot;
+  logic [9:0]           head_superblock;
+  logic [LINE_BITS-1:0] head_line;          // line address bits 31:9, then those between the bank bits and bit 3
+  logic [BANK_BITS-1:0] head_line_bank;
+  logic [63:0]          head_data;
+  logic                 head_valid;
+  logic                 to_fill;
+  logic                 to_bitmap;
+  logic                 to_count;
+  logic                 bus_busy;
+  logic                 bus_done;
+  logic                 bus_load;
+  logic                 fill_load;
 
   assign head = skid[read_pointer];
   assign head_type = head[115:112];
   assign head_slot = head[111:100];
   assign head_superblock = head[99:90];
-  assign head_line = head[89:67];
-  assign head_line_bank = head[66:64];
+  assign head_line = head[89:64+BANK_BITS];
+  assign head_line_bank = head[64+BANK_BITS-1:64];
   assign head_data = head[63:0];
   assign head_valid = (count != 2'd0) & !port_reset;
 
@@ -139,8 +154,8 @@ module l2p_seg_in
       bitmap_packet_valid <= '0;
       count_packet_valid <= '0;
     end else if (bus_load) begin
-      bitmap_packet_valid <= to_bitmap ? 8'(1) << head_line_bank : '0;
-      count_packet_valid <= to_count ? 8'(1) << head_superblock[2:0] : '0;
+      bitmap_packet_valid <= to_bitmap ? NUM_BANKS'(1) << head_line_bank : '0;
+      count_packet_valid <= to_count ? NUM_BANKS'(1) << head_superblock[BANK_BITS-1:0] : '0;
     end else if (bus_done) begin
       bitmap_packet_valid <= '0;
       count_packet_valid <= '0;
@@ -158,15 +173,15 @@ module l2p_seg_in
 
   always_ff @(posedge packet_clock) begin
     packet_type <= head_type;
-    packet_line <= head_line;
-    packet_superblock <= head_superblock[9:3];
+    packet_line <= bank_order(head_line);
+    packet_superblock <= head_superblock[9:BANK_BITS];
   end
 
   assign packet_data = head_data;
 
   // CHECKS
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(seg_in_tvalid && seg_in_tready && (count == 2'd2)));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (({bitmap_packet_valid, count_packet_valid} & ({bitmap_packet_valid, count_packet_valid} - 16'd1)) == 16'd0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (({bitmap_packet_valid, count_packet_valid} & ({bitmap_packet_valid, count_packet_valid} - (2 * NUM_BANKS)'(1))) == '0));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(bus_done && !bus_busy));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(bus_busy && (count == 2'd0)));
 

@@ -1,7 +1,13 @@
 // Outbound segment stream: arbitration over the bank queues and the entry events, packing and the output register.
 module l2p_seg_out
   import l2p_pkg::*;
-(
+#(
+  parameter int NUM_BANKS = 8,
+  localparam int BANK_BITS = $clog2(NUM_BANKS),
+  localparam int UNIT_BITS = 32 - BANK_BITS,
+  localparam int ENTRY_BITS = UNIT_BITS + 5,
+  localparam int SUPERBLOCK_BITS = 10 - BANK_BITS
+) (
   input  logic clk,
   input  logic reset,
   input  logic port_reset,
@@ -14,19 +20,19 @@ module l2p_seg_out
   output logic         seg_out_tlast,
 
   // BITMAP BANK QUEUES
-  input  logic [7:0]             bitmap_valid,
-  input  logic [7:0][1:0]        bitmap_records,
-  input  logic [7:0]             bitmap_complete,
-  input  logic [7:0][2:0][33:0]  bitmap_entry,
-  input  logic [7:0][63:0]       bitmap_writeback,
-  output logic [7:0][1:0]        bitmap_pop,
+  input  logic [NUM_BANKS-1:0]                      bitmap_valid,
+  input  logic [NUM_BANKS-1:0][1:0]                 bitmap_records,
+  input  logic [NUM_BANKS-1:0]                      bitmap_complete,
+  input  logic [NUM_BANKS-1:0][2:0][ENTRY_BITS-1:0] bitmap_entry,
+  input  logic [NUM_BANKS-1:0][63:0]                bitmap_writeback,
+  output logic [NUM_BANKS-1:0][1:0]                 bitmap_pop,
 
   // COUNT BANK EVENTS
-  input  logic [7:0]      event_valid,
-  input  logic [7:0][6:0] event_superblock,
-  input  logic [7:0]      event_free,
-  input  logic [7:0]      event_done,
-  output logic [7:0][1:0] event_pop,
+  input  logic [NUM_BANKS-1:0]                      event_valid,
+  input  logic [NUM_BANKS-1:0][SUPERBLOCK_BITS-1:0] event_superblock,
+  input  logic [NUM_BANKS-1:0]                      event_free,
+  input  logic [NUM_BANKS-1:0]                      event_done,
+  output logic [NUM_BANKS-1:0][1:0]                 event_pop,
 
   // ENTRY EVENTS FROM THE MAP HALVES
   input  logic        entry_event_valid,
@@ -36,15 +42,16 @@ module l2p_seg_out
   output logic        entry_event_credit
 );
 
-  localparam int SOURCES = 10;
-  localparam int ENTRY_SOURCE = 8;
-  localparam int COUNT_SOURCE = 9;
+  localparam int SOURCES = NUM_BANKS + 2;
+  localparam int SOURCE_BITS = $clog2(SOURCES);
+  localparam int ENTRY_SOURCE = NUM_BANKS;
+  localparam int COUNT_SOURCE = NUM_BANKS + 1;
 
   // ROUND ROBIN
   // The first request at or after the pointer, else the first of all.
   function automatic logic [SOURCES-1:0] lowest(input logic [SOURCES-1:0] request);
     logic [SOURCES-1:0] grant;
-    logic seen;
+    logic               seen;
     seen = 1'b0;
     for (int i = 0; i < SOURCES; i++) begin
       grant[i] = request[i] & !seen;
@@ -53,47 +60,57 @@ module l2p_seg_out
     return grant;
   endfunction
 
-  function automatic logic [SOURCES-1:0] source_round_robin(input logic [SOURCES-1:0] request, input logic [3:0] pointer);
+  function automatic logic [SOURCES-1:0] source_round_robin(input logic [SOURCES-1:0] request, input logic [SOURCE_BITS-1:0] pointer);
     logic [SOURCES-1:0] upper;
     upper = request & ({SOURCES{1'b1}} << pointer);
     return (upper != '0) ? lowest(upper) : lowest(request);
   endfunction
 
-  function automatic logic [7:0] round_robin(input logic [7:0] request, input logic [2:0] pointer);
-    logic [7:0] upper;
-    logic [7:0] candidates;
-    logic [7:0] grant;
-    logic seen;
-    upper = request & (8'hFF << pointer);
-    candidates = (upper != 8'd0) ? upper : request;
+  function automatic logic [NUM_BANKS-1:0] round_robin(input logic [NUM_BANKS-1:0] request, input logic [BANK_BITS-1:0] pointer);
+    logic [NUM_BANKS-1:0] upper;
+    logic [NUM_BANKS-1:0] candidates;
+    logic [NUM_BANKS-1:0] grant;
+    logic                 seen;
+    upper = request & ({NUM_BANKS{1'b1}} << pointer);
+    candidates = (upper != '0) ? upper : request;
     seen = 1'b0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < NUM_BANKS; i++) begin
       grant[i] = candidates[i] & !seen;
       seen = seen | candidates[i];
     end
     return grant;
   endfunction
 
-  function automatic logic [3:0] next_source(input logic [SOURCES-1:0] onehot);
-    logic [3:0] index;
+  function automatic logic [SOURCE_BITS-1:0] next_source(input logic [SOURCES-1:0] onehot);
+    logic [SOURCE_BITS-1:0] index;
     index = '0;
     for (int i = 0; i < SOURCES; i++) begin
       if (onehot[i]) begin
-        index = (i == SOURCES - 1) ? 4'd0 : 4'(i + 1);
+        index = (i == SOURCES - 1) ? '0 : SOURCE_BITS'(i + 1);
       end
     end
     return index;
   endfunction
 
-  function automatic logic [2:0] encode(input logic [7:0] onehot);
-    logic [2:0] index;
+  function automatic logic [BANK_BITS-1:0] encode(input logic [NUM_BANKS-1:0] onehot);
+    logic [BANK_BITS-1:0] index;
     index = '0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < NUM_BANKS; i++) begin
       if (onehot[i]) begin
-        index = index | 3'(i);
+        index = index | BANK_BITS'(i);
       end
     end
     return index;
+  endfunction
+
+  // UNIT ADDRESS
+  // A bitmap bank names a unit by its tag, line index and bit within the line, from the top. The address bits
+  // between the bank bits and bit 3 come back from the top of the line index. At eight banks the bank's name is
+  // address bits 31:3 as they stand.
+  function automatic logic [31:0] unit_address(input logic [UNIT_BITS-1:0] name, input logic [BANK_BITS-1:0] bank);
+    logic [12:0] low;
+    low = 13'({name[12:0], name[12:0]} >> (10 + BANK_BITS));
+    return {name[UNIT_BITS-1:13], low, bank};
   endfunction
 
   // ENTRY EVENT BUFFER
@@ -191,18 +208,18 @@ module l2p_seg_out
   // ARBITRATION
   // Beats that are full, or that cannot grow, go first. A partly filled miss-log beat is sent only in a cycle that
   // nothing else wants. A bank sees its pop one cycle late, so it is skipped in the cycle after it is picked.
-  logic [3:0]         pointer;
-  logic [2:0]         count_pointer;
-  logic [7:0]         bitmap_masked;
-  logic [7:0]         count_masked;
-  logic [7:0]         count_eligible;
-  logic [7:0]         count_choice;
-  logic [SOURCES-1:0] full_request;
-  logic [SOURCES-1:0] partial_request;
-  logic [SOURCES-1:0] pick;
-  logic               fetch;
+  logic [SOURCE_BITS-1:0] pointer;
+  logic [BANK_BITS-1:0]   count_pointer;
+  logic [NUM_BANKS-1:0]   bitmap_masked;
+  logic [NUM_BANKS-1:0]   count_masked;
+  logic [NUM_BANKS-1:0]   count_eligible;
+  logic [NUM_BANKS-1:0]   count_choice;
+  logic [SOURCES-1:0]     full_request;
+  logic [SOURCES-1:0]     partial_request;
+  logic [SOURCES-1:0]     pick;
+  logic                   fetch;
 
-  for (genvar b = 0; b < 8; b++) begin : g_mask
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_mask
     assign bitmap_masked[b] = bitmap_pop[b] != 2'd0;
     assign count_masked[b] = event_pop[b] != 2'd0;
   end
@@ -216,27 +233,27 @@ module l2p_seg_out
   assign entry_pop = pick[ENTRY_SOURCE];
 
   // BEAT FROM A BITMAP BANK
-  logic [2:0][33:0] chosen_entry;
-  logic [1:0]       chosen_records;
-  logic [63:0]      chosen_writeback;
-  logic [2:0]       chosen_bank;
-  logic [127:0]     bitmap_beat;
-  logic [3:0]       chosen_type;
+  logic [2:0][ENTRY_BITS-1:0] chosen_entry;
+  logic [1:0]                 chosen_records;
+  logic [63:0]                chosen_writeback;
+  logic [BANK_BITS-1:0]       chosen_bank;
+  logic [127:0]               bitmap_beat;
+  logic [3:0]                 chosen_type;
 
   always_comb begin
     chosen_entry = '0;
     chosen_records = '0;
     chosen_writeback = '0;
     chosen_bank = '0;
-    for (int b = 0; b < 8; b++) begin
-      chosen_entry = chosen_entry | ({102{pick[b]}} & bitmap_entry[b]);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      chosen_entry = chosen_entry | ({(3 * ENTRY_BITS){pick[b]}} & bitmap_entry[b]);
       chosen_records = chosen_records | ({2{pick[b]}} & bitmap_records[b]);
       chosen_writeback = chosen_writeback | ({64{pick[b]}} & bitmap_writeback[b]);
-      chosen_bank = chosen_bank | ({3{pick[b]}} & 3'(b));
+      chosen_bank = chosen_bank | ({BANK_BITS{pick[b]}} & BANK_BITS'(b));
     end
   end
 
-  assign chosen_type = chosen_entry[0][33:30];
+  assign chosen_type = chosen_entry[0][ENTRY_BITS-1:ENTRY_BITS-4];
 
   always_comb begin
     bitmap_beat = '0;
@@ -245,12 +262,12 @@ module l2p_seg_out
       bitmap_beat[123:122] = chosen_records;
       for (int i = 0; i < 3; i++) begin
         if (2'(i) < chosen_records) begin
-          bitmap_beat[33*i +: 33] = {chosen_entry[i][29:0], chosen_bank};
+          bitmap_beat[33*i +: 33] = {chosen_entry[i][UNIT_BITS], unit_address(chosen_entry[i][UNIT_BITS-1:0], chosen_bank)};
         end
       end
     end else begin
       bitmap_beat[127:124] = chosen_type;
-      bitmap_beat[95:64] = {chosen_entry[0][22:0], 6'b0, chosen_bank};
+      bitmap_beat[95:64] = unit_address({chosen_entry[0][UNIT_BITS-7:0], 6'b0}, chosen_bank);    // bits 8:3 zero
       bitmap_beat[63:0] = (chosen_type == SEG_OUT_LINE_WRITEBACK) ? chosen_writeback : 64'd0;
     end
   end
@@ -267,22 +284,22 @@ module l2p_seg_out
 
   // BEAT FROM THE COUNT EVENTS
   // A count load that freed its superblock sends FREE_SUPERBLOCK first and leaves its entry for COUNT_LOAD_DONE.
-  logic [6:0]   count_superblock;
-  logic         count_free;
-  logic         count_done;
-  logic [2:0]   count_bank;
-  logic [127:0] count_beat;
+  logic [SUPERBLOCK_BITS-1:0] count_superblock;
+  logic                       count_free;
+  logic                       count_done;
+  logic [BANK_BITS-1:0]       count_bank;
+  logic [127:0]               count_beat;
 
   always_comb begin
     count_superblock = '0;
     count_free = 1'b0;
     count_done = 1'b0;
     count_bank = '0;
-    for (int b = 0; b < 8; b++) begin
-      count_superblock = count_superblock | ({7{count_choice[b]}} & event_superblock[b]);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      count_superblock = count_superblock | ({SUPERBLOCK_BITS{count_choice[b]}} & event_superblock[b]);
       count_free = count_free | (count_choice[b] & event_free[b]);
       count_done = count_done | (count_choice[b] & event_done[b]);
-      count_bank = count_bank | ({3{count_choice[b]}} & 3'(b));
+      count_bank = count_bank | ({BANK_BITS{count_choice[b]}} & BANK_BITS'(b));
     end
   end
 
@@ -301,8 +318,8 @@ module l2p_seg_out
       event_pop <= '0;
     end else begin
       pointer <= fetch ? next_source(pick) : pointer;
-      count_pointer <= pick[COUNT_SOURCE] ? encode(count_choice) + 3'd1 : count_pointer;
-      for (int b = 0; b < 8; b++) begin
+      count_pointer <= pick[COUNT_SOURCE] ? encode(count_choice) + BANK_BITS'(1) : count_pointer;
+      for (int b = 0; b < NUM_BANKS; b++) begin
         bitmap_pop[b] <= !pick[b] ? 2'd0 : ((bitmap_records[b] != 2'd0) ? bitmap_records[b] : 2'd1);
         event_pop[b] <= !(pick[COUNT_SOURCE] & count_choice[b]) ? 2'd0 : ((event_free[b] & event_done[b]) ? 2'b10 : 2'b01);
       end
@@ -314,7 +331,7 @@ module l2p_seg_out
   logic [127:0] fetch_beat;
   logic         stage_clock;
 
-  assign fetch_beat = ((|pick[7:0]) ? bitmap_beat : 128'd0) | (pick[ENTRY_SOURCE] ? entry_beat : 128'd0) | (pick[COUNT_SOURCE] ? count_beat : 128'd0);
+  assign fetch_beat = ((|pick[NUM_BANKS-1:0]) ? bitmap_beat : 128'd0) | (pick[ENTRY_SOURCE] ? entry_beat : 128'd0) | (pick[COUNT_SOURCE] ? count_beat : 128'd0);
 
   l2p_clock_gate u_stage_gate (
     .clk(clk),
@@ -387,6 +404,6 @@ module l2p_seg_out
   // CHECKS
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(entry_event_valid && (entry_count == COUNT_BITS'(ENTRY_DEPTH))));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) entry_owed <= OWED_BITS'(ENTRY_EVENT_CREDITS));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ((pick & (pick - 10'd1)) == 10'd0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) ((pick & (pick - SOURCES'(1))) == '0));
 
 endmodule

@@ -2,69 +2,75 @@
 module l2p_upd_xbar
   import l2p_pkg::*;
 #(
+  parameter int NUM_BANKS = 8,
   parameter int BITMAP_CREDITS = 3,
-  parameter int COUNT_CREDITS = 4
+  parameter int COUNT_CREDITS = 4,
+  localparam int BANK_BITS = $clog2(NUM_BANKS),
+  localparam int UNIT_BITS = 32 - BANK_BITS,
+  localparam int SUPERBLOCK_BITS = 10 - BANK_BITS,
+  localparam int COUNT_PLACES = 8
 ) (
   input  logic clk,
   input  logic reset,
   input  logic test_enable,
 
   // COMMITS FROM THE MAP HALVES
-  input  logic [15:0]       commit_valid,
-  input  logic [15:0][31:0] commit_previous,
-  input  logic [15:0][31:0] commit_next,
-  output logic [7:0][1:0]   commit_credit,
+  input  logic [2*NUM_BANKS-1:0]       commit_valid,
+  input  logic [2*NUM_BANKS-1:0][31:0] commit_previous,
+  input  logic [2*NUM_BANKS-1:0][31:0] commit_next,
+  output logic [NUM_BANKS-1:0][1:0]    commit_credit,
 
   // BITMAP BANKS
-  output logic [7:0]        bitmap_valid,
-  output logic [7:0]        bitmap_set,
-  output logic [7:0][28:0]  bitmap_address,    // unit address bits 31:3
-  input  logic [7:0]        bitmap_taken,
+  output logic [NUM_BANKS-1:0]                bitmap_valid,
+  output logic [NUM_BANKS-1:0]                bitmap_set,
+  output logic [NUM_BANKS-1:0][UNIT_BITS-1:0] bitmap_address,    // unit above the bank bits, in bank order
+  input  logic [NUM_BANKS-1:0]                bitmap_taken,
 
   // COUNT BANKS
-  output logic [7:0]           count_valid,
-  output logic [7:0][3:0]      count_pair_valid,
-  output logic [7:0][3:0][6:0] count_pair_superblock,    // superblock bits 9:3
-  output logic [7:0][3:0][3:0] count_pair_delta,
-  input  logic [7:0]           count_taken,
+  output logic [NUM_BANKS-1:0]                           count_valid,
+  output logic [NUM_BANKS-1:0][3:0]                      count_pair_valid,
+  output logic [NUM_BANKS-1:0][3:0][SUPERBLOCK_BITS-1:0] count_pair_superblock,    // above the bank bits
+  output logic [NUM_BANKS-1:0][3:0][3:0]                 count_pair_delta,
+  input  logic [NUM_BANKS-1:0]                           count_taken,
 
   output logic idle
 );
 
   // OPERATION SLOTS, ONE PER MAP BANK AND DESTINATION
   // A count slot holds two operations, so that a commit's decrement and increment to one bank leave the head
-  // together. A bitmap slot holds one, with one spare place per map bank behind them.
-  logic [7:0][7:0]       slot_valid;           // [map bank][bitmap bank], head operation
-  logic [7:0][7:0]       slot_set;
-  logic [7:0][7:0][28:0] slot_address;
-  logic [7:0][7:0]       slot_grant;           // [bitmap bank][map bank]
-  logic [7:0][7:0]       count_slot_valid;     // [map bank][count bank], head operation
-  logic [7:0][7:0]       count_slot_up;
-  logic [7:0][7:0][6:0]  count_slot_superblock;
-  logic [7:0][7:0]       count_slot_second_valid;
-  logic [7:0][7:0]       count_slot_second_up;
-  logic [7:0][7:0][6:0]  count_slot_second_superblock;
-  logic [7:0][7:0]       count_slot_grant;     // [count bank][map bank], head taken
-  logic [7:0][7:0]       count_slot_both;      // [count bank][map bank], second taken as well
-  logic [7:0]            map_idle;
+  // together. A bitmap slot holds one, with one spare place per map bank behind them. The count grants serve eight
+  // map bank places, of which those above NUM_BANKS stay empty.
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0]                         slot_valid;                      // [map bank][bitmap bank], head operation
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0]                         slot_set;
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0][UNIT_BITS-1:0]          slot_address;
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0]                         slot_grant;                      // [bitmap bank][map bank]
+  logic [COUNT_PLACES-1:0][NUM_BANKS-1:0]                      count_slot_valid;                // [map bank][count bank], head operation
+  logic [COUNT_PLACES-1:0][NUM_BANKS-1:0]                      count_slot_up;
+  logic [COUNT_PLACES-1:0][NUM_BANKS-1:0][SUPERBLOCK_BITS-1:0] count_slot_superblock;
+  logic [COUNT_PLACES-1:0][NUM_BANKS-1:0]                      count_slot_second_valid;
+  logic [COUNT_PLACES-1:0][NUM_BANKS-1:0]                      count_slot_second_up;
+  logic [COUNT_PLACES-1:0][NUM_BANKS-1:0][SUPERBLOCK_BITS-1:0] count_slot_second_superblock;
+  logic [NUM_BANKS-1:0][COUNT_PLACES-1:0]                      count_slot_grant;                // [count bank][map bank], head taken
+  logic [NUM_BANKS-1:0][COUNT_PLACES-1:0]                      count_slot_both;                 // [count bank][map bank], second taken as well
+  logic [NUM_BANKS-1:0]                                        map_idle;
 
-  // ROUND ROBIN OVER EIGHT REQUESTERS
+  // ROUND ROBIN OVER THE MAP BANKS
   // The first request at or after the pointer, else the first of all.
-  function automatic logic [7:0] lowest(input logic [7:0] request);
-    logic [7:0] grant;
-    logic seen;
+  function automatic logic [NUM_BANKS-1:0] lowest(input logic [NUM_BANKS-1:0] request);
+    logic [NUM_BANKS-1:0] grant;
+    logic                 seen;
     seen = 1'b0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < NUM_BANKS; i++) begin
       grant[i] = request[i] & !seen;
       seen = seen | request[i];
     end
     return grant;
   endfunction
 
-  function automatic logic [7:0] round_robin(input logic [7:0] request, input logic [2:0] pointer);
-    logic [7:0] upper;
-    upper = request & (8'hFF << pointer);
-    return (upper != 8'd0) ? lowest(upper) : lowest(request);
+  function automatic logic [NUM_BANKS-1:0] round_robin(input logic [NUM_BANKS-1:0] request, input logic [BANK_BITS-1:0] pointer);
+    logic [NUM_BANKS-1:0] upper;
+    upper = request & ({NUM_BANKS{1'b1}} << pointer);
+    return (upper != '0) ? lowest(upper) : lowest(request);
   endfunction
 
   // Operations of a commit: clear, set, decrement, increment, and whether the two bitmap and the two count
@@ -76,21 +82,31 @@ module l2p_upd_xbar
     previous_mapped = previous != UNMAPPED;
     next_mapped = next != UNMAPPED;
     same_superblock = previous[31:22] == next[31:22];
-    return {previous_mapped, next_mapped, previous_mapped & !(next_mapped & same_superblock), next_mapped & !(previous_mapped & same_superblock), previous[2:0] == next[2:0], previous[24:22] == next[24:22]};
+    return {previous_mapped, next_mapped, previous_mapped & !(next_mapped & same_superblock), next_mapped & !(previous_mapped & same_superblock), previous[BANK_BITS-1:0] == next[BANK_BITS-1:0], previous[22 +: BANK_BITS] == next[22 +: BANK_BITS]};
   endfunction
 
-  function automatic logic [2:0] encode(input logic [7:0] onehot);
-    logic [2:0] index;
+  function automatic logic [BANK_BITS-1:0] encode(input logic [NUM_BANKS-1:0] onehot);
+    logic [BANK_BITS-1:0] index;
     index = '0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < NUM_BANKS; i++) begin
       if (onehot[i]) begin
-        index = index | 3'(i);
+        index = index | BANK_BITS'(i);
       end
     end
     return index;
   endfunction
 
-  for (genvar m = 0; m < 8; m++) begin : g_map
+  // BANK ORDER
+  // A bitmap bank reads a unit as its tag, line index and bit within the line, from the top. Address bits between
+  // the bank bits and bit 3 are rotated to the top of the line index, so that a line holds 64 units 8 apart at any
+  // bank count. At eight banks the unit stays as it is.
+  function automatic logic [UNIT_BITS-1:0] bank_order(input logic [UNIT_BITS-1:0] unit);    // address above the bank bits
+    logic [12:0] low;
+    low = 13'({unit[12:0], unit[12:0]} >> (3 - BANK_BITS));
+    return {unit[UNIT_BITS-1:13], low};
+  endfunction
+
+  for (genvar m = 0; m < NUM_BANKS; m++) begin : g_map
 
     // ARRIVAL ORDER, HALF 0 FIRST
     logic        first_valid;
@@ -140,23 +156,23 @@ module l2p_upd_xbar
     end
 
     // HEAD COMMIT
-    logic        head_valid;
-    logic [28:0] head_previous;         // previous address bits 31:3
-    logic [28:0] head_next;             // next address bits 31:3
-    logic [7:0]  clear_bank;            // one-hot destinations, zero once sent
-    logic [7:0]  set_bank;
-    logic [7:0]  decrement_bank;
-    logic [7:0]  increment_bank;
-    logic        same_bitmap_bank;
-    logic        same_count_bank;
-    logic        head_load;
-    logic        retire;
-    logic [63:0] head_source;
-    logic [31:0] source_previous;
-    logic [31:0] source_next;
-    logic [5:0]  source_operations;
-    logic [5:0]  first_operations;
-    logic [5:0]  queued_operations;
+    logic                 head_valid;
+    logic [UNIT_BITS-1:0] head_previous;        // previous address in bank order
+    logic [UNIT_BITS-1:0] head_next;            // next address in bank order
+    logic [NUM_BANKS-1:0] clear_bank;           // one-hot destinations, zero once sent
+    logic [NUM_BANKS-1:0] set_bank;
+    logic [NUM_BANKS-1:0] decrement_bank;
+    logic [NUM_BANKS-1:0] increment_bank;
+    logic                 same_bitmap_bank;
+    logic                 same_count_bank;
+    logic                 head_load;
+    logic                 retire;
+    logic [63:0]          head_source;
+    logic [31:0]          source_previous;
+    logic [31:0]          source_next;
+    logic [5:0]           source_operations;
+    logic [5:0]           first_operations;
+    logic [5:0]           queued_operations;
 
     // Each half's commit is decoded before the arrival-order multiplexers, to keep the decode off the input path.
     assign first_operations = commit_valid[2*m] ? commit_operations(commit_previous[2*m], commit_next[2*m]) : commit_operations(commit_previous[2*m+1], commit_next[2*m+1]);
@@ -171,30 +187,30 @@ module l2p_upd_xbar
     // An operation goes when its slot, or for the bitmap the spare place, has room after this cycle's grant. The
     // second of two operations to one bank goes in the same cycle as the first when there is room for both, and
     // never ahead of it.
-    logic [7:0] bitmap_low_free;
-    logic       spare_valid;
-    logic [2:0] spare_bank;
-    logic [29:0] spare_q;
-    logic [7:0] spare_shift;
-    logic       spare_free;
-    logic       clear_to_low;
-    logic       clear_to_spare;
-    logic       set_to_low;
-    logic       set_to_spare;
-    logic [7:0] count_room_one;
-    logic [7:0] count_room_two;
-    logic       clear_go;
-    logic       set_go;
-    logic       decrement_go;
-    logic       increment_go;
-    logic       clear_left;
-    logic       set_left;
-    logic       decrement_left;
-    logic       increment_left;
+    logic [NUM_BANKS-1:0] bitmap_low_free;
+    logic                 spare_valid;
+    logic [BANK_BITS-1:0] spare_bank;
+    logic [UNIT_BITS:0]   spare_q;
+    logic [NUM_BANKS-1:0] spare_shift;
+    logic                 spare_free;
+    logic                 clear_to_low;
+    logic                 clear_to_spare;
+    logic                 set_to_low;
+    logic                 set_to_spare;
+    logic [NUM_BANKS-1:0] count_room_one;
+    logic [NUM_BANKS-1:0] count_room_two;
+    logic                 clear_go;
+    logic                 set_go;
+    logic                 decrement_go;
+    logic                 increment_go;
+    logic                 clear_left;
+    logic                 set_left;
+    logic                 decrement_left;
+    logic                 increment_left;
 
-    for (genvar j = 0; j < 8; j++) begin : g_room
-      assign spare_shift[j] = spare_valid & (spare_bank == 3'(j)) & slot_grant[j][m];
-      assign bitmap_low_free[j] = !slot_valid[m][j] | (slot_grant[j][m] & !(spare_valid & (spare_bank == 3'(j))));
+    for (genvar j = 0; j < NUM_BANKS; j++) begin : g_room
+      assign spare_shift[j] = spare_valid & (spare_bank == BANK_BITS'(j)) & slot_grant[j][m];
+      assign bitmap_low_free[j] = !slot_valid[m][j] | (slot_grant[j][m] & !(spare_valid & (spare_bank == BANK_BITS'(j))));
       assign count_room_one[j] = !count_slot_second_valid[m][j] | count_slot_grant[j][m];
       assign count_room_two[j] = !count_slot_valid[m][j] | (!count_slot_second_valid[m][j] & count_slot_grant[j][m]) | count_slot_both[j][m];
     end
@@ -241,8 +257,8 @@ module l2p_upd_xbar
     );
 
     always_ff @(posedge head_clock) begin
-      head_previous <= source_previous[31:3];
-      head_next <= source_next[31:3];
+      head_previous <= bank_order(source_previous[31:BANK_BITS]);
+      head_next <= bank_order(source_next[31:BANK_BITS]);
       same_bitmap_bank <= source_operations[1];
       same_count_bank <= source_operations[0];
     end
@@ -256,10 +272,10 @@ module l2p_upd_xbar
         increment_bank <= '0;
       end else if (head_load) begin
         head_valid <= 1'b1;
-        clear_bank <= source_operations[5] ? 8'(1) << source_previous[2:0] : '0;
-        set_bank <= source_operations[4] ? 8'(1) << source_next[2:0] : '0;
-        decrement_bank <= source_operations[3] ? 8'(1) << source_previous[24:22] : '0;
-        increment_bank <= source_operations[2] ? 8'(1) << source_next[24:22] : '0;
+        clear_bank <= source_operations[5] ? NUM_BANKS'(1) << source_previous[BANK_BITS-1:0] : '0;
+        set_bank <= source_operations[4] ? NUM_BANKS'(1) << source_next[BANK_BITS-1:0] : '0;
+        decrement_bank <= source_operations[3] ? NUM_BANKS'(1) << source_previous[22 +: BANK_BITS] : '0;
+        increment_bank <= source_operations[2] ? NUM_BANKS'(1) << source_next[22 +: BANK_BITS] : '0;
       end else begin
         head_valid <= head_valid & !retire;
         clear_bank <= clear_go ? '0 : clear_bank;
@@ -290,24 +306,24 @@ module l2p_upd_xbar
     // OPERATION SLOTS
     // A count slot has two places, place 0 the older. A grant takes place 0 and moves place 1 down, or takes both;
     // new operations fill the first free places, the decrement ahead of the increment.
-    for (genvar j = 0; j < 8; j++) begin : g_slot
-      logic        bitmap_clear_in;
-      logic        bitmap_set_in;
-      logic        bitmap_valid_q;
-      logic [29:0] bitmap_q;
-      logic        bitmap_clock;
-      logic        count_decrement_in;
-      logic        count_increment_in;
-      logic [1:0]  count_valid_q;
-      logic [1:0]  count_kept;
-      logic        count_load_low;
-      logic        count_load_high;
-      logic        count_shift;
-      logic [7:0]  count_first_in;
-      logic [7:0]  count_low_q;
-      logic [7:0]  count_high_q;
-      logic        count_low_clock;
-      logic        count_high_clock;
+    for (genvar j = 0; j < NUM_BANKS; j++) begin : g_slot
+      logic                     bitmap_clear_in;
+      logic                     bitmap_set_in;
+      logic                     bitmap_valid_q;
+      logic [UNIT_BITS:0]       bitmap_q;
+      logic                     bitmap_clock;
+      logic                     count_decrement_in;
+      logic                     count_increment_in;
+      logic [1:0]               count_valid_q;
+      logic [1:0]               count_kept;
+      logic                     count_load_low;
+      logic                     count_load_high;
+      logic                     count_shift;
+      logic [SUPERBLOCK_BITS:0] count_first_in;
+      logic [SUPERBLOCK_BITS:0] count_low_q;
+      logic [SUPERBLOCK_BITS:0] count_high_q;
+      logic                     count_low_clock;
+      logic                     count_high_clock;
 
       // BITMAP SLOT
       assign bitmap_clear_in = clear_to_low & clear_bank[j];
@@ -337,7 +353,7 @@ module l2p_upd_xbar
       assign count_increment_in = increment_go & increment_bank[j];
       assign count_shift = count_slot_grant[j][m] & !count_slot_both[j][m] & count_valid_q[1];
       assign count_kept = count_slot_both[j][m] ? 2'b00 : (count_slot_grant[j][m] ? {1'b0, count_valid_q[1]} : count_valid_q);
-      assign count_first_in = count_decrement_in ? {1'b0, head_previous[28:22]} : {1'b1, head_next[28:22]};
+      assign count_first_in = count_decrement_in ? {1'b0, head_previous[UNIT_BITS-1:22]} : {1'b1, head_next[UNIT_BITS-1:22]};
       assign count_load_low = count_shift | (!count_kept[0] & (count_decrement_in | count_increment_in));
       assign count_load_high = (count_kept[0] & (count_decrement_in | count_increment_in)) | (count_decrement_in & count_increment_in);
 
@@ -369,18 +385,18 @@ module l2p_upd_xbar
       );
 
       always_ff @(posedge count_high_clock) begin
-        count_high_q <= count_kept[0] ? count_first_in : {1'b1, head_next[28:22]};
+        count_high_q <= count_kept[0] ? count_first_in : {1'b1, head_next[UNIT_BITS-1:22]};
       end
 
       assign slot_valid[m][j] = bitmap_valid_q;
-      assign slot_set[m][j] = bitmap_q[29];
-      assign slot_address[m][j] = bitmap_q[28:0];
+      assign slot_set[m][j] = bitmap_q[UNIT_BITS];
+      assign slot_address[m][j] = bitmap_q[UNIT_BITS-1:0];
       assign count_slot_valid[m][j] = count_valid_q[0];
-      assign count_slot_up[m][j] = count_low_q[7];
-      assign count_slot_superblock[m][j] = count_low_q[6:0];
+      assign count_slot_up[m][j] = count_low_q[SUPERBLOCK_BITS];
+      assign count_slot_superblock[m][j] = count_low_q[SUPERBLOCK_BITS-1:0];
       assign count_slot_second_valid[m][j] = count_valid_q[1];
-      assign count_slot_second_up[m][j] = count_high_q[7];
-      assign count_slot_second_superblock[m][j] = count_high_q[6:0];
+      assign count_slot_second_up[m][j] = count_high_q[SUPERBLOCK_BITS];
+      assign count_slot_second_superblock[m][j] = count_high_q[SUPERBLOCK_BITS-1:0];
     end
 
     logic spare_clock;
@@ -412,22 +428,31 @@ module l2p_upd_xbar
     assert property (@(posedge clk) disable iff (reset !== 1'b0) head_valid || (queue_count == 4'd0));
   end
 
+  for (genvar m = NUM_BANKS; m < COUNT_PLACES; m++) begin : g_absent
+    assign count_slot_valid[m] = '0;
+    assign count_slot_up[m] = '0;
+    assign count_slot_superblock[m] = '0;
+    assign count_slot_second_valid[m] = '0;
+    assign count_slot_second_up[m] = '0;
+    assign count_slot_second_superblock[m] = '0;
+  end
+
   // BITMAP GRANTS
   // Each bitmap bank takes one operation a cycle from the slot that the round robin picks, while it has credit for
   // its input queue.
-  for (genvar j = 0; j < 8; j++) begin : g_bitmap_grant
-    logic [7:0]  request;
-    logic [2:0]  pointer;
-    logic [1:0]  credit;
-    logic        any_grant;
-    logic        center_clock;
-    logic        grant_set;
-    logic [28:0] grant_address;
-    logic        valid_q;
-    logic        set_q;
-    logic [28:0] address_q;
+  for (genvar j = 0; j < NUM_BANKS; j++) begin : g_bitmap_grant
+    logic [NUM_BANKS-1:0] request;
+    logic [BANK_BITS-1:0] pointer;
+    logic [1:0]           credit;
+    logic                 any_grant;
+    logic                 center_clock;
+    logic                 grant_set;
+    logic [UNIT_BITS-1:0] grant_address;
+    logic                 valid_q;
+    logic                 set_q;
+    logic [UNIT_BITS-1:0] address_q;
 
-    for (genvar m = 0; m < 8; m++) begin : g_request
+    for (genvar m = 0; m < NUM_BANKS; m++) begin : g_request
       assign request[m] = slot_valid[m][j];
     end
 
@@ -437,9 +462,9 @@ module l2p_upd_xbar
     always_comb begin
       grant_set = 1'b0;
       grant_address = '0;
-      for (int m = 0; m < 8; m++) begin
+      for (int m = 0; m < NUM_BANKS; m++) begin
         grant_set = grant_set | (slot_grant[j][m] & slot_set[m][j]);
-        grant_address = grant_address | ({29{slot_grant[j][m]}} & slot_address[m][j]);
+        grant_address = grant_address | ({UNIT_BITS{slot_grant[j][m]}} & slot_address[m][j]);
       end
     end
 
@@ -449,7 +474,7 @@ module l2p_upd_xbar
         credit <= 2'(BITMAP_CREDITS);
         valid_q <= 1'b0;
       end else begin
-        pointer <= any_grant ? encode(slot_grant[j]) + 3'd1 : pointer;
+        pointer <= any_grant ? encode(slot_grant[j]) + BANK_BITS'(1) : pointer;
         credit <= credit - 2'(any_grant) + 2'(bitmap_taken[j]);
         valid_q <= any_grant;
       end
@@ -473,32 +498,33 @@ module l2p_upd_xbar
   end
 
   // COUNT GRANTS
-  // A count bank takes up to four operations a cycle, port k choosing between map banks k and k + 4. A port whose
+  // A count bank takes up to four operations a cycle, port k choosing between map banks k and k + 4, or taking map
+  // bank k alone at four banks. A port whose
   // chosen slot holds two operations places the second on its partner port k ^ 1 when neither map bank of the
   // partner asks, so that a commit's decrement and increment to one bank go in one cycle. Operations of the group on
   // one superblock are merged into one pair before the group is registered.
-  for (genvar j = 0; j < 8; j++) begin : g_count_grant
-    logic [2:0]      credit;
-    logic            group_open;
-    logic [3:0]      prefer_high;
-    logic [3:0]      take_low;
-    logic [3:0]      take_high;
-    logic [3:0]      port_request;
-    logic [3:0]      chosen_second;
-    logic [3:0]      chosen_second_up;
-    logic [3:0][6:0] chosen_second_superblock;
-    logic [3:0]      lend;
-    logic [3:0]      port_valid;
-    logic [3:0]      port_up;
-    logic [3:0][6:0] port_superblock;
-    logic [3:0]      pair_valid;
-    logic [3:0][3:0] pair_delta;
-    logic            any_port;
-    logic            center_clock;
-    logic            valid_q;
-    logic [3:0]      pair_valid_q;
-    logic [3:0][6:0] superblock_q;
-    logic [3:0][3:0] delta_q;
+  for (genvar j = 0; j < NUM_BANKS; j++) begin : g_count_grant
+    logic [2:0]                      credit;
+    logic                            group_open;
+    logic [3:0]                      prefer_high;
+    logic [3:0]                      take_low;
+    logic [3:0]                      take_high;
+    logic [3:0]                      port_request;
+    logic [3:0]                      chosen_second;
+    logic [3:0]                      chosen_second_up;
+    logic [3:0][SUPERBLOCK_BITS-1:0] chosen_second_superblock;
+    logic [3:0]                      lend;
+    logic [3:0]                      port_valid;
+    logic [3:0]                      port_up;
+    logic [3:0][SUPERBLOCK_BITS-1:0] port_superblock;
+    logic [3:0]                      pair_valid;
+    logic [3:0][3:0]                 pair_delta;
+    logic                            any_port;
+    logic                            center_clock;
+    logic                            valid_q;
+    logic [3:0]                      pair_valid_q;
+    logic [3:0][SUPERBLOCK_BITS-1:0] superblock_q;
+    logic [3:0][3:0]                 delta_q;
 
     assign group_open = credit != 3'd0;
 
@@ -587,7 +613,7 @@ module l2p_upd_xbar
   assign idle = &map_idle & !(|bitmap_valid) & !(|count_valid);
 
   // CHECKS
-  for (genvar j = 0; j < 8; j++) begin : g_check
+  for (genvar j = 0; j < NUM_BANKS; j++) begin : g_check
     assert property (@(posedge clk) disable iff (reset !== 1'b0) g_bitmap_grant[j].credit <= 2'(BITMAP_CREDITS));
     assert property (@(posedge clk) disable iff (reset !== 1'b0) g_count_grant[j].credit <= 3'(COUNT_CREDITS));
   end

@@ -55,6 +55,11 @@ module l2p_update
   output logic        entry_event_credit
 );
 
+  localparam int BANK_BITS = $clog2(NUM_BANKS);
+  localparam int UNIT_BITS = 32 - BANK_BITS;          // unit address above the bank bits
+  localparam int LINE_BITS = UNIT_BITS - 6;           // the same without the bit within the line
+  localparam int ENTRY_BITS = UNIT_BITS + 5;          // outbound entry of a bitmap bank
+  localparam int SUPERBLOCK_BITS = 10 - BANK_BITS;    // superblock above the bank bits
   localparam int BITMAP_QUEUE_DEPTH = 3;
   localparam int BITMAP_FIFO_DEPTH = 6;
   localparam int COUNT_GROUP_DEPTH = 3;
@@ -65,18 +70,19 @@ module l2p_update
   assign unused_tlast = seg_in_tlast;
 
   // UPDATE CROSSBAR
-  logic [7:0]           bitmap_op_valid;
-  logic [7:0]           bitmap_op_set;
-  logic [7:0][28:0]     bitmap_op_address;
-  logic [7:0]           bitmap_op_taken;
-  logic [7:0]           count_group_valid;
-  logic [7:0][3:0]      count_pair_valid;
-  logic [7:0][3:0][6:0] count_pair_superblock;
-  logic [7:0][3:0][3:0] count_pair_delta;
-  logic [7:0]           count_group_taken;
-  logic                 crossbar_idle;
+  logic [NUM_BANKS-1:0]                           bitmap_op_valid;
+  logic [NUM_BANKS-1:0]                           bitmap_op_set;
+  logic [NUM_BANKS-1:0][UNIT_BITS-1:0]            bitmap_op_address;
+  logic [NUM_BANKS-1:0]                           bitmap_op_taken;
+  logic [NUM_BANKS-1:0]                           count_group_valid;
+  logic [NUM_BANKS-1:0][3:0]                      count_pair_valid;
+  logic [NUM_BANKS-1:0][3:0][SUPERBLOCK_BITS-1:0] count_pair_superblock;
+  logic [NUM_BANKS-1:0][3:0][3:0]                 count_pair_delta;
+  logic [NUM_BANKS-1:0]                           count_group_taken;
+  logic                                           crossbar_idle;
 
   l2p_upd_xbar #(
+    .NUM_BANKS(NUM_BANKS),
     .BITMAP_CREDITS(BITMAP_QUEUE_DEPTH),
     .COUNT_CREDITS(COUNT_GROUP_DEPTH)
   ) u_upd_xbar (
@@ -100,16 +106,18 @@ module l2p_update
   );
 
   // SEGMENT STREAM IN
-  logic [7:0]  bitmap_packet_valid;
-  logic [7:0]  count_packet_valid;
-  logic [3:0]  packet_type;
-  logic [22:0] packet_line;
-  logic [6:0]  packet_superblock;
-  logic [63:0] packet_data;
-  logic [7:0]  bitmap_packet_done;
-  logic [7:0]  count_packet_done;
+  logic [NUM_BANKS-1:0]       bitmap_packet_valid;
+  logic [NUM_BANKS-1:0]       count_packet_valid;
+  logic [3:0]                 packet_type;
+  logic [LINE_BITS-1:0]       packet_line;
+  logic [SUPERBLOCK_BITS-1:0] packet_superblock;
+  logic [63:0]                packet_data;
+  logic [NUM_BANKS-1:0]       bitmap_packet_done;
+  logic [NUM_BANKS-1:0]       count_packet_done;
 
-  l2p_seg_in u_seg_in (
+  l2p_seg_in #(
+    .NUM_BANKS(NUM_BANKS)
+  ) u_seg_in (
     .clk(clk),
     .reset(reset),
     .port_reset(port_reset),
@@ -134,16 +142,17 @@ module l2p_update
   );
 
   // BITMAP BANKS
-  logic [7:0]            bitmap_out_valid;
-  logic [7:0][1:0]       bitmap_out_records;
-  logic [7:0]            bitmap_out_complete;
-  logic [7:0][2:0][33:0] bitmap_out_entry;
-  logic [7:0][63:0]      bitmap_out_writeback;
-  logic [7:0][1:0]       bitmap_out_pop;
-  logic [7:0]            bitmap_idle;
+  logic [NUM_BANKS-1:0]                      bitmap_out_valid;
+  logic [NUM_BANKS-1:0][1:0]                 bitmap_out_records;
+  logic [NUM_BANKS-1:0]                      bitmap_out_complete;
+  logic [NUM_BANKS-1:0][2:0][ENTRY_BITS-1:0] bitmap_out_entry;
+  logic [NUM_BANKS-1:0][63:0]                bitmap_out_writeback;
+  logic [NUM_BANKS-1:0][1:0]                 bitmap_out_pop;
+  logic [NUM_BANKS-1:0]                      bitmap_idle;
 
-  for (genvar i = 0; i < 8; i++) begin : g_bitmap_bank
+  for (genvar i = 0; i < NUM_BANKS; i++) begin : g_bitmap_bank
     l2p_bitmap_bank #(
+      .NUM_BANKS(NUM_BANKS),
       .OP_DEPTH(BITMAP_QUEUE_DEPTH),
       .FIFO_DEPTH(BITMAP_FIFO_DEPTH)
     ) u_bitmap_bank (
@@ -172,37 +181,38 @@ module l2p_update
   end
 
   // COUNT BANKS
-  logic [7:0]        count_query_valid;
-  logic [7:0]        count_result_valid;
-  logic [7:0][31:0]  count_result;
-  logic [7:0]        move_valid;
-  logic [7:0][6:0]   move_superblock;
-  logic [7:0]        move_remove;
-  logic [7:0][4:0]   move_from;
-  logic [7:0]        move_add;
-  logic [7:0][4:0]   move_to;
-  logic [7:0]        move_pop;
-  logic [7:0]        event_valid;
-  logic [7:0][6:0]   event_superblock;
-  logic [7:0]        event_free;
-  logic [7:0]        event_done;
-  logic [7:0][1:0]   event_pop;
-  logic [7:0]        count_idle;
-  logic              query_held;
-  logic              query_held_bucket;
-  logic [9:0]        query_held_index;
+  logic [NUM_BANKS-1:0]                      count_query_valid;
+  logic [NUM_BANKS-1:0]                      count_result_valid;
+  logic [NUM_BANKS-1:0][31:0]                count_result;
+  logic [NUM_BANKS-1:0]                      move_valid;
+  logic [NUM_BANKS-1:0][SUPERBLOCK_BITS-1:0] move_superblock;
+  logic [NUM_BANKS-1:0]                      move_remove;
+  logic [NUM_BANKS-1:0][4:0]                 move_from;
+  logic [NUM_BANKS-1:0]                      move_add;
+  logic [NUM_BANKS-1:0][4:0]                 move_to;
+  logic [NUM_BANKS-1:0]                      move_pop;
+  logic [NUM_BANKS-1:0]                      event_valid;
+  logic [NUM_BANKS-1:0][SUPERBLOCK_BITS-1:0] event_superblock;
+  logic [NUM_BANKS-1:0]                      event_free;
+  logic [NUM_BANKS-1:0]                      event_done;
+  logic [NUM_BANKS-1:0][1:0]                 event_pop;
+  logic [NUM_BANKS-1:0]                      count_idle;
+  logic                                      query_held;
+  logic                                      query_held_bucket;
+  logic [9:0]                                query_held_index;
 
-  for (genvar i = 0; i < 8; i++) begin : g_count_bank
-    assign count_query_valid[i] = query_held & !query_held_bucket & (query_held_index[2:0] == 3'(i));
+  for (genvar i = 0; i < NUM_BANKS; i++) begin : g_count_bank
+    assign count_query_valid[i] = query_held & !query_held_bucket & (query_held_index[BANK_BITS-1:0] == BANK_BITS'(i));
 
     l2p_count_bank #(
+      .NUM_BANKS(NUM_BANKS),
       .GROUP_DEPTH(COUNT_GROUP_DEPTH)
     ) u_count_bank (
       .clk(clk),
       .reset(reset),
       .test_enable(test_enable),
       .sweep_active(sweep_active),
-      .sweep_word(sweep_index[5:0]),
+      .sweep_word(sweep_index[SUPERBLOCK_BITS-2:0]),
       .bucket_shift(bucket_shift),
       .group_valid(count_group_valid[i]),
       .pair_valid(count_pair_valid[i]),
@@ -214,7 +224,7 @@ module l2p_update
       .load_count(packet_data[31:0]),
       .load_done(count_packet_done[i]),
       .query_valid(count_query_valid[i]),
-      .query_superblock(query_held_index[9:3]),
+      .query_superblock(query_held_index[9:BANK_BITS]),
       .result_valid(count_result_valid[i]),
       .result_count(count_result[i]),
       .move_valid(move_valid[i]),
@@ -238,7 +248,9 @@ module l2p_update
   logic [31:0] victim_result;
   logic        victim_idle;
 
-  l2p_victim u_victim (
+  l2p_victim #(
+    .NUM_BANKS(NUM_BANKS)
+  ) u_victim (
     .clk(clk),
     .reset(reset),
     .test_enable(test_enable),
@@ -260,7 +272,9 @@ module l2p_update
   );
 
   // SEGMENT STREAM OUT
-  l2p_seg_out u_seg_out (
+  l2p_seg_out #(
+    .NUM_BANKS(NUM_BANKS)
+  ) u_seg_out (
     .clk(clk),
     .reset(reset),
     .port_reset(port_reset),
@@ -311,7 +325,7 @@ module l2p_update
   always_comb begin
     answer_valid = victim_result_valid;
     answer = victim_result_valid ? victim_result : 32'd0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < NUM_BANKS; i++) begin
       answer_valid = answer_valid | count_result_valid[i];
       answer = answer | (count_result_valid[i] ? count_result[i] : 32'd0);
     end
@@ -350,6 +364,6 @@ module l2p_update
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (({count_result_valid, victim_result_valid} & ({count_result_valid, victim_result_valid} - 9'd1)) == 9'd0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (({count_result_valid, victim_result_valid} & ({count_result_valid, victim_result_valid} - (NUM_BANKS + 1)'(1))) == '0));
 
 endmodule

@@ -1,5 +1,9 @@
 // Victim buckets: membership bitmaps of the 32 buckets, updated from the count banks' bucket moves.
-module l2p_victim (
+module l2p_victim #(
+  parameter int NUM_BANKS = 8,
+  localparam int BANK_BITS = $clog2(NUM_BANKS),
+  localparam int SUPERBLOCK_BITS = 10 - BANK_BITS
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        test_enable,
@@ -7,13 +11,13 @@ module l2p_victim (
   input  logic [7:0]  sweep_index,
 
   // BUCKET MOVES FROM THE COUNT BANKS
-  input  logic [7:0]      move_valid,
-  input  logic [7:0][6:0] move_superblock,   // superblock bits 9:3
-  input  logic [7:0]      move_remove,
-  input  logic [7:0][4:0] move_from,
-  input  logic [7:0]      move_add,
-  input  logic [7:0][4:0] move_to,
-  output logic [7:0]      move_pop,
+  input  logic [NUM_BANKS-1:0]                      move_valid,
+  input  logic [NUM_BANKS-1:0][SUPERBLOCK_BITS-1:0] move_superblock,    // above the bank bits
+  input  logic [NUM_BANKS-1:0]                      move_remove,
+  input  logic [NUM_BANKS-1:0][4:0]                 move_from,
+  input  logic [NUM_BANKS-1:0]                      move_add,
+  input  logic [NUM_BANKS-1:0][4:0]                 move_to,
+  output logic [NUM_BANKS-1:0]                      move_pop,
 
   // BUCKET QUERY
   input  logic        query_valid,
@@ -27,24 +31,24 @@ module l2p_victim (
 
   // MOVE SELECTION
   // A count bank sees its pop one cycle late, so a bank just picked is skipped in the next cycle.
-  logic [2:0] pointer;
-  logic [7:0] eligible;
-  logic [7:0] choice;
-  logic       take;
-  logic       move_held;
-  logic       move_complete;
+  logic [BANK_BITS-1:0] pointer;
+  logic [NUM_BANKS-1:0] eligible;
+  logic [NUM_BANKS-1:0] choice;
+  logic                 take;
+  logic                 move_held;
+  logic                 move_complete;
 
   assign eligible = move_valid & ~move_pop;
 
   // The first eligible bank at or after the pointer, else the first of all.
   always_comb begin
-    logic [7:0] upper;
-    logic [7:0] candidates;
-    logic seen;
-    upper = eligible & (8'hFF << pointer);
-    candidates = (upper != 8'd0) ? upper : eligible;
+    logic [NUM_BANKS-1:0] upper;
+    logic [NUM_BANKS-1:0] candidates;
+    logic                 seen;
+    upper = eligible & ({NUM_BANKS{1'b1}} << pointer);
+    candidates = (upper != '0) ? upper : eligible;
     seen = 1'b0;
-    for (int b = 0; b < 8; b++) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
       choice[b] = candidates[b] & !seen;
       seen = seen | candidates[b];
     end
@@ -53,20 +57,20 @@ module l2p_victim (
   assign take = (|eligible) & (!move_held | move_complete);
 
   // MOVE REGISTER
-  logic [9:0] held_superblock;
-  logic [4:0] held_from;
-  logic [4:0] held_to;
-  logic       joins;
-  logic       leaves;
-  logic       remove_pending;
-  logic       add_pending;
-  logic [6:0] chosen_superblock;
-  logic       chosen_remove;
-  logic [4:0] chosen_from;
-  logic       chosen_add;
-  logic [4:0] chosen_to;
-  logic [2:0] chosen_bank;
-  logic       move_clock;
+  logic [9:0]                 held_superblock;
+  logic [4:0]                 held_from;
+  logic [4:0]                 held_to;
+  logic                       joins;
+  logic                       leaves;
+  logic                       remove_pending;
+  logic                       add_pending;
+  logic [SUPERBLOCK_BITS-1:0] chosen_superblock;
+  logic                       chosen_remove;
+  logic [4:0]                 chosen_from;
+  logic                       chosen_add;
+  logic [4:0]                 chosen_to;
+  logic [BANK_BITS-1:0]       chosen_bank;
+  logic                       move_clock;
 
   always_comb begin
     chosen_superblock = '0;
@@ -75,13 +79,13 @@ module l2p_victim (
     chosen_add = 1'b0;
     chosen_to = '0;
     chosen_bank = '0;
-    for (int b = 0; b < 8; b++) begin
-      chosen_superblock = chosen_superblock | ({7{choice[b]}} & move_superblock[b]);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      chosen_superblock = chosen_superblock | ({SUPERBLOCK_BITS{choice[b]}} & move_superblock[b]);
       chosen_remove = chosen_remove | (choice[b] & move_remove[b]);
       chosen_from = chosen_from | ({5{choice[b]}} & move_from[b]);
       chosen_add = chosen_add | (choice[b] & move_add[b]);
       chosen_to = chosen_to | ({5{choice[b]}} & move_to[b]);
-      chosen_bank = chosen_bank | ({3{choice[b]}} & 3'(b));
+      chosen_bank = chosen_bank | ({BANK_BITS{choice[b]}} & BANK_BITS'(b));
     end
   end
 
@@ -128,7 +132,7 @@ module l2p_victim (
       add_pending <= 1'b0;
       population <= '0;
     end else begin
-      pointer <= take ? chosen_bank + 3'd1 : pointer;
+      pointer <= take ? chosen_bank + BANK_BITS'(1) : pointer;
       move_pop <= take ? choice : '0;
       move_held <= take | (move_held & !move_complete);
       remove_pending <= take ? chosen_remove : (remove_pending & !remove_go);
