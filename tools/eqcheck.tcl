@@ -1,4 +1,7 @@
-lassign $argv build source_list netlist_file
+lassign $argv build source_list netlist_file top
+if {$top eq ""} {
+  error "equivalence: no top module given"
+}
 set root [pwd]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -26,7 +29,7 @@ set lib_words {}
 foreach library $libraries {
   lappend lib_words --lib $library
 }
-exec gatesyn ref --top l2p {*}$lib_words --threads 8 --remove-port scan_out --findings $work/in/findings.txt \
+exec gatesyn ref --top $top {*}$lib_words --threads 8 --remove-port scan_out --findings $work/in/findings.txt \
   -o $work/in/ref.v {*}$sources >@ stdout 2>@ stderr
 
 # NETLIST
@@ -62,8 +65,8 @@ set job [open $work/job.yaml w]
 puts $job "input_paths:"
 puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
 puts $job "  - \['in/net.v', 'in/ref.v.boxes'\]"
-puts $job "verilog_design1_top: 'l2p'"
-puts $job "verilog_design2_top: 'l2p'"
+puts $job "verilog_design1_top: '$top'"
+puts $job "verilog_design2_top: '$top'"
 puts $job "liberty_files: \[[join [lmap library $libraries {format '%s' $library}] {, }]\]"
 puts $job "mode: replace"
 puts $job "golden_x: $golden_x"

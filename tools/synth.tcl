@@ -1,4 +1,7 @@
-lassign $argv out_dir sdc file_list
+lassign $argv out_dir sdc file_list top
+if {$top eq ""} {
+  error "synthesis: no top module given"
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
@@ -40,7 +43,7 @@ set sources {}
 foreach line [split [string trim [read [open $file_list]]] "\n"] {
   lappend sources [string trim $line]
 }
-read_rtl -top l2p {*}$sources
+read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # Clock gates stay as the RTL places them, also those whose enable is constant.
@@ -48,14 +51,18 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 synthesize -stages $out_dir/stages
 report_results
-write_netlist -flat -paths $out_dir/l2p.v
+write_netlist -flat -paths $out_dir/$top.v
 report_cell_usage > $out_dir/cell_usage.rpt
 
 # CELLS BY UNIT
 # A unit is an instance at the top, or inside the update path, with generate indexes kept. Cells that belong to
-# no unit count under the level that holds them.
+# no unit count under the level that holds them. The derivative's top holds the block as u_l2p, and its units are
+# counted below it, so that both levels name the same units.
 proc unit_of {name} {
   set parts [split [string trimleft $name \\] .]
+  if {[lindex $parts 0] eq "u_l2p"} {
+    set parts [lrange $parts 1 end]
+  }
   set unit {}
   set depth 0
   foreach part [lrange $parts 0 end-1] {
@@ -72,7 +79,7 @@ proc unit_of {name} {
 set units {}
 set kinds {}
 set flavours {}
-set netlist [open $out_dir/l2p.v]
+set netlist [open $out_dir/$top.v]
 while {[gets $netlist line] >= 0} {
   if {[regexp {^\s+([A-Za-z][A-Za-z0-9_]*)\s+(\S+)\s+\($} $line -> cell name]
       && $cell ni {module input output inout wire assign}} {

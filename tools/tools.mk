@@ -1,5 +1,5 @@
 # SYNTHESIS
-# gatesyn runs tools/synth.tcl with the output folder, the SDC and a file of RTL sources, one a line.
+# gatesyn runs tools/synth.tcl with the output folder, the SDC, a file of RTL sources, one a line, and the top.
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTHESIZE = gatesyn $(SYNTH_SCRIPT)
 
@@ -23,7 +23,7 @@ TIMER = sta -no_init -no_splash -threads 4 -exit
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
 
 # EQUIVALENCE
-# tclsh tools/eqcheck.tcl BUILD_FOLDER SOURCES NETLIST: gatesyn writes the reference, eqcheck proves NETLIST.
+# tclsh tools/eqcheck.tcl BUILD_FOLDER SOURCES NETLIST TOP: gatesyn writes the reference, eqcheck proves NETLIST.
 EQUIVALENCE = tclsh tools/eqcheck.tcl
 
 # SIGN-OFF
