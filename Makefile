@@ -1,14 +1,46 @@
 include tools/tools.mk
 
-BUILD ?= build/flow
+# LEVELS
+# The eight-bank block l2p and its four-bank derivative l2p_b4 share one flow. LEVEL names the top module and picks
+# the design file, the build folder and the sign-off configuration. Every tool gets it as FLOW_LEVEL.
+LEVEL ?= l2p
+DESIGN_l2p = design.json
+DESIGN_l2p_b4 = designs/l2p_b4.json
+DESIGN = $(DESIGN_$(LEVEL))
+ifeq ($(DESIGN),)
+$(error LEVEL $(LEVEL) is neither l2p nor l2p_b4)
+endif
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
+ifneq ($(TOP),$(LEVEL))
+$(error $(DESIGN) names the top $(TOP), not $(LEVEL))
+endif
+export FLOW_LEVEL = $(LEVEL)
+
+# Released l2p keeps its folders. The derivative keeps all of its own under its build folder.
+BUILD_l2p = build/flow
+BUILD_l2p_b4 = build/l2p_b4
+NETLIST_CHECKS_l2p = build/netlist_checks
+NETLIST_CHECKS_l2p_b4 = $(BUILD)/netlist_checks
+VIEWS_l2p = build/views
+VIEWS_l2p_b4 = $(BUILD)/views
+SIGNOFF_OUT_l2p = build/signoff/full
+SIGNOFF_OUT_l2p_b4 = build/signoff/l2p_b4
+IMAGE_PREFIX_l2p = doc/layout
+IMAGE_PREFIX_l2p_b4 = doc/l2p_b4_layout
+
+BUILD ?= $(BUILD_$(LEVEL))
 RESULTS = $(BUILD)/results
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
+SYNTH_NETLIST = $(BUILD)/synth/$(LEVEL).v
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+
+# Both levels have the same clock, modes, ports and port budgets, so they share the constraints.
 SDC_FUNC = constraints/l2p_func.sdc
 SDC_SHIFT = constraints/l2p_shift.sdc
-SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 STAGE_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) SDC_FILE=$(SDC_FUNC) SDC_SHIFT_FILE=$(SDC_SHIFT) \
-  SYNTH_NETLIST=$(BUILD)/synth/l2p.v LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_HOOKS=$(ECO_HOOKS)
+  SYNTH_NETLIST=$(SYNTH_NETLIST) LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_HOOKS=$(ECO_HOOKS)
 
 .PHONY: ci signoff all synth floorplan scan pdn place_global stitch place cts route_global route_detail eco finish gds ir image image_routed check check_routed hold_cells hold_padding early equivalence model flow-ci clean FORCE
 .DELETE_ON_ERROR:
@@ -26,9 +58,9 @@ endef
 
 FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/modes.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
-$(BUILD)/sums/synth: $(SYNTH_SCRIPT) $(SDC_FUNC) design.json $(SOURCES) FORCE
+$(BUILD)/sums/synth: $(SYNTH_SCRIPT) $(SDC_FUNC) $(DESIGN) $(SOURCES) FORCE
 	$(input_sum)
-$(BUILD)/sums/floorplan: flow/floorplan.tcl $(FLOW_COMMON) $(BUILD)/synth/l2p.v FORCE
+$(BUILD)/sums/floorplan: flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_NETLIST) FORCE
 	$(input_sum)
 $(BUILD)/sums/scan: flow/scan_swap.tcl $(FLOW_COMMON) $(RESULTS)/floorplan.odb FORCE
 	$(input_sum)
@@ -56,12 +88,12 @@ $(BUILD)/sums/ir: flow/ir_early.tcl $(FLOW_COMMON) $(RESULTS)/placed.odb FORCE
 	$(input_sum)
 
 # SYNTHESIS
-synth: $(BUILD)/synth/l2p.v
-$(BUILD)/synth/l2p.v: $(BUILD)/sums/synth
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(BUILD)/sums/synth
 	@mkdir -p $(@D) $(LOGS)
 	printf '%s\n' $(SOURCES) > $(BUILD)/synth/sources.txt
 	rm -rf $(BUILD)/synth/stages
-	$(SYNTHESIZE) $(BUILD)/synth $(SDC_FUNC) $(BUILD)/synth/sources.txt > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; false)
+	$(SYNTHESIZE) $(BUILD)/synth $(SDC_FUNC) $(BUILD)/synth/sources.txt $(TOP) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; false)
 
 # LAYOUT
 # Each stage reads the database of the one before and writes its own.
@@ -118,8 +150,8 @@ $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v &: $(BUILD)/sums/fi
 # GDS
 # The macros of the kit have no layout and stay empty cells.
 MACROS_WITHOUT_LAYOUT = fakeram7_256x34 fakeram7_128x64 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
-gds: $(RESULTS)/l2p.gds
-$(RESULTS)/l2p.gds: $(BUILD)/sums/gds
+gds: $(RESULTS)/$(LEVEL).gds
+$(RESULTS)/$(LEVEL).gds: $(BUILD)/sums/gds
 	$(MERGE_GDS) --def $(RESULTS)/final.def --platform $(FLOW_HOME)/platforms/asap7 --out $@ \
 	  --empty $(MACROS_WITHOUT_LAYOUT) > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; false)
 	tail -2 $(LOGS)/gds.log
@@ -131,20 +163,20 @@ $(REPORTS)/ir_early.rpt: $(BUILD)/sums/ir
 	cat $@
 
 # PICTURE
-image: doc/layout_placed.png
-doc/layout_placed.png: $(RESULTS)/placed.def flow/image.tcl
+image: $(IMAGE_PREFIX_$(LEVEL))_placed.png
+$(IMAGE_PREFIX_$(LEVEL))_placed.png: $(RESULTS)/placed.def flow/image.tcl
 	IMAGE_DEF=$(RESULTS)/placed.def IMAGE_FILE=$(abspath $(REPORTS)/layout_placed.png) $(PICTURE) flow/image.tcl > $(LOGS)/image.log 2>&1 || (tail -20 $(LOGS)/image.log; false)
 	convert $(REPORTS)/layout_placed.png -resize 640x640 -colors 32 $@
 
-image_routed: doc/layout_routed.png
-doc/layout_routed.png: $(RESULTS)/final.def flow/image.tcl
+image_routed: $(IMAGE_PREFIX_$(LEVEL))_routed.png
+$(IMAGE_PREFIX_$(LEVEL))_routed.png: $(RESULTS)/final.def flow/image.tcl
 	IMAGE_DEF=$(RESULTS)/final.def IMAGE_FILE=$(abspath $(REPORTS)/layout_routed.png) $(PICTURE) flow/image.tcl > $(LOGS)/image_routed.log 2>&1 || (tail -20 $(LOGS)/image_routed.log; false)
 	convert $(REPORTS)/layout_routed.png -resize 640x640 -colors 32 $@
 
 # CHECKS
 # The placed design and the flow's settings against the floorplan and scan targets.
 check: $(RESULTS)/placed.odb
-	CHECK_DB=$(RESULTS)/placed.odb CHECK_NETLIST=$(BUILD)/synth/l2p.v $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(PASS|FAIL|CHECK)'; \
+	CHECK_DB=$(RESULTS)/placed.odb CHECK_NETLIST=$(SYNTH_NETLIST) $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(PASS|FAIL|CHECK)'; \
 	  grep -q '^CHECK PASS' $(LOGS)/check_floorplan.log
 
 # The routed design: legal macros and cells, supplies, every net routed, no router marker, flow slack.
@@ -163,12 +195,12 @@ hold_padding: $(RESULTS)/routed.odb
 	  grep -q '^PADDING PASS' $(LOGS)/hold_padding.log
 
 early: $(RESULTS)/placed.def
-	$(SIGNOFF) run -j 8 signoff/l2p.toml --early $(RESULTS)/placed.def --out $(BUILD)/signoff_early
+	$(SIGNOFF) run -j 8 $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(RESULTS)/placed.def --out $(BUILD)/signoff_early
 
 # The final routed netlist against the RTL, in the functional mode.
 equivalence: $(RESULTS)/final.v
 	printf '%s\n' $(SOURCES) > $(BUILD)/equivalence_sources.txt
-	$(EQUIVALENCE) $(BUILD) $(BUILD)/equivalence_sources.txt $(RESULTS)/final.v > $(LOGS)/equivalence.log 2>&1 || (tail -30 $(LOGS)/equivalence.log; false)
+	$(EQUIVALENCE) $(BUILD) $(BUILD)/equivalence_sources.txt $(RESULTS)/final.v $(TOP) > $(LOGS)/equivalence.log 2>&1 || (tail -30 $(LOGS)/equivalence.log; false)
 	tail -5 $(LOGS)/equivalence.log
 
 # FULL SIGN-OFF
@@ -178,7 +210,7 @@ equivalence: $(RESULTS)/final.v
 SIGNOFF_FLAGS ?=
 signoff: gds
 	@status=0; \
-	$(SIGNOFF) run -j 4 signoff/l2p.toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run -j 4 $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT_$(LEVEL)) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check_routed || status=1; \
 	$(MAKE) netlist_checks || status=1; \
 	$(MAKE) equivalence || status=1; \
@@ -207,12 +239,12 @@ FORCE:
 # check goes first, since it writes the chain lengths that the shift simulation expects.
 FINAL_NETLIST ?= $(RESULTS)/final.v
 FINAL_DB ?= $(RESULTS)/final.odb
-NETLIST_CHECKS ?= build/netlist_checks
+NETLIST_CHECKS ?= $(NETLIST_CHECKS_$(LEVEL))
 CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 # The kit's model of the clock gate is read, so the project's own model of that cell is left out.
 MACRO_MODELS = $(filter-out sim/models/ICGx1_ASAP7_75t_R.v,$(wildcard sim/models/*.v))
 NETLIST_CHECK_ENV = FINAL_NETLIST=$(FINAL_NETLIST) FINAL_DB=$(FINAL_DB) CHECK_DIR=$(NETLIST_CHECKS) \
-  CHECK_SDC=$(SDC_FUNC) CHECK_LIMITS=signoff/l2p.limits.toml CHECK_THREADS=4 PYTHONDONTWRITEBYTECODE=1 \
+  CHECK_SDC=$(SDC_FUNC) CHECK_LIMITS=signoff/$(LEVEL).limits.toml CHECK_DESIGN=$(DESIGN) CHECK_THREADS=4 PYTHONDONTWRITEBYTECODE=1 \
   SIMULATE='$(SIMULATE)' CELL_MODELS='$(CELL_MODELS)' MACRO_MODELS='$(MACRO_MODELS)'
 
 .PHONY: netlist_checks
@@ -239,14 +271,14 @@ netlist_checks:
 # when the sum of its inputs' content changes. Each timing model, one a mode and a corner, has a layout session of
 # its own with one corner loaded, and is written from its mode's hand-off SDC without the driving cells. The kit has
 # one set of RC rules, which sign-off extracts for SS, FF and TT alike, so one SPEF serves every corner.
-VIEWS ?= build/views
+VIEWS ?= $(VIEWS_$(LEVEL))
 FINAL_DEF ?= $(RESULTS)/final.def
-FINAL_GDS ?= $(RESULTS)/l2p.gds
+FINAL_GDS ?= $(RESULTS)/$(LEVEL).gds
 VIEW_MODES = func shift
 VIEW_CORNERS = SS FF
-VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEWS)/l2p_$(mode).sdc)
-VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/l2p_$(mode)_$(corner).lib))
-VIEW_ENV = FINAL_DB=$(FINAL_DB) VIEW_SPEF=$(VIEWS)/l2p.spef VIEW_THREADS=4
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(LEVEL)_$(mode).sdc)
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(mode)_$(corner).lib))
+VIEW_ENV = FINAL_DB=$(FINAL_DB) VIEW_SPEF=$(VIEWS)/$(LEVEL).spef VIEW_THREADS=4
 
 # The sum of the flow's files named in $(1) and of the prerequisites.
 define view_sum
@@ -261,8 +293,8 @@ define view_session
 endef
 
 .PHONY: views check_views
-views: $(addprefix $(VIEWS)/,l2p.gds l2p.odb l2p.def l2p.v l2p.lef l2p.spef) $(VIEW_SDCS) $(VIEW_MODELS)
-	@cd $(VIEWS) && ls -l l2p*
+views: $(addprefix $(VIEWS)/,$(LEVEL).gds $(LEVEL).odb $(LEVEL).def $(LEVEL).v $(LEVEL).lef $(LEVEL).spef) $(VIEW_SDCS) $(VIEW_MODELS)
+	@cd $(VIEWS) && ls -l $(LEVEL)*
 
 $(VIEWS)/sums/gds: FORCE
 	$(call view_sum,$(FINAL_GDS))
@@ -277,40 +309,40 @@ $(VIEWS)/sums/lef: flow/views_abstract.tcl flow/settings.tcl FORCE
 $(VIEWS)/sums/spef: flow/views_parasitics.tcl flow/settings.tcl FORCE
 	$(call view_sum,$(FINAL_DB))
 $(foreach mode,$(VIEW_MODES),$(VIEWS)/sums/sdc_$(mode)): $(VIEWS)/sums/sdc_%: flow/views_sdc.tcl flow/settings.tcl \
-  flow/libraries.tcl constraints/l2p_%.sdc $(VIEWS)/l2p.spef FORCE
+  flow/libraries.tcl constraints/l2p_%.sdc $(VIEWS)/$(LEVEL).spef FORCE
 	$(call view_sum,$(FINAL_DB))
 
 # Layout, routed database and netlist as the flow wrote them.
-$(VIEWS)/l2p.gds: $(VIEWS)/sums/gds
+$(VIEWS)/$(LEVEL).gds: $(VIEWS)/sums/gds
 	cp $(FINAL_GDS) $@
-$(VIEWS)/l2p.odb: $(VIEWS)/sums/odb
+$(VIEWS)/$(LEVEL).odb: $(VIEWS)/sums/odb
 	cp $(FINAL_DB) $@
-$(VIEWS)/l2p.def: $(VIEWS)/sums/def
+$(VIEWS)/$(LEVEL).def: $(VIEWS)/sums/def
 	cp $(FINAL_DEF) $@
-$(VIEWS)/l2p.v: $(VIEWS)/sums/netlist
+$(VIEWS)/$(LEVEL).v: $(VIEWS)/sums/netlist
 	cp $(FINAL_NETLIST) $@
 
-$(VIEWS)/l2p.lef: $(VIEWS)/sums/lef
+$(VIEWS)/$(LEVEL).lef: $(VIEWS)/sums/lef
 	$(call view_session,views_abstract,VIEW_LEF=$@,abstract)
 
-$(VIEWS)/l2p.spef: $(VIEWS)/sums/spef
+$(VIEWS)/$(LEVEL).spef: $(VIEWS)/sums/spef
 	$(call view_session,views_parasitics,,parasitics)
 
-$(VIEW_SDCS): $(VIEWS)/l2p_%.sdc: $(VIEWS)/sums/sdc_%
+$(VIEW_SDCS): $(VIEWS)/$(LEVEL)_%.sdc: $(VIEWS)/sums/sdc_%
 	$(call view_session,views_sdc,VIEW_MODE=$* MODE_SDC=constraints/l2p_$*.sdc VIEW_SDC=$@,sdc_$*)
 
-$(foreach mode,$(VIEW_MODES),$(VIEWS)/work/l2p_$(mode)_model.sdc): $(VIEWS)/work/l2p_%_model.sdc: $(VIEWS)/l2p_%.sdc
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/work/$(LEVEL)_$(mode)_model.sdc): $(VIEWS)/work/$(LEVEL)_%_model.sdc: $(VIEWS)/$(LEVEL)_%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell ' $< > $@
 
 # The timing model of mode $(1) at corner $(2), with its sum.
 define view_model
 $(VIEWS)/sums/model_$(1)_$(2): flow/views_model.tcl flow/settings.tcl flow/libraries.tcl \
-  $(VIEWS)/work/l2p_$(1)_model.sdc $(VIEWS)/l2p.spef FORCE
+  $(VIEWS)/work/$(LEVEL)_$(1)_model.sdc $(VIEWS)/$(LEVEL).spef FORCE
 	$$(call view_sum,$$(FINAL_DB))
 
-$(VIEWS)/l2p_$(1)_$(2).lib: $(VIEWS)/sums/model_$(1)_$(2)
-	$$(call view_session,views_model,VIEW_MODE=$(1) VIEW_CORNER=$(2) MODEL_SDC=$(VIEWS)/work/l2p_$(1)_model.sdc VIEW_LIB=$$@,model_$(1)_$(2))
+$(VIEWS)/$(LEVEL)_$(1)_$(2).lib: $(VIEWS)/sums/model_$(1)_$(2)
+	$$(call view_session,views_model,VIEW_MODE=$(1) VIEW_CORNER=$(2) MODEL_SDC=$(VIEWS)/work/$(LEVEL)_$(1)_model.sdc VIEW_LIB=$$@,model_$(1)_$(2))
 endef
 
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
@@ -319,12 +351,12 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # machine path, every name found, every input delayed, and a worst slack. Then each timing model read alone: its
 # library and cell, the LEF's pins, its corner, and the clock's arcs to every output and to every input that drives
 # a cell and is not held constant in its mode.
-check_views: $(VIEWS)/l2p.v $(VIEWS)/l2p.spef $(VIEWS)/l2p.lef $(VIEW_SDCS) $(VIEW_MODELS)
+check_views: $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).spef $(VIEWS)/$(LEVEL).lef $(VIEW_SDCS) $(VIEW_MODELS)
 	@mkdir -p $(VIEWS)/logs
 	@failed=0; \
 	for mode in $(VIEW_MODES); do \
 	  log=$(VIEWS)/logs/check_$$mode.log; \
-	  CHECK_SDC=$(VIEWS)/l2p_$$mode.sdc CHECK_NETLIST=$(VIEWS)/l2p.v CHECK_SPEF=$(VIEWS)/l2p.spef \
+	  CHECK_SDC=$(VIEWS)/$(LEVEL)_$$mode.sdc CHECK_NETLIST=$(VIEWS)/$(LEVEL).v CHECK_SPEF=$(VIEWS)/$(LEVEL).spef \
 	    $(TIMER) scripts/check_handoff_sdc.tcl > $$log 2>&1; \
 	  grep -E '^(PASS|FAIL|INFO|CHECK) ' $$log; \
 	  grep -q '^CHECK PASS' $$log || { echo "FAIL check_views: $$mode (see $$log)"; failed=1; }; \
@@ -332,8 +364,8 @@ check_views: $(VIEWS)/l2p.v $(VIEWS)/l2p.spef $(VIEWS)/l2p.lef $(VIEW_SDCS) $(VI
 	for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
 	    log=$(VIEWS)/logs/check_model_$${mode}_$$corner.log; \
-	    CHECK_MODEL=$(VIEWS)/l2p_$${mode}_$$corner.lib CHECK_MODE=$$mode CHECK_CORNER=$$corner \
-	      CHECK_LEF=$(VIEWS)/l2p.lef CHECK_NETLIST=$(VIEWS)/l2p.v CHECK_SDC=$(VIEWS)/l2p_$$mode.sdc \
+	    CHECK_MODEL=$(VIEWS)/$(LEVEL)_$${mode}_$$corner.lib CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      CHECK_LEF=$(VIEWS)/$(LEVEL).lef CHECK_NETLIST=$(VIEWS)/$(LEVEL).v CHECK_SDC=$(VIEWS)/$(LEVEL)_$$mode.sdc \
 	      $(TIMER) scripts/check_views_models.tcl > $$log 2>&1; \
 	    grep -E '^(PASS|FAIL|INFO|CHECK) ' $$log; \
 	    grep -q '^CHECK PASS' $$log || { echo "FAIL check_views: $${mode}_$$corner (see $$log)"; failed=1; }; \

@@ -15,7 +15,7 @@ source [file join [file dirname [info script]] libraries.tcl]
 
 # DESIGN
 read_verilog $::env(SYNTH_NETLIST)
-link_design l2p
+link_design $level
 read_sdc $::env(SDC_FILE)
 set_dont_use $dont_use_cells
 
@@ -72,7 +72,7 @@ set macro_rules {
   map    fakeram7_256x34    {g_map_bank\[([0-9]+)\]\.u_map_bank\.g_half\[([0-9])\]\.u_sram\.u_macro$}
   tag    fakeram7_128x64    {g_bitmap_bank\[([0-9]+)\]\.u_bitmap_bank\.u_tag\.u_macro$}
   data   fakeregfile_128x64 {g_bitmap_bank\[([0-9]+)\]\.u_bitmap_bank\.u_data\.u_macro$}
-  count  fakeregfile_*      {g_count_bank\[([0-9]+)\]\.u_count_bank\.u_counts\.u_macro$}
+  count  fakeregfile_*      {g_count_bank\[([0-9]+)\]\.u_count_bank\.u_counts\.g_[0-9]+_words\.u_macro$}
   victim fakeram_256x64     {u_victim\.u_(low|high)\.u_macro$}
 }
 array set macros {}

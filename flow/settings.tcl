@@ -1,3 +1,10 @@
+# LEVEL
+# The make line names the level, l2p or its four-bank derivative l2p_b4, which is also the top module.
+if {![info exists ::env(FLOW_LEVEL)] || $::env(FLOW_LEVEL) ni {l2p l2p_b4}} {
+  error "settings: FLOW_LEVEL names neither l2p nor l2p_b4"
+}
+set level $::env(FLOW_LEVEL)
+
 # COMMON
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM

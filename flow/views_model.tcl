@@ -12,4 +12,4 @@ read_sdc $::env(MODEL_SDC)
 
 # Each mode and corner has a library name of its own, so that a top can read every model at once.
 set mode $::env(VIEW_MODE)
-write_timing_model -library_name l2p_${mode}_$lib_corner -cell_name l2p $::env(VIEW_LIB)
+write_timing_model -library_name ${level}_${mode}_$lib_corner -cell_name $level $::env(VIEW_LIB)

@@ -49,7 +49,7 @@ foreach line $lines {
 }
 
 set channel [open $::env(VIEW_SDC) w]
-puts $channel "# Mode $mode of l2p for hand-off, written by flow/views_sdc.tcl from constraints/l2p_$mode.sdc on the"
+puts $channel "# Mode $mode of $level for hand-off, written by flow/views_sdc.tcl from $::env(MODE_SDC) on the"
 puts $channel "# routed layout. Port delays count from the clock pin of a register near the tree's mean arrival."
 puts $channel "set_units -time ps -capacitance fF"
 puts $channel [join $kept "\n"]

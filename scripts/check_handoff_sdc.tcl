@@ -91,7 +91,7 @@ if {[llength $paths]} {
 set lib_corner SS
 source [file join [file dirname [info script]] .. flow libraries.tcl]
 read_verilog $::env(CHECK_NETLIST)
-link_design l2p
+link_design $level
 read_spef $::env(CHECK_SPEF)
 sta::redirect_string_begin
 set read [catch {read_sdc $sdc_file} error]

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set model_file $::env(CHECK_MODEL)
 set mode $::env(CHECK_MODE)
 set lib_corner $::env(CHECK_CORNER)
-set library l2p_${mode}_$lib_corner
+set library ${level}_${mode}_$lib_corner
 set failures 0
 
 proc result {name ok detail} {
@@ -38,12 +38,12 @@ if {$read} {
 }
 result model_read [expr {$warnings == 0}] "read_liberty gave $warnings warnings and errors"
 
-set cell [get_lib_cells -quiet $library/l2p]
+set cell [get_lib_cells -quiet $library/$level]
 if {[llength $cell] != 1} {
-  result model_cell 0 "no cell l2p in a library $library"
+  result model_cell 0 "no cell $level in a library $library"
   finish
 }
-result model_cell 1 "cell l2p in library $library"
+result model_cell 1 "cell $level in library $library"
 
 # PINS
 # Bit by bit against the abstract LEF, which the top places with this model.
@@ -194,7 +194,7 @@ result model_outputs [expr {$outputs > 0 && [llength $untimed] == 0}] \
 # An input that drives a cell of the routed netlist and is not held constant by the mode's hand-off SDC needs a
 # setup and a hold arc. An input that drives nothing, or is held constant, has none.
 read_verilog $::env(CHECK_NETLIST)
-link_design l2p
+link_design $level
 sta::redirect_string_begin
 set read [catch {read_sdc $::env(CHECK_SDC)} error]
 sta::redirect_string_end

@@ -2,7 +2,7 @@ import json
 import re
 import tomllib
 
-from netlist_sim import CheckError, netlist_sources, run_check, setting, simulate, work_folder
+from netlist_sim import CheckError, netlist_sources, netlist_top, run_check, setting, simulate, work_folder
 
 KEY = "netlist_latency_rate"
 LANES = ("host", "relocation")
@@ -14,10 +14,10 @@ BANKS = 8
 # monitor beside it times every request on the ports, from its transfer to its response's, as the bench does, so
 # that the bench's table is checked against a second count. Rejected requests are kept apart and drain packets left
 # out. Ports are sampled a quarter period before each rising edge, after the bench's drivers and the netlist have
-# settled.
+# settled. BENCH_TOP stands for the level's bench module, named in its design file.
 MONITOR = """`timescale 1ns/1ps
 module netlist_bench;
-  l2p_tb bench ();
+  BENCH_TOP bench ();
 
   longint edge_number;
   longint request_edge [2][$];
@@ -88,11 +88,12 @@ def goal_limits():
         raise CheckError(f"the limits file has no goal {missing}")
 
 
+# The level's bench, from its design file.
 def bench_sources():
-    design = json.load(open("design.json"))
+    design = json.load(open(setting("CHECK_DESIGN")))
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
-    return [*bench["files"]], [f"+incdir+{folder}" for folder in bench["inc"]], period
+    return bench["top"], [*bench["files"]], [f"+incdir+{folder}" for folder in bench["inc"]], period
 
 
 # A run passes when its last bench line is BENCH PASS with no BENCH FAIL, as the bench defines it.
@@ -130,10 +131,11 @@ def bench_latency_table(output, problems):
 def check():
     latency_limit, rate_limit = goal_limits()
     folder = work_folder("latency_rate")
-    _, sources = netlist_sources(folder)
-    bench_files, includes, period = bench_sources()
+    netlist, sources = netlist_sources(folder)
+    netlist_top(netlist)
+    bench_top, bench_files, includes, period = bench_sources()
     monitor = folder / "netlist_bench.sv"
-    monitor.write_text(MONITOR)
+    monitor.write_text(MONITOR.replace("BENCH_TOP", bench_top))
     files = [*sources, *bench_files, monitor]
     problems = []
 

@@ -34,6 +34,20 @@ def work_folder(check):
     return folder
 
 
+# TOP MODULE
+# The netlist's one module, which must be the level's top.
+def netlist_top(netlist):
+    level = setting("FLOW_LEVEL")
+    with open(netlist) as text:
+        for line in text:
+            found = re.match(r"\s*module\s+(\w+)\s*\(", line)
+            if found:
+                if found.group(1) != level:
+                    raise CheckError(f"{netlist} holds the module {found.group(1)}, not the level's top {level}")
+                return level
+    raise CheckError(f"no module read from {netlist}")
+
+
 # PORTS
 # The top module's ports as the netlist declares them, each with its direction and width.
 def netlist_ports(netlist):

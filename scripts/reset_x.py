@@ -1,7 +1,7 @@
 import re
 
-from netlist_sim import CheckError, netlist_ports, netlist_sources, port_declarations, port_list, run_check, \
-    simulate, work_folder
+from netlist_sim import CheckError, netlist_ports, netlist_sources, netlist_top, port_declarations, port_list, \
+    run_check, simulate, work_folder
 
 KEY = "netlist_reset_x"
 HALF_PERIOD_NS = 0.4545
@@ -27,7 +27,7 @@ def input_value(name, width):
     return "'x"
 
 
-def bench_text(ports, controls):
+def bench_text(top, ports, controls):
     drive = {name: input_value(name, width) for name, (direction, width) in ports.items() if direction == "input"}
     declared = {name: value for name, value in ports.items() if name in ("clk", "rst_n") or value[0] == "output"}
     names = ", ".join(f'"{name}"' for name in controls)
@@ -42,7 +42,7 @@ module reset_x_bench;
 
 {port_declarations(declared)}
 
-  l2p dut (
+  {top} dut (
 {port_list(ports, drive)}
   );
 
@@ -89,13 +89,14 @@ endmodule
 def check():
     folder = work_folder("reset_x")
     netlist, sources = netlist_sources(folder)
+    top = netlist_top(netlist)
     ports = netlist_ports(netlist)
     controls = [name for name, (direction, width) in ports.items() if direction == "output" and width == 1]
     if "rst_n" not in ports or "clk" not in ports or not controls:
         raise CheckError("the netlist lacks clk, rst_n or one-bit outputs")
 
     bench = folder / "reset_x_bench.sv"
-    bench.write_text(bench_text(ports, controls))
+    bench.write_text(bench_text(top, ports, controls))
     status, output, seconds = simulate(folder, "reset_x", [*sources, bench], "reset_x_bench")
 
     start = re.search(r"^START unknown (\d+) of (\d+)", output, re.MULTILINE)

@@ -2,8 +2,8 @@ import os
 import re
 from pathlib import Path
 
-from netlist_sim import CheckError, netlist_ports, netlist_sources, port_declarations, port_list, run_check, \
-    setting, simulate, work_folder
+from netlist_sim import CheckError, netlist_ports, netlist_sources, netlist_top, port_declarations, port_list, \
+    run_check, setting, simulate, work_folder
 
 KEY = "netlist_scan_shift"
 EXTRA_BITS = 256
@@ -38,7 +38,7 @@ def read_chains(database):
     return chains
 
 
-def bench_text(ports, chains, cycles):
+def bench_text(top, ports, chains, cycles):
     count = len(chains)
     lengths = ", ".join(str(chains[k][0]) for k in range(count))
     inverts = ", ".join(str(chains[k][1]) for k in range(count))
@@ -56,7 +56,7 @@ module scan_shift_bench;
 
 {port_declarations({**inputs, **outputs})}
 
-  l2p dut (
+  {top} dut (
 {port_list(ports, drive)}
   );
 
@@ -120,6 +120,7 @@ def check():
     database = setting("FINAL_DB")
     folder = work_folder("scan_shift")
     netlist, sources = netlist_sources(folder)
+    top = netlist_top(netlist)
     ports = netlist_ports(netlist)
     chains = read_chains(database)
     for port in ("scan_en", "scan_in", "scan_out"):
@@ -131,7 +132,7 @@ def check():
 
     cycles = max(length for length, _ in chains.values()) + EXTRA_BITS
     bench = folder / "scan_shift_bench.sv"
-    bench.write_text(bench_text(ports, chains, cycles))
+    bench.write_text(bench_text(top, ports, chains, cycles))
     status, output, seconds = simulate(folder, "scan_shift", [*sources, bench], "scan_shift_bench")
 
     results = {}

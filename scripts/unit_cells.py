@@ -79,7 +79,9 @@ def instances(path):
     return found
 
 
+# The derivative's top holds the block as u_l2p, whose units are named as at l2p below it.
 def unit_of(name):
+    name = re.sub(r"^u_l2p\.", "", name)
     for unit, _, patterns in UNITS:
         if any(re.match(pattern, name) for pattern in patterns):
             return unit
