@@ -1,9 +1,113 @@
 Lampeter-L2P testbench notes
 ============================
 
-The testbench ``l2p_tb`` drives the block at its ports alone and checks every response and ``seg_out`` packet
-against its own reading of the interface specification. The implementation plan lists its twelve runs in section
-Verification plan. These notes say what some phases cover, what they leave out, and why.
+The testbench drives the block at its ports alone and checks every response and ``seg_out`` packet against its own
+reading of the interface specification. The implementation plan lists its twelve runs in section Verification plan.
+The same twelve runs check both blocks. These notes say what some phases cover, what they leave out, and why.
+
+Bank count
+----------
+
+Each block has its own bench top, which sets the bank count as a constant and instantiates the block as ``dut``
+without overriding a parameter. Both include one bench body, ``tb/l2p_tb_bench.svh``, which sizes its tables from
+that constant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench top
+     - Block
+     - ``NUM_BANKS``
+   * - ``l2p_tb``
+     - ``l2p``
+     - 8
+   * - ``l2p_b4_tb``
+     - ``l2p_b4``
+     - 4
+
+- Every sync point ends with a drain packet that reads IDENTITY, and the bench expects 0x4C325010 plus its own bank
+  count. A scratch bench top with the bank count 4 around ``l2p`` failed on that read at the first sync point of
+  each run that we tried (workload, config and fills).
+- With ``+trace`` the bench prints ``T 0 BANKS N`` ahead of the transfers. The cross check of the reference model
+  (``tb/reference/cross_check.py``) takes the bank count from that line and refuses a trace without it.
+- Phases name map banks 0 to 7. At four banks a bank number folds onto bank number modulo 4, loops over map banks
+  stop at the last bank that exists, and random slots are drawn over 2,048 entries. At eight banks, traces of the
+  twelve runs before and after the bench took a bank count were equal, transfer for transfer, up to the phases below
+  that are new in ``+test=fills``, ``+test=counts`` and ``+test=reset``.
+- The workload's bar follows the bank count: 1,800 commits per 1,000 cycles at eight banks and 1,200 at four.
+
+Reference model
+---------------
+
+The cross check runs by hand on a log of a run with ``+trace``, for example ``python3 tb/reference/cross_check.py
+LOG``, and prints ``CROSS-CHECK PASS`` or each mismatch. We ran it on the traces of all twelve runs at both bank
+counts, and each passed. The traces in ``tests/cases`` are small inputs of its own. The script
+``tests/cases/cross_check_four_banks.py`` writes the three four-bank traces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trace
+     - Banks
+     - Cross check
+   * - ``cross_check_good``
+     - 8
+     - passes
+   * - ``cross_check_relocation_corrupt``
+     - 8
+     - fails on a relocation that answers with the wrong previous address
+   * - ``cross_check_four_banks``
+     - 4
+     - passes, with a request and a fill to absent banks and a miss-log beat of units 1 and 5 of one bank
+   * - ``cross_check_four_banks_absent_bank_served``
+     - 4
+     - fails on a write to map bank 5 that answers done
+   * - ``cross_check_four_banks_identity_eight``
+     - 4
+     - fails on an IDENTITY read of 0x4C325018
+
+Four-bank phases
+----------------
+
+Some phases add checks that matter at four banks. Those on absent map banks have nothing to do at eight.
+
+- Absent map banks. ``+test=config`` sends every map opcode of each lane to an entry of each of banks 4 to 7, between
+  a write and a relocation of the same entry in the bank that its number folds onto. ``+test=fills`` sends a map fill
+  and a write-back request to an absent slot between a fill and a write-back request of the folded slot. The random
+  traffic of ``+test=random``, ``+test=backpressure`` and ``+test=reset`` mixes in such requests and fills, and
+  ``+test=latency`` times one request per lane to each absent bank.
+- Two lines on one index bit. ``+test=fills`` fills lines L and L + 4, which share a bank at four banks and differ
+  in the top bit of their index. Both stay cached, both are flushed and written back under their own line address, a
+  fill of another tag at the index of L + 4 evicts that line alone, and misses on both lines behind a held
+  ``seg_out`` must share a miss-log beat at four banks. At eight banks the two lines lie in two banks.
+- Count file words. ``+test=counts`` loads the first and last sixteen superblocks, which share the lowest and highest
+  words of the count files two to a word, reads them back and loads them to zero. ``+test=reset`` loads a count in
+  the last words of the count files before each reset in traffic and reads it after the sweep.
+- Half coverage. A bank number that folds also flips the half, so the six passes of ``+test=half_stream`` reach six
+  halves at four banks, as at eight.
+- Fills behind a held ``seg_out``. ``+test=fills`` streams sixteen map fills and their write-back requests while
+  ``seg_out`` is held low, so the fill port must stop before the queue of their answers overflows. This phase runs at
+  both bank counts.
+
+To see these checks fail, we ran the four-bank bench on scratch copies of the RTL, each with one fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the scratch copy
+     - Runs that failed
+   * - bitmap split of bank [1:0], bit [7:2], line [14:8]
+     - all twelve
+   * - top line index bit held at zero
+     - all twelve
+   * - map requests to absent banks not rejected
+     - config, latency, backpressure, reset, both random runs
+   * - map fills to absent banks written to the folded bank
+     - fills, backpressure, reset, both random runs
+   * - count file sweep cut to its first 64 words
+     - reset
+   * - count reads with the lowest word bit cleared
+     - every run but latency and half_stream
 
 Bad parity in the write buffer
 ------------------------------
@@ -28,6 +132,53 @@ in the serial order that the answers show, as in the fill-port stream of ``+test
 
 To see the phase fail, we held the parity flag of one buffer place at "ok" in a scratch copy of the map bank, for
 each of the 64 places in turn. The compare run failed in all 64 cases.
+
+Mutant survivors
+----------------
+
+Sign-off draws its mutants from the RTL as each level elaborates it, so the two levels get different draws. The first
+runs of mutants on the bench for both levels left the survivors below. The outcomes are those of the runs on the bench
+as it stands, which added the count word pairs and the fills behind a held ``seg_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Outcome
+   * - ``l2p``
+     - count file write mask bit 0 stuck at one in count bank 2
+     - caught by the count file words of ``+test=counts``, whose two counts in a word differ in bit 0
+   * - ``l2p``
+     - bitmap bank 7 grant pointer loaded on every cycle, without a grant too
+     - survives, see below
+   * - ``l2p_b4``
+     - entry event credit taken as free while a fill grant is on its way
+     - caught by the fills behind a held ``seg_out``, where answers are lost
+   * - ``l2p_b4``
+     - count file write clock inverted in count bank 3
+     - survives, equivalent at the ports, see below
+   * - ``l2p_b4``
+     - write buffer head place not excluded from the hits of B0 while it drains, map bank 1 half 1
+     - survives, equivalent at the ports, see below
+   * - ``l2p_b4``
+     - X1 pipeline occupancy bits not cleared by reset
+     - survives, equivalent at the ports, see below
+
+We checked each outcome with the mutant switched on in a scratch build of the bench against sign-off's mutated RTL.
+
+- Bitmap grant pointer. With no grant the pointer goes to map bank 1 instead of staying. Only the order in which the
+  map banks' operations reach bitmap bank 7 changes, and the specification leaves that order free, so no check of
+  the specification can tell. Starvation of a map bank is bounded, because its full queue stops X1 and the other
+  queues then drain.
+- Count file write clock. A write lands half a cycle early, so a read of the same word at the write's edge sees the
+  new word. Such a read is always of the superblock just written, whose count the bank forwards from its own stage,
+  or of the other count in the word, which the masked write leaves as it was.
+- Write buffer head. The hit that the mutant adds exists only in a cycle that drains, which is a cycle without a macro
+  read. The request in B0 then either follows the request ahead, and takes its word from B1 with the buffer hits
+  masked, or is a map fill, which writes its own word and uses no forwarded value.
+- Pipeline occupancy. The five bits shift towards X2 on every cycle, so they are zero within five cycles of any
+  reset without being cleared. No drain packet reaches X1 until the sweep ends, 256 cycles later.
 
 Count register file read enable
 -------------------------------
@@ -56,6 +207,8 @@ Latency lines
 
 Besides its worst figure, ``+test=latency`` prints one line for each map bank and lane over its map requests,
 ``LATENCY bank=B lane=host min=N max=M`` or ``lane=relocation``. Rejected requests count only in the worst figure.
-The netlist check of ``make netlist_checks`` reads the 16 lines from the run on the routed netlist, compares them with
-its own port monitor, and fails when a line is missing, unparsed or over the limit of 8 cycles. A scratch bench that
+At four banks it prints the lines of banks 0 to 3, and its requests to banks 4 to 7 answer rejected, so they count in
+the worst figure alone. The netlist check of ``make netlist_checks`` reads these lines from the run on the routed
+netlist, compares them with its own port monitor, and fails when a line is missing, unparsed or over the limit of 8
+cycles. A scratch bench that
 printed one line over the limit and one cut short made that check fail.

@@ -288,3 +288,64 @@ credit loop, the band widths and depths against the macro LEFs, the pin windows 
 as two hops, the macro read path timing, the scan ports and the synchronous reset behind the scan mux, the 256-cycle
 sweep, and freedom from deadlock among ``seg_out`` backpressure, a response ready held low on one lane and full
 queues.
+
+The third review worked the four-bank derivative ``l2p_b4`` through the shared RTL, the line geometry, the bench and
+the floorplan. Its fixes are in the plan's section on the derivative and in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR12
+     - At ``NUM_BANKS`` 4 the RTL built 4 map banks but still 8 bitmap and 8 count banks with 64x64 files (34 macros,
+       about 11,400 um2), chose count banks by superblock[2:0], and ``l2p_update`` fed an 8-bit commit bus into the
+       16-bit port of ``l2p_upd_xbar``. The simulator only warned on the width mismatch.
+     - high
+     - Every unit that fixed eight banks takes its widths from ``NUM_BANKS``. ``l2p_rf_count`` holds the 128x64 file
+       at four banks. A width mismatch at elaboration is an error at both bank counts.
+     - ``scripts/lint.sh`` on both elaborations, and ``make check LEVEL=l2p_b4``, which finds exactly 22 macros of
+       the planned types
+   * - DR13
+     - The RTL files are shared, so the edits for four banks rebuild ``l2p`` from changed RTL. Its netlist, register
+       names, views, record and mutant draw could move, and the released GDS would no longer match the RTL.
+     - high
+     - The eight-bank elaboration comes out unchanged, and ``l2p`` is signed off again.
+     - synthesis of ``l2p`` compared byte for byte with R14's, ``make equivalence`` of R14's routed netlist against
+       the edited RTL, and the whole ``l2p`` sign-off with its record compared and its mutants drawn again
+   * - DR14
+     - A bitmap split of bank [1:0], bit [7:2] and line [14:8] names lines with bits 7:2 zero at a stride of 4, so
+       fill, flush, write-back and miss-log packets and the DRAM bitmap would change meaning between the blocks.
+     - high
+     - A line keeps its geometry. Bit [8:3], bank [1:0], index {[2], [14:9]} and tag [31:15] at four banks. Only the
+       bank of a unit and of a superblock depend on ``NUM_BANKS``.
+     - ``+test=fills`` at four banks, with units of one bitmap bank that differ in bit 2 through fills, flushes and
+       miss-log packing, and ``tb/reference/cross_check.py`` on the traces of all twelve runs at both sizes
+   * - DR15
+     - The bench instantiated ``l2p`` and may not override parameters, so a four-bank configuration reusing it would
+       test the eight-bank default. Tests fixed at eight banks expect DONE where banks 4 to 7 answer rejected, and
+       slots over eight banks cap the rate near 1.0.
+     - high
+     - An ``l2p_b4`` top and a bench top that instantiates it. Bench and model take the bank count from one place,
+       draw slots over the banks that exist, and check that requests and fills to banks 4 to 7 are rejected.
+     - the twelve bench runs at both sizes on the RTL and both netlists, the workload's rate at four banks, and the
+       rejection of requests and fills to banks 4 to 7 in ``+test=config``, ``+test=fills`` and ``+test=latency``
+   * - DR16
+     - On a 178 um core the eight-bank band depths (42 um north, 67 um south) leave a center of about 66 x 135 um,
+       which the cells would fill to about 112%, against 67 to 73% in ``l2p``.
+     - medium
+     - The four-bank ring is derived from its own area. The free width of both bands opens to placement, the south
+       slices may lie side by side, and the placeable density stays near that of ``l2p``.
+     - the floorplan stage's placeable density, and density and overflow at the derivative's first placement and
+       global route
+
+Checked and found sound for the derivative: the identity register's bank count, the rejection of requests and fills
+to banks at or above ``NUM_BANKS``, 22 macros and 8,097 um2 from the LEF sizes, the cell estimate of about 57,600 by
+scaling R11's units, the 128x64 file's read access against the 64x64 file's, the 256-cycle sweep over 128 count
+words, the unchanged 7-cycle pipeline, 0.6 bitmap operations per bank per cycle at 1.2 commits per cycle and at most
+1.875 commits per cycle on the map side, the victim bit order, the macro power list, and the clock, port budgets,
+uncertainty, layers, latency and rate goal of the locked limits.

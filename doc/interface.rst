@@ -1,14 +1,69 @@
 Lampeter-L2P interface specification
 ====================================
 
-Lampeter-L2P keeps a cache of the logical-to-physical map of an SSD in eight map banks of 512 entries. Host writes,
-trims and garbage-collection relocations arrive with their map slot already resolved. Each commit replaces an
-entry and keeps three structures in step with the map: the valid bitmap of physical units, the valid count of each of
-the 1,024 superblocks, and 32 victim buckets that sort superblocks by count. Residency of map entries and bitmap lines
-is managed by firmware through the segment streams.
+Lampeter-L2P keeps a cache of the logical-to-physical map of an SSD in map banks of 512 entries, eight in the block
+``l2p`` and four in its derivative ``l2p_b4``. Host writes, trims and garbage-collection relocations arrive with their
+map slot already resolved. Each commit replaces an entry and keeps three structures in step with the map: the valid
+bitmap of physical units, the valid count of each of the 1,024 superblocks, and 32 victim buckets that sort
+superblocks by count. Residency of map entries and bitmap lines is managed by firmware through the segment streams.
 
-This document gives what is seen at the ports. It is the reference for the testbench and the reference model. The
-implementation plan (floorplan, budgets, clocking) is a separate document.
+This document gives what is seen at the ports of both blocks. It is the reference for the testbench and the reference
+model. The implementation plan (floorplan, budgets, clocking) is a separate document.
+
+Bank count
+----------
+
+``NUM_BANKS`` sets the number of map banks, bitmap banks and count banks together. It is 8 in ``l2p`` and 4 in
+``l2p_b4``. The two blocks have the same ports, packet formats, latency and reset, and firmware reads the bank count
+from the IDENTITY register. Besides the number of banks and entries, the bank count changes only where a unit or a
+superblock is held: the bank of each, and the line index and tag of a unit. A line holds the same 64 units in both
+blocks, so a line address in a packet, and the bitmap that firmware keeps in DRAM, mean the same in both.
+
+In the table, A is a unit address and S a superblock (A[31:22]).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``l2p``
+     - ``l2p_b4``
+   * - IDENTITY register
+     - 0x4C325018
+     - 0x4C325014
+   * - map banks that serve requests and fills
+     - 0 to 7
+     - 0 to 3
+   * - map entries
+     - 4,096
+     - 2,048
+   * - bitmap bank of unit A
+     - A[2:0]
+     - A[1:0]
+   * - line index within its bank
+     - A[15:9]
+     - {A[2], A[14:9]}
+   * - tag
+     - A[31:16]
+     - A[31:15]
+   * - bit within the line
+     - A[8:3]
+     - A[8:3]
+   * - cached lines
+     - 8 x 128 = 1,024
+     - 4 x 128 = 512
+   * - count bank of superblock S
+     - S[2:0]
+     - S[1:0]
+   * - counts held by each count bank
+     - 128
+     - 256
+   * - sustained commit rate of the random-address workload
+     - at least 1.8 per cycle
+     - at least 1.2 per cycle
+
+A slot whose map bank field (slot bits 11:9) is ``NUM_BANKS`` or above names no entry. Map requests to it are rejected
+(see Requests), and map fills and write-back requests to it change nothing (see Inbound). The workload of the
+sustained rate is described in the implementation plan, section Throughput.
 
 Ports
 -----
@@ -149,10 +204,11 @@ Both lanes take 96-bit requests in one format.
      - none
      - rejected
 
-A request is rejected, and changes nothing, when its opcode is reserved, its flags are not zero, its map bank is
-``NUM_BANKS`` or above (never at eight banks), a read or configuration opcode arrives on the relocation lane, a
-configuration register number is unknown, a configuration write names a read-only register, or a bucket shift write
-is refused (see Configuration registers). Fields that an opcode does not use are ignored.
+A request is rejected, and changes nothing, when its opcode is reserved, its flags are not zero, it is a map request
+(opcodes 0 to 3) whose map bank is ``NUM_BANKS`` or above (banks 4 to 7 of ``l2p_b4``), a read or configuration opcode
+arrives on the relocation lane, a configuration register number is unknown, a configuration write names a read-only
+register, or a bucket shift write is refused (see Configuration registers). Fields that an opcode does not use are
+ignored.
 
 Responses
 ---------
@@ -218,9 +274,9 @@ update queues and take longer.
 Map entries
 -----------
 
-Each map bank holds 512 entries of 34 bits: a 32-bit physical address and two parity bits. Parity bit 0 (entry bit 32)
-is the XOR of address bits 15:0 and parity bit 1 (entry bit 33) the XOR of bits 31:16. The unmapped value is
-``0xFFFFFFFF``, whose parity bits are both zero.
+Each of the ``NUM_BANKS`` map banks holds 512 entries of 34 bits: a 32-bit physical address and two parity bits.
+Parity bit 0 (entry bit 32) is the XOR of address bits 15:0 and parity bit 1 (entry bit 33) the XOR of bits 31:16. The
+unmapped value is ``0xFFFFFFFF``, whose parity bits are both zero.
 
 * A write, trim or successful relocation is a commit. Its response carries the previous address.
 * An entry whose parity fails is never changed. Map requests to it answer parity error and post nothing. Only a map
@@ -277,21 +333,9 @@ waits for.
 Valid bitmap
 ------------
 
-The bitmap is cached in eight banks of 128 lines. A line holds 64 valid bits.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address bits
-     - Use
-   * - 2:0
-     - bitmap bank
-   * - 8:3
-     - bit within the line
-   * - 15:9
-     - line index within the bank (direct mapped)
-   * - 31:16
-     - tag
+The bitmap is cached in ``NUM_BANKS`` banks of 128 lines, direct mapped. A line holds 64 valid bits, those of the 64
+units that differ only in address bits 8:3. Section Bank count splits a unit address into bank, line index, tag and
+bit. At four banks, address bit 2 is the top bit of the line index, so units A and A + 4 lie in one bank on two lines.
 
 A line is named in packets by its line address: any unit address of the line with bits 8:3 zero. Bits 8:3 of a line
 address are ignored on input and are zero on output.
@@ -326,7 +370,7 @@ packet of that bank.
 Superblock counts
 -----------------
 
-Each superblock has a 32-bit count, held in the count bank superblock [2:0]. Increments and decrements are modulo
+Each superblock has a 32-bit count, held in one count bank (see Bank count). Increments and decrements are modulo
 2\ :sup:`32`. Operations on one superblock may be merged into one change before they are applied. COUNT_LOAD from
 ``seg_in`` sets a count. Under the firmware rules of this document no count goes below zero, so a count that wraps
 shows a broken rule.
@@ -387,7 +431,7 @@ Configuration registers
      - IDENTITY
      - read
      - 0x4C32501N
-     - "L2P", version 1, N = ``NUM_BANKS`` in bits 3:0 (0x4C325018 at eight banks)
+     - "L2P", version 1, N = ``NUM_BANKS`` in bits 3:0
    * - 0x01
      - BUCKET_SHIFT
      - read, write
@@ -449,8 +493,9 @@ Inbound
      - taken and discarded
 
 Map fills and entry write-back requests enter the map pipeline beside the lanes and take effect in grant order with
-the lane requests on that entry. Between ``seg_in`` and a lane the grant order is free, so firmware keeps these
-rules for a slot and the logical page that it holds:
+the lane requests on that entry. One whose slot names a map bank at or above ``NUM_BANKS`` changes no entry and still
+answers in grant order: MAP_FILL_DONE, or ENTRY_WRITEBACK with the entry field zero. Between ``seg_in`` and a lane the
+grant order is free, so firmware keeps these rules for a slot and the logical page that it holds:
 
 * Firmware releases a slot only after MAP_FILL_DONE, and sends no fill to a slot while requests to it may be in
   flight.

@@ -245,7 +245,7 @@
       end
     endfunction
 
-    function automatic void add_op(bit [31:0] unit, bit set, int commit_index, int order_queue, ref order_t orders[8][16][$]);
+    function automatic void add_op(bit [31:0] unit, bit set, int commit_index, int order_queue, ref order_t orders[NUM_BANKS][16][$]);
       int bank = bitmap_bank_of(unit);
       int index = bank_ops[bank].size();
       bank_ops[bank].push_back('{unit: unit, set: set, commit: commit_index, order_queue: order_queue, done: 0});
@@ -401,8 +401,8 @@
     endfunction
 
     function automatic void replay_bitmaps();
-      order_t orders[8][16][$];
-      for (int b = 0; b < 8; b++) begin
+      order_t orders[NUM_BANKS][16][$];
+      for (int b = 0; b < NUM_BANKS; b++) begin
         bank_ops[b].delete();
         for (int q = 0; q < 16; q++) begin
           queue_list[b][q].delete();
@@ -417,7 +417,7 @@
         if (commits[i].previous != UNMAPPED) add_op(commits[i].previous, 0, i, order_queue, orders);
         if (commits[i].next != UNMAPPED) add_op(commits[i].next, 1, i, order_queue, orders);
       end
-      for (int b = 0; b < 8; b++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
         for (int q = 0; q < 16; q++) begin
           orders[b][q].sort() with (item.key);
           foreach (orders[b][q][i]) queue_list[b][q].push_back(orders[b][q][i].index);
@@ -425,7 +425,7 @@
       end
 
       replay_depth = 0;
-      for (int b = 0; b < 8; b++) replay_bank(b);
+      for (int b = 0; b < NUM_BANKS; b++) replay_bank(b);
 
       foreach (commits[i]) begin
         if (commits[i].previous != UNMAPPED) set_truth(commits[i].previous, 0);
@@ -446,7 +446,7 @@
       apply_counts();
       replay_bitmaps();
       commits.delete();
-      for (int b = 0; b < 8; b++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
         stream[b].delete();
         line_requests[b].delete();
       end
@@ -497,7 +497,7 @@
                          line_outstanding, loads.size(), lane_queue[HOST].size(), lane_queue[RELOCATION].size(),
                          seg_queue.size(), lane_hold_valid[HOST], lane_hold_valid[RELOCATION], seg_hold_valid,
                          engines_idle()));
-          for (int b = 0; b < 8; b++) begin
+          for (int b = 0; b < NUM_BANKS; b++) begin
             int index = line_index_of(fill_current[b]);
             bit [31:0] victim = firmware_line[b][index];
             $display("  engine %0d state %0d line %08h victim %0d %08h quiet %0d frozen %0d touch %0d waits %0d mark %0d barriers %0d wanted %0d",
@@ -545,8 +545,8 @@
     endfunction
 
     function automatic void flush_all();
-      for (int b = 0; b < 8; b++) begin
-        for (int i = 0; i < 128; i++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int i = 0; i < BANK_LINES; i++) begin
           if (firmware_valid[b][i]) flush_line(firmware_line[b][i]);
         end
       end

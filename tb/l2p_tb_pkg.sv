@@ -42,12 +42,14 @@ package l2p_tb_pkg;
   localparam bit [7:0] REG_IDENTITY = 8'h00;
   localparam bit [7:0] REG_BUCKET_SHIFT = 8'h01;
   localparam bit [7:0] REG_BUCKET_POPULATION = 8'h02;
-  localparam bit [31:0] IDENTITY_VALUE = 32'h4C32_5018;
+  localparam bit [31:0] IDENTITY_PREFIX = 32'h4C32_5010;
   localparam int RESET_SHIFT = 17;
 
   localparam bit [31:0] UNMAPPED = 32'hFFFF_FFFF;
-  localparam int ENTRIES = 4096;
+  localparam int BANK_ENTRIES = 512;
+  localparam int SLOTS = 4096;              // every slot that the 12-bit field can name
   localparam int SUPERBLOCKS = 1024;
+  localparam int BANK_LINES = 128;
 
   // MAP OPERATION KINDS
   // Lane map requests use their opcode; the two map requests from seg_in follow.
@@ -142,16 +144,8 @@ package l2p_tb_pkg;
     return int'(address[31:22]);
   endfunction
 
-  function automatic int bitmap_bank_of(bit [31:0] address);
-    return int'(address[2:0]);
-  endfunction
-
   function automatic bit [31:0] line_of(bit [31:0] address);
     return {address[31:9], 6'd0, address[2:0]};
-  endfunction
-
-  function automatic int line_index_of(bit [31:0] address);
-    return int'(address[15:9]);
   endfunction
 
   function automatic int bit_of(bit [31:0] address);

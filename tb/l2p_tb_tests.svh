@@ -3,8 +3,10 @@
     bit [31:0] rel_cursor;
     bit [31:0] fill_cursor;
 
+    // Phases name map banks 0 to 7. With fewer banks a bank number folds onto the bank of that number modulo
+    // NUM_BANKS, so that every phase runs on banks that exist.
     function automatic int slot_of(int bank, int entry);
-      return bank * 512 + entry;
+      return (bank % NUM_BANKS) * BANK_ENTRIES + entry;
     endfunction
 
     function automatic bit [31:0] take(ref bit [31:0] cursor);
@@ -121,7 +123,7 @@
     task automatic fill_lines_now(string what);
       int installed = fills_installed;
       int wanted = 0;
-      for (int b = 0; b < 8; b++) wanted += fill_wanted[b].size();
+      for (int b = 0; b < NUM_BANKS; b++) wanted += fill_wanted[b].size();
       wait_quiet(what);
       if (fills_installed - installed != wanted) begin
         fail($sformatf("%s: %0d of %0d line fills installed", what, fills_installed - installed, wanted));
@@ -159,6 +161,11 @@
     int  old_superblock;
     bit  used_fill_unit[bit [31:0]];
 
+    // A slot of a map bank that the level lacks.
+    function automatic int absent_slot();
+      return ENTRIES + rand_below(SLOTS - ENTRIES);
+    endfunction
+
     function automatic int pick_slot(int hot_percent);
       if (hot_slots.size() != 0 && chance(hot_percent)) return hot_slots[rand_below(hot_slots.size())];
       return rand_below(ENTRIES);
@@ -191,8 +198,14 @@
         return;
       end
       if (t.rejects && r < 9) begin
-        bit [9:0] flags = rand_below(2) == 0 ? 10'(1 << rand_below(10)) : 10'd0;
-        bit [3:0] opcode = flags != 0 ? 4'(rand_below(4)) : 4'(8 + rand_below(8));
+        bit [9:0] flags;
+        bit [3:0] opcode;
+        if (ENTRIES < SLOTS && chance(40)) begin
+          lane_queue[HOST].push_back(lane_word(HOST, 4'(rand_below(4)), absent_slot(), rand32(), rand32(), 0));
+          return;
+        end
+        flags = rand_below(2) == 0 ? 10'(1 << rand_below(10)) : 10'd0;
+        opcode = flags != 0 ? 4'(rand_below(4)) : 4'(8 + rand_below(8));
         lane_queue[HOST].push_back(lane_word(HOST, opcode, rand_below(ENTRIES), rand32(), rand32(), flags));
         return;
       end
@@ -225,7 +238,12 @@
       int slot;
       bit [31:0] unit;
       if (t.rejects && r < 6) begin
-        bit [3:0] opcode = 4'(3 + rand_below(13));
+        bit [3:0] opcode;
+        if (ENTRIES < SLOTS && chance(40)) begin
+          lane_queue[RELOCATION].push_back(lane_word(RELOCATION, 4'(rand_below(3)), absent_slot(), rand32(), rand32(), 0));
+          return;
+        end
+        opcode = 4'(3 + rand_below(13));
         lane_queue[RELOCATION].push_back(lane_word(RELOCATION, opcode, rand_below(ENTRIES), rand32(), rand32(), 0));
         return;
       end
@@ -260,6 +278,11 @@
 
     function automatic void random_segment();
       int r = rand_below(100);
+      if (r < 50 && ENTRIES < SLOTS && chance(10)) begin
+        if (r < 30) seg_queue.push_back(seg_map_fill(12'(absent_slot()), {2'(rand_below(4)), rand32()}));
+        else seg_queue.push_back(seg_writeback_request(12'(absent_slot())));
+        return;
+      end
       if (r < 30) begin
         int slot = rand_below(ENTRIES);
         if (!slot_idle(slot)) return;
@@ -275,8 +298,8 @@
         if (chance(20)) unit = {10'(old_superblock + rand_below(4)), rand32()[21:0]};
         if (fill_wanted[bitmap_bank_of(unit)].size() < 2) want_line(unit);
       end else if (r < 90) begin
-        int b = rand_below(8);
-        int i = rand_below(128);
+        int b = rand_below(NUM_BANKS);
+        int i = rand_below(BANK_LINES);
         if (firmware_valid[b][i] && !frozen.exists(firmware_line[b][i]) && line_quiet(firmware_line[b][i]) &&
             !drivers_touch(firmware_line[b][i]) && fill_state[b] == 0) begin
           flush_line(firmware_line[b][i]);
@@ -388,7 +411,7 @@
       start_run(8);
       latency_watch = 1;
       for (int lane = 0; lane < 2; lane++) begin
-        for (int bank = 0; bank < 8; bank++) begin
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
           for (int half = 0; half < 2; half++) begin
             for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
               int slot = random_slot_on_half(bank, half);
@@ -407,12 +430,22 @@
           wait_lanes();
           wait_edges(16);
         end
+
+        // map requests to the map banks that the level lacks
+        for (int bank = NUM_BANKS; bank < 8; bank++) begin
+          bit [3:0] opcode = lane == HOST ? OP_READ_ENTRY : OP_RELOCATE;
+          lane_queue[lane].push_back(lane_word(lane, opcode, bank * BANK_ENTRIES + rand_below(BANK_ENTRIES), rand32(),
+                                               rand32(), 0));
+          expected++;
+          wait_lanes();
+          wait_edges(16);
+        end
       end
       latency_watch = 0;
       if (latency_count != expected) fail($sformatf("latency run measured %0d of %0d requests", latency_count, expected));
 
       // one line per map bank and lane, map requests only; rejected requests count in the worst figure alone
-      for (int bank = 0; bank < 8; bank++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
         for (int lane = 0; lane < 2; lane++) begin
           string name;
           if (lane == HOST) name = "host";
@@ -532,7 +565,7 @@
 
       // the same on an entry of every map bank, each commit moving a count between the two superblocks
       wait_lanes();
-      for (int bank = 0; bank < 8; bank++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
         int turn_slot = slot_of(bank, rand_below(512));
         watch_stream(HOST, 24);
         watch_stream(RELOCATION, 24);
@@ -583,11 +616,13 @@
       read_buckets_of(38);
     endtask
 
+    // A bank number that folds also flips the half, so that the six passes reach six distinct halves at four banks.
     task automatic half_pass(int bank, int half);
       int used[int];
       int slots[$];
+      int pass_half = half ^ ((bank / NUM_BANKS) % 2);
       while (slots.size() < 96) begin
-        int slot = random_slot_on_half(bank, half);
+        int slot = random_slot_on_half(bank, pass_half);
         if (!used.exists(slot)) begin
           used[slot] = 1;
           slots.push_back(slot);
@@ -813,7 +848,7 @@
 
       // bad parity filled while writes from both lanes keep the half's macro port busy, so that the fill passes
       // through the write buffer, and read at once after MAP_FILL_DONE
-      for (int bank = 0; bank < 8; bank++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
         for (int half = 0; half < 2; half++) begin
           for (int round = 0; round < 2; round++) begin
             int filled = slot_of(bank, 2 * (120 + round) + half);
@@ -833,12 +868,12 @@
 
       // bad parity in every place of every write buffer, each entry still holding the fill's word afterwards
       parity_races();
-      for (int bank = 0; bank < 8; bank++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
         for (int half = 0; half < 2; half++) begin
           for (int round = 0; round < 4; round++) buffered_parity(bank, half, round);
         end
       end
-      for (int bank = 0; bank < 8; bank++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
         for (int i = 0; i < 8; i++) seg_queue.push_back(seg_writeback_request(12'(slot_of(bank, 364 + i))));
       end
       wait_quiet("buffered parity write-back");
@@ -1176,18 +1211,19 @@
         bit [31:0] ones_index = 32'h0000_FE00 | 32'(b);
         bit [31:0] zeros = 32'(b);
         bit [31:0] mixed = 32'hAAAA_AA00 | 32'(b);
+        int entry = 400 + 4 * (b / NUM_BANKS);
         line_flow(ones, SO_LINE_FILL_DONE, "line of all ones");
-        push_host(OP_WRITE, slot_of(b, 400), 0, ones + 8);
+        push_host(OP_WRITE, slot_of(b, entry), 0, ones + 8);
         wait_lanes();
         barrier();
         mark = recent_mark();
         line_flow(ones_index, SO_LINE_FILL_DONE, "eviction of the line of all ones");
         if (!saw_packet(mark, SO_LINE_WRITEBACK, ones)) fail("dirty line of all ones not written back");
-        push_host(OP_WRITE, slot_of(b, 401), 0, ones_index + 16);
+        push_host(OP_WRITE, slot_of(b, entry + 1), 0, ones_index + 16);
         line_flow(zeros, SO_LINE_FILL_DONE, "line of all zeros");
-        push_host(OP_WRITE, slot_of(b, 402), 0, zeros + 24);
+        push_host(OP_WRITE, slot_of(b, entry + 2), 0, zeros + 24);
         line_flow(mixed, SO_LINE_FILL_DONE, "line of mixed bits");
-        push_host(OP_WRITE, slot_of(b, 403), 0, mixed + 32);
+        push_host(OP_WRITE, slot_of(b, entry + 3), 0, mixed + 32);
         wait_lanes();
         barrier();
         flush_line(ones_index);
@@ -1246,6 +1282,10 @@
       end
       read_register(REG_BUCKET_POPULATION);
 
+      index_bit_lines();
+      absent_bank_fills();
+      held_fill_stream();
+
       // inbound types without meaning are taken and dropped
       for (int i = 0; i < 6; i++) begin
         bit [127:0] word = rand128();
@@ -1254,6 +1294,110 @@
       end
       wait_quiet("unknown inbound types");
       sync(1);
+    endtask
+
+    // TWO LINES ON ONE INDEX BIT
+    // Units L and H = L + 4 lie in one bitmap bank at four banks, on indexes that differ in their top bit, and in two
+    // banks at eight. Both lines are filled and dirtied and stay cached together, and each is written back under its
+    // own line address. A fill of another tag at the index of H then evicts H alone. Last, with seg_out held, misses
+    // on units of both index halves of one bank queue up, and at four banks some miss-log beat must pack both.
+    task automatic index_bit_lines();
+      bit [31:0] low = unit_base(106, 12) + 1;
+      bit [31:0] high = low + 4;
+      bit [31:0] other = line_of(high) + (32'd1 << (13 + BANK_BITS));
+      bit [31:0] missed = unit_base(107, 20) + 1;
+      int beats = index_bit_beats;
+      int mark;
+
+      line_flow(low, SO_LINE_FILL_DONE, "index bit, fill of L");
+      push_host(OP_WRITE, slot_of(3, 440), 0, low + 8);
+      wait_lanes();
+      barrier();
+      mark = recent_mark();
+      line_flow(high, SO_LINE_FILL_DONE, "index bit, fill of H");
+      if (saw_packet(mark, SO_LINE_WRITEBACK, line_of(low))) fail("index bit: the fill of H evicted L");
+      push_host(OP_WRITE, slot_of(3, 441), 0, high + 8);
+      push_rel(OP_WRITE, slot_of(3, 442), 0, low + 16);
+      wait_lanes();
+      barrier();
+
+      // both written back, each under its own line address
+      mark = recent_mark();
+      flush_line(line_of(low));
+      flush_line(line_of(high));
+      wait_packet(mark, SO_FLUSH_DONE, line_of(low), "index bit, flush of L");
+      wait_packet(mark, SO_FLUSH_DONE, line_of(high), "index bit, flush of H");
+      if (!saw_packet(mark, SO_LINE_WRITEBACK, line_of(low))) fail("index bit: dirty line L flushed without LINE_WRITEBACK");
+      if (!saw_packet(mark, SO_LINE_WRITEBACK, line_of(high))) fail("index bit: dirty line H flushed without LINE_WRITEBACK");
+      wait_quiet("index bit flush");
+
+      // another tag at the index of H, with both lines dirty
+      push_host(OP_WRITE, slot_of(3, 443), 0, high + 24);
+      push_rel(OP_WRITE, slot_of(3, 446), 0, low + 24);
+      wait_lanes();
+      barrier();
+      mark = recent_mark();
+      line_flow(other, SO_LINE_FILL_DONE, "index bit, fill at the index of H");
+      if (!saw_packet(mark, SO_LINE_WRITEBACK, line_of(high))) fail("index bit: dirty line H not written back on eviction");
+      if (saw_packet(mark, SO_LINE_WRITEBACK, line_of(low))) fail("index bit: a fill at the index of H wrote L back");
+      push_host(OP_WRITE, slot_of(3, 444), 0, low + 32);
+      push_host(OP_WRITE, slot_of(3, 445), 0, other + 40);
+      wait_lanes();
+      barrier();
+
+      // misses of both index halves behind a held seg_out
+      set_ready_modes(0, 100, 3, 0);
+      for (int k = 0; k < 9; k++) push_lane(k % 2, OP_WRITE, slot_of(1, 440 + k), 0, missed + 32'(8 * k + 4 * (k % 2)));
+      wait_edges(60);
+      set_ready_modes(0, 100, 0, 100);
+      sync(1);
+      $display("NOTE index bit: %0d miss-log beats pack units of both index halves", index_bit_beats - beats);
+      if (BANK_BITS < 3 && index_bit_beats == beats) fail("index bit: no miss-log beat packs units that differ in bit 2");
+    endtask
+
+    // FILL PORT BEHIND A HELD SEG_OUT
+    // Sixteen map fills and then their write-back requests stream in back to back while seg_out is held low, so that
+    // their answers back up and the fill port must stop before the answers' queue overflows. Every one must answer,
+    // in grant order, once seg_out runs again.
+    task automatic held_fill_stream();
+      int slots[$];
+      for (int i = 0; i < 16; i++) slots.push_back(slot_of(i % NUM_BANKS, 470 + i / NUM_BANKS));
+      set_ready_modes(0, 100, 3, 0);
+      foreach (slots[i]) map_fill(slots[i], entry_of(unit_base(109, 0) + 32'(i)));
+      foreach (slots[i]) seg_queue.push_back(seg_writeback_request(slots[i][11:0]));
+      wait_edges(100);
+      $display("NOTE held seg_out: %0d of %0d fills and write-back requests still wait at seg_in", seg_queue.size() +
+               int'(seg_hold_valid), 2 * slots.size());
+      set_ready_modes(0, 100, 0, 100);
+      wait_quiet("fills behind a held seg_out");
+      foreach (slots[i]) push_host(OP_READ_ENTRY, slots[i], 0, 0);
+      wait_lanes();
+    endtask
+
+    // MAP FILLS TO ABSENT MAP BANKS
+    // A fill and a write-back request to entry E of each absent bank go between a fill and a write-back request of
+    // entry E of the bank that its number folds onto. The absent slot answers in grant order with nothing written,
+    // and the folded entry keeps its own word.
+    task automatic absent_bank_fills();
+      int answers = absent_answers;
+      int sent = 0;
+      for (int bank = NUM_BANKS; bank < 8; bank++) begin
+        int entry = 460 + bank;
+        int folded = slot_of(bank, entry);
+        int absent = bank * BANK_ENTRIES + entry;
+        map_fill(folded, entry_of(unit_base(108, bank)));
+        seg_queue.push_back(seg_map_fill(absent[11:0], entry_of(unit_base(108, bank + 8))));
+        seg_queue.push_back(seg_writeback_request(absent[11:0]));
+        seg_queue.push_back(seg_writeback_request(folded[11:0]));
+        sent += 2;
+      end
+      wait_quiet("absent bank fills");
+      for (int bank = NUM_BANKS; bank < 8; bank++) push_host(OP_READ_ENTRY, slot_of(bank, 460 + bank), 0, 0);
+      wait_lanes();
+      if (absent_answers - answers != sent) begin
+        fail($sformatf("%0d answers to %0d map fills and write-back requests of absent banks", absent_answers - answers,
+                       sent));
+      end
     endtask
 
     // REUSE ON A FREE EVENT
@@ -1386,7 +1530,7 @@
       // that differ from one commit of a map bank to the next
       slots.delete();
       for (int c = 0; c < 8; c++) begin
-        for (int m = 0; m < 8; m++) begin
+        for (int m = 0; m < NUM_BANKS; m++) begin
           map_fill(slot_of(m, 180 + c), entry_of(unit_base(200 + 9 * c, 0) + 32'(m)));
           slots.push_back(slot_of(m, 180 + c));
         end
@@ -1395,7 +1539,7 @@
       for (int c = 0; c < 8; c++) count_load(200 + 9 * c, 8);
       wait_quiet("pair load");
       foreach (slots[i]) begin
-        bit [31:0] target = unit_base(80 + 9 * (i / 8), 0) + 32'(i % 8);
+        bit [31:0] target = unit_base(80 + 9 * (i / NUM_BANKS), 0) + 32'(i % NUM_BANKS);
         if (i % 2 == 0) push_host(OP_WRITE, slots[i], 0, target);
         else push_rel(OP_RELOCATE, slots[i], predicted[slots[i]], target);
       end
@@ -1459,12 +1603,49 @@
       read_count(70);
       read_bucket(31, 2);
       read_register(REG_BUCKET_POPULATION);
+      sync(0);
+      count_bank_words();
       sync(1);
     endtask
 
+    // COUNT FILE WORDS
+    // The first and last sixteen superblocks lie in the lowest and highest words of every count bank, two to a word,
+    // since a word holds the counts of two superblocks whose bank indexes differ in bit 0. Each count gets that bit
+    // of its superblock's bank index as its own bit 0, so that a write of one half that leaks into the other shows.
+    // Each is read back, then loaded to zero, which must post FREE_SUPERBLOCK for every one.
+    task automatic count_bank_words();
+      int superblocks[$];
+      for (int i = 0; i < 16; i++) begin
+        superblocks.push_back(i);
+        superblocks.push_back(SUPERBLOCKS - 16 + i);
+      end
+      foreach (superblocks[i]) count_load(superblocks[i], 32'(1000 + 2 * i + (superblocks[i] >> BANK_BITS) % 2));
+      wait_quiet("count file load");
+      foreach (superblocks[i]) read_count(superblocks[i]);
+      read_bucket(0, 0);
+      read_bucket(0, 31);
+      read_register(REG_BUCKET_POPULATION);
+      sync(0);
+
+      // in two rounds, so that the packet log holds every FREE_SUPERBLOCK of a round
+      for (int round = 0; round < 2; round++) begin
+        int mark = recent_mark();
+        for (int i = round; i < superblocks.size(); i += 2) count_load(superblocks[i], 0);
+        wait_quiet("count file load to zero");
+        for (int i = round; i < superblocks.size(); i += 2) begin
+          if (!saw_packet(mark, SO_FREE_SUPERBLOCK, 32'(superblocks[i]))) begin
+            fail($sformatf("count load of superblock %0d to zero without FREE_SUPERBLOCK", superblocks[i]));
+          end
+        end
+      end
+      foreach (superblocks[i]) read_count(superblocks[i]);
+      read_register(REG_BUCKET_POPULATION);
+    endtask
+
     // Under a shift of zero every count change moves a bucket, so the victim unit falls behind, the count banks'
-    // queues fill and repeated superblocks merge in every queue entry. Sixty-four superblocks, eight per count bank,
-    // take commits from both lanes on entries of every map bank; their units miss and go to the miss log.
+    // queues fill and repeated superblocks merge in every queue entry. Sixty-four superblocks, spread evenly over the
+    // count banks, take commits from both lanes on 192 entries spread over the map banks; their units miss and go to
+    // the miss log.
     task automatic coalescing_stress();
       int stress_slots[$];
       bit [31:0] cursor[64];
@@ -1472,8 +1653,8 @@
       read_register(REG_BUCKET_SHIFT);
       sync(0);
       for (int s = 0; s < 64; s++) cursor[s] = unit_base(160 + s, 16);
-      for (int m = 0; m < 8; m++) begin
-        for (int k = 0; k < 24; k++) stress_slots.push_back(slot_of(m, 300 + k));
+      for (int m = 0; m < NUM_BANKS; m++) begin
+        for (int k = 0; k < 192 / NUM_BANKS; k++) stress_slots.push_back(slot_of(m, 300 + k));
       end
       for (int round = 0; round < 5; round++) begin
         foreach (stress_slots[i]) begin
@@ -1604,9 +1785,38 @@
         push_rel(OP_WRITE, rand_below(ENTRIES), 0, take(rel_cursor));
       end
       wait_lanes();
+      absent_bank_requests();
       sync(1);
       read_register(REG_BUCKET_SHIFT);
       read_count(81);
+    endtask
+
+    // MAP BANKS THAT THE LEVEL LACKS
+    // Every map opcode of each lane goes to entry E of each absent bank, behind a write of entry E of the bank that
+    // its number folds onto and ahead of a relocation there that expects the write's address. A request that reached
+    // the folded bank would change that entry, and the relocation would fail its compare.
+    function automatic bit [31:0] lane_unit(int lane);
+      return lane == HOST ? take(host_cursor) : take(rel_cursor);
+    endfunction
+
+    task automatic absent_bank_requests();
+      int sent = 0;
+      for (int bank = NUM_BANKS; bank < 8; bank++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          for (int opcode = 0; opcode < (lane == HOST ? 4 : 3); opcode++) begin
+            int entry = rand_below(BANK_ENTRIES);
+            int folded = slot_of(bank, entry);
+            bit [31:0] first = lane_unit(lane);
+            push_lane(lane, OP_WRITE, folded, 0, first);
+            lane_queue[lane].push_back(lane_word(lane, 4'(opcode), bank * BANK_ENTRIES + entry, first, lane_unit(lane),
+                                                 0));
+            push_lane(lane, OP_RELOCATE, folded, first, lane_unit(lane));
+            sent++;
+          end
+        end
+        wait_lanes();
+      end
+      if (sent != 0) $display("NOTE %0d map requests to absent map banks", sent);
     endtask
 
     // Starts a four-edge reset at an offset from the next host transfer.
@@ -1654,9 +1864,11 @@
 
     // A line at every index of every bank is filled, dirtied, written back and flushed again clean. A reset must then
     // drop them all, so a write to each line after the sweep misses. Groups of sixteen indexes keep each wait short.
+    // One value of address bits 15:9 with the eight values of bits 2:0 names eight lines on distinct bank and index
+    // pairs, so NUM_BANKS x 16 values of bits 15:9 cover every index of every bank.
     task automatic every_line_index();
       int limit = 600;
-      for (int group = 0; group < 128; group += 16) begin
+      for (int group = 0; group < NUM_BANKS * 16; group += 16) begin
         for (int index = group; index < group + 16; index++) begin
           for (int b = 0; b < 8; b++) want_line(unit_base(130, index) + 32'(b));
         end
@@ -1684,7 +1896,7 @@
           finish_run();
         end
       end
-      for (int index = 0; index < 128; index++) begin
+      for (int index = 0; index < NUM_BANKS * 16; index++) begin
         for (int b = 0; b < 8; b++) push_lane(b % 2, OP_WRITE, (index * 8 + b) * 4 + 2, 0, unit_base(130, index) + 32'(b + 16));
       end
       wait_lanes();
@@ -1719,9 +1931,12 @@
         push_host(OP_WRITE, slot, 0, take(host_cursor));
         wait_lanes();
         sync(0);
+        count_load(SUPERBLOCKS - 8 + offset % 8, 32'(3 + offset));
+        wait_quiet("count load before reset");
         run_traffic(t, 40 + offset * 3);
         reset_during_traffic(offset);
         after_reset_checks(slot, 110, cached + 8);
+        read_count(SUPERBLOCKS - 8 + offset % 8);
       end
       sync(1);
       every_line_index();

@@ -24,26 +24,34 @@ def show(answer):
 
 
 def read_trace(path):
-    """Transfers as (edge, port, value), from the lines that the bench prints with +trace."""
+    """The bank count and the transfers as (edge, port, value), from the lines that the bench prints with +trace."""
     events = []
+    banks = None
     with open(path) as handle:
         for number, text in enumerate(handle, 1):
             fields = text.split()
             if len(fields) < 3 or fields[0] != "T":
                 continue
             edge = int(fields[1])
-            if fields[2] == "RST":
+            if fields[2] == "BANKS" and len(fields) == 4 and banks is None:
+                banks = int(fields[3])
+                if banks not in m.BANK_COUNTS:
+                    raise SystemExit(f"{path}:{number}: bank count {banks} is not one of {m.BANK_COUNTS}")
+            elif fields[2] == "RST":
                 events.append((edge, "RST", 0))
             elif fields[2] in PORT_ORDER and len(fields) == 4:
                 events.append((edge, fields[2], int(fields[3], 16)))
             else:
                 raise SystemExit(f"{path}:{number}: unreadable trace line: {text.strip()}")
-    return events
+    if banks is None:
+        raise SystemExit(f"{path}: no bank count line (T 0 BANKS N)")
+    return banks, events
 
 
 class CrossCheck:
-    def __init__(self):
-        self.model = m.L2PModel()
+    def __init__(self, banks):
+        self.banks = banks
+        self.model = m.L2PModel(banks)
         self.errors = []
         self.edge = 0
         self.seen_reset = False
@@ -64,8 +72,8 @@ class CrossCheck:
         self.drains = []
         self.segmap = deque()
         self.barrier_edge = -1
-        self.line_requests = [[] for _ in range(m.NUM_BANKS)]
-        self.streams = [[] for _ in range(m.NUM_BANKS)]
+        self.line_requests = [[] for _ in range(self.banks)]
+        self.streams = [[] for _ in range(self.banks)]
         self.free_seen = {}
         self.loads = []
 
@@ -90,7 +98,7 @@ class CrossCheck:
             "edge": self.edge,
             "watermark": self.snap_watermark,
             "relocation_low": self.snap_relocation_low,
-            "kind": m.classify(lane, word),
+            "kind": m.classify(lane, word, self.banks),
         }
         self.next_serial += 1
         self.next_seq[lane] += 1
@@ -102,16 +110,20 @@ class CrossCheck:
     def on_segment_in(self, word):
         packet = m.decode_seg_in(word)
         kind = packet["kind"]
-        if kind in (m.SI_MAP_FILL, m.SI_WRITEBACK_REQUEST):
+        if kind in (m.SI_MAP_FILL, m.SI_WRITEBACK_REQUEST) and not self.model.slot_exists(packet["slot"]):
+            self.segmap.append((m.SO_MAP_FILL_DONE if kind == m.SI_MAP_FILL else m.SO_ENTRY_WRITEBACK, packet["slot"],
+                                True))
+        elif kind in (m.SI_MAP_FILL, m.SI_WRITEBACK_REQUEST):
             request = m.Request(source=SEGMENT, kind=m.MAP_FILL_KIND if kind == m.SI_MAP_FILL else m.WRITEBACK_KIND,
                                 slot=packet["slot"], fill=packet["entry"])
             self.slot_pending(packet["slot"])[SEGMENT].append(request)
-            self.segmap.append((m.SO_MAP_FILL_DONE if kind == m.SI_MAP_FILL else m.SO_ENTRY_WRITEBACK, packet["slot"]))
+            self.segmap.append((m.SO_MAP_FILL_DONE if kind == m.SI_MAP_FILL else m.SO_ENTRY_WRITEBACK, packet["slot"],
+                                False))
         elif kind in (m.SI_LINE_RESERVE, m.SI_LINE_FILL, m.SI_LINE_FLUSH):
-            self.line_requests[m.bitmap_bank_of(packet["line"])].append(
+            self.line_requests[self.model.bank_of(packet["line"])].append(
                 (kind, packet["line"], packet["bits"], len(self.barriers)))
         elif kind == m.SI_COUNT_LOAD:
-            self.process_interval("count load")
+            self.process_interval("count load", lane_drains_open=True)
             superblock = packet["superblock"]
             if any(load["superblock"] == superblock for load in self.loads):
                 self.fail(f"two count loads of superblock {superblock} open")
@@ -235,20 +247,25 @@ class CrossCheck:
                         self.fail("MISS_LOG unused record not zero")
                     continue
                 unit, set_bit = record & m.MASK32, record >> 32
-                banks.add(m.bitmap_bank_of(unit))
-                self.streams[m.bitmap_bank_of(unit)].append(("record", unit, set_bit))
+                banks.add(self.model.bank_of(unit))
+                self.streams[self.model.bank_of(unit)].append(("record", unit, set_bit))
                 bits = self.dram.get(m.line_of(unit), 0)
                 self.dram[m.line_of(unit)] = bits | (1 << m.bit_of(unit)) if set_bit else bits & ~(1 << m.bit_of(unit))
             if len(banks) > 1:
                 self.fail("MISS_LOG packs records of two bitmap banks")
         elif kind in (m.SO_ENTRY_WRITEBACK, m.SO_MAP_FILL_DONE):
             slot = (word >> 112) & 0xFFF
-            if not self.segmap or self.segmap[0] != (kind, slot):
+            if not self.segmap or self.segmap[0][:2] != (kind, slot):
                 self.fail(f"seg_out type {kind} slot {slot:03x} out of grant order, open {list(self.segmap)[:2]}")
                 return
-            self.segmap.popleft()
+            _, _, absent = self.segmap.popleft()
             answer = (m.DONE, 0) if kind == m.SO_MAP_FILL_DONE else (m.DONE, word & ((1 << 34) - 1))
-            self.entry_answer(slot, SEGMENT, answer, "segment answer")
+            if absent:
+                # a slot of a map bank that the level lacks: nothing written, a write-back of zero
+                if answer != (m.DONE, 0):
+                    self.fail(f"ENTRY_WRITEBACK of absent slot {slot:03x} carries {answer[1]:09x}")
+            else:
+                self.entry_answer(slot, SEGMENT, answer, "segment answer")
         elif kind in (m.SO_FREE_SUPERBLOCK, m.SO_COUNT_LOAD_DONE):
             superblock = (word >> 96) & 0x3FF
             open_load = next((load for load in self.loads if load["superblock"] == superblock), None)
@@ -269,7 +286,7 @@ class CrossCheck:
             if line & 0x1F8:
                 self.fail(f"line address {line:08x} with bits 8:3 set")
             item = (kind, line, word & ((1 << 64) - 1)) if kind == m.SO_LINE_WRITEBACK else (kind, line)
-            self.streams[m.bitmap_bank_of(line)].append(item)
+            self.streams[self.model.bank_of(line)].append(item)
             if kind == m.SO_LINE_WRITEBACK:
                 self.dram[line] = word & ((1 << 64) - 1)
 
@@ -280,16 +297,19 @@ class CrossCheck:
         host_seq, watermark = self.barriers[epoch - 1]
         return (commit["lane"] == HOST and commit["lane_seq"] < host_seq) or commit["serial"] < watermark
 
-    def process_interval(self, why):
+    def process_interval(self, why, lane_drains_open=False):
+        # A drain packet may still wait in a lane at a count load, since its order against seg_in is free. It is
+        # checked in the next interval.
         self.stats["intervals"] += 1
-        busy = [len(q) for q in self.outstanding] + [len(self.segmap)]
+        busy = [sum(1 for item in q if item["kind"] == "map" or not lane_drains_open) for q in self.outstanding]
+        busy.append(len(self.segmap))
         if any(busy):
             self.fail(f"{why}: requests still open at an interval end ({busy})")
         for slot in list(self.hypotheses):
             self.settle(slot, self.hypotheses[slot][0])
         self.check_drains()
         self.check_counts()
-        for bank in range(m.NUM_BANKS):
+        for bank in range(self.banks):
             self.replay_bank(bank)
         for commit in self.commits:
             for name, unit in (("clear", commit["previous"]), ("set", commit["next"])):
@@ -300,8 +320,8 @@ class CrossCheck:
         self.commits = []
         self.drains = []
         self.free_seen = {}
-        self.streams = [[] for _ in range(m.NUM_BANKS)]
-        self.line_requests = [[] for _ in range(m.NUM_BANKS)]
+        self.streams = [[] for _ in range(self.banks)]
+        self.line_requests = [[] for _ in range(self.banks)]
 
     def deltas(self, include):
         result = {}
@@ -332,8 +352,9 @@ class CrossCheck:
                     break
                 tried.append(answer)
             else:
-                self.fail(f"drain kind {drain['request'].kind} answered {drain['status']} {drain['data']:08x}, "
-                          f"model gives one of {sorted(set(tried))}")
+                expected = "; ".join(f"status {status} data {data:08x}" for status, data in sorted(set(tried)))
+                self.fail(f"drain kind {drain['request'].kind} answered status {drain['status']} data "
+                          f"{drain['data']:08x}, model gives one of: {expected}")
 
     def check_counts(self):
         # Each map bank's operations keep their order and may merge, the banks interleave freely.
@@ -376,7 +397,7 @@ class CrossCheck:
         for index, commit in enumerate(self.commits):
             queue = (commit["slot"] >> 9) * 2 + commit["lane"]
             for set_bit, unit in ((0, commit["previous"]), (1, commit["next"])):
-                if unit != m.UNMAPPED and m.bitmap_bank_of(unit) == bank:
+                if unit != m.UNMAPPED and self.model.bank_of(unit) == bank:
                     ops.append({"unit": unit, "set": set_bit, "commit": commit, "queue": queue,
                                 "key": commit["lane_seq"] * 2 + set_bit, "done": False})
         queues, units = {}, {}
@@ -517,9 +538,10 @@ def main():
     parser.add_argument("--errors", type=int, default=10, help="errors to print")
     arguments = parser.parse_args()
     sys.setrecursionlimit(100000)
-    check = CrossCheck()
-    check.run(read_trace(arguments.trace))
-    summary = ", ".join(f"{value} {name}" for name, value in check.stats.items())
+    banks, events = read_trace(arguments.trace)
+    check = CrossCheck(banks)
+    check.run(events)
+    summary = ", ".join([f"{banks} banks"] + [f"{value} {name}" for name, value in check.stats.items()])
     for error in check.errors[:arguments.errors]:
         print(f"MISMATCH {error}")
     if check.errors:

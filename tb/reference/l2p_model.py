@@ -17,12 +17,15 @@ SI_MAP_FILL, SI_WRITEBACK_REQUEST, SI_LINE_RESERVE, SI_LINE_FILL, SI_LINE_FLUSH,
 
 # CONFIGURATION
 REG_IDENTITY, REG_BUCKET_SHIFT, REG_BUCKET_POPULATION = range(3)
-NUM_BANKS = 8
-IDENTITY = 0x4C325010 | NUM_BANKS
+IDENTITY_PREFIX = 0x4C325010
 RESET_SHIFT = 17
 
+# BANK COUNTS
+# NUM_BANKS is 8 in l2p and 4 in l2p_b4. The caller gives it, from the bench's trace.
+BANK_COUNTS = (4, 8)
+BANK_ENTRIES = 512
+
 UNMAPPED = 0xFFFFFFFF
-ENTRIES = NUM_BANKS * 512
 SUPERBLOCKS = 1024
 MASK32 = 0xFFFFFFFF
 
@@ -46,16 +49,26 @@ def superblock_of(address):
     return address >> 22
 
 
-def bitmap_bank_of(address):
-    return address & 7
+def bank_bits(banks):
+    return banks.bit_length() - 1
+
+
+def bitmap_bank_of(address, banks):
+    return address & (banks - 1)
 
 
 def line_of(address):
     return address & ~0x1F8 & MASK32
 
 
-def line_index_of(address):
-    return (address >> 9) & 0x7F
+def line_index_of(address, banks):
+    """The address bits between the bank and bit 3 go on top of bits 9 and up, so a line keeps its 64 units."""
+    low_bits = 4 + bank_bits(banks)
+    return (((address & 7) >> bank_bits(banks)) << low_bits) | ((address >> 9) & ((1 << low_bits) - 1))
+
+
+def identity(banks):
+    return IDENTITY_PREFIX | banks
 
 
 def bit_of(address):
@@ -86,17 +99,15 @@ def decode_request(source, word, serial=-1, lane_seq=-1):
                    new=word & MASK32, ident=(word >> 86) & 0x3F, serial=serial, lane_seq=lane_seq), (word >> 64) & 0x3FF
 
 
-def classify(source, word):
+def classify(source, word, banks):
     """Returns map, drain or reject for a lane request."""
     opcode = word >> 92
     flags = (word >> 64) & 0x3FF
     register = (word >> 32) & 0xFF
     if opcode >= 8 or flags != 0 or (source == 1 and opcode >= READ_ENTRY):
         return "reject"
-    if (word >> 83) & 7 >= NUM_BANKS:
-        return "reject"
     if opcode <= READ_ENTRY:
-        return "map"
+        return "map" if (word >> 83) & 7 < banks else "reject"
     if opcode == CONFIG_READ and register > REG_BUCKET_POPULATION:
         return "reject"
     if opcode == CONFIG_WRITE and register != REG_BUCKET_SHIFT:
@@ -158,18 +169,22 @@ class Line:
 
 @dataclass
 class BitmapBank:
+    bank_count: int
     lines: dict = field(default_factory=dict)
     reservation: int = None
 
+    def index(self, address):
+        return line_index_of(address, self.bank_count)
+
     def cached(self, line):
-        present = self.lines.get(line_index_of(line))
+        present = self.lines.get(self.index(line))
         return present is not None and present.line == line
 
     def operate(self, unit, set_bit):
         """Sets or clears the unit's bit; returns the outbound packets (a miss record or none)."""
         line = line_of(unit)
         if self.cached(line):
-            entry = self.lines[line_index_of(line)]
+            entry = self.lines[self.index(line)]
             if set_bit:
                 entry.bits |= 1 << bit_of(unit)
             else:
@@ -187,10 +202,10 @@ class BitmapBank:
     def fill(self, line, bits):
         out = []
         if self.reservation == line and not self.cached(line):
-            victim = self.lines.get(line_index_of(line))
+            victim = self.lines.get(self.index(line))
             if victim is not None and victim.dirty:
                 out.append((SO_LINE_WRITEBACK, victim.line, victim.bits))
-            self.lines[line_index_of(line)] = Line(line, bits)
+            self.lines[self.index(line)] = Line(line, bits)
             out.append((SO_LINE_FILL_DONE, line))
         else:
             out.append((SO_LINE_FILL_REFUSED, line))
@@ -199,8 +214,8 @@ class BitmapBank:
 
     def flush(self, line):
         out = []
-        if self.cached(line) and self.lines[line_index_of(line)].dirty:
-            entry = self.lines[line_index_of(line)]
+        if self.cached(line) and self.lines[self.index(line)].dirty:
+            entry = self.lines[self.index(line)]
             out.append((SO_LINE_WRITEBACK, line, entry.bits))
             entry.dirty = False
         out.append((SO_FLUSH_DONE, line))
@@ -210,12 +225,13 @@ class BitmapBank:
 # COUNTS AND BUCKETS
 @dataclass
 class Counts:
+    bank_count: int
     values: list = field(default_factory=lambda: [0] * SUPERBLOCKS)
     bucket: dict = field(default_factory=dict)
     shift: int = RESET_SHIFT
 
     def copy(self):
-        return Counts(list(self.values), dict(self.bucket), self.shift)
+        return Counts(self.bank_count, list(self.values), dict(self.bucket), self.shift)
 
     def population(self):
         return len(self.bucket)
@@ -254,7 +270,7 @@ class Counts:
     def configure(self, opcode, register, value):
         """Configuration read or write: returns (status, data)."""
         if register == REG_IDENTITY and opcode == CONFIG_READ:
-            return DONE, IDENTITY
+            return DONE, identity(self.bank_count)
         if register == REG_BUCKET_POPULATION and opcode == CONFIG_READ:
             return DONE, self.population()
         if register != REG_BUCKET_SHIFT:
@@ -280,14 +296,23 @@ class Counts:
 class L2PModel:
     """The block's state at its ports. Each call applies one request in the serial order the caller gives."""
 
-    def __init__(self):
+    def __init__(self, banks):
+        if banks not in BANK_COUNTS:
+            raise ValueError(f"bank count {banks} is not one of {BANK_COUNTS}")
+        self.bank_count = banks
         self.reset()
 
     def reset(self):
         """Everything that the reset and its sweep clear."""
-        self.entries = [entry_of(UNMAPPED)] * ENTRIES
-        self.banks = [BitmapBank() for _ in range(NUM_BANKS)]
-        self.counts = Counts()
+        self.entries = [entry_of(UNMAPPED)] * (self.bank_count * BANK_ENTRIES)
+        self.banks = [BitmapBank(self.bank_count) for _ in range(self.bank_count)]
+        self.counts = Counts(self.bank_count)
+
+    def slot_exists(self, slot):
+        return slot < len(self.entries)
+
+    def bank_of(self, address):
+        return bitmap_bank_of(address, self.bank_count)
 
     def map_request(self, request):
         """Applies a map request in grant order; returns its answer and the commit's operations."""
@@ -299,10 +324,10 @@ class L2PModel:
         return answer, operations
 
     def bitmap_operation(self, unit, set_bit):
-        return self.banks[bitmap_bank_of(unit)].operate(unit, set_bit)
+        return self.banks[self.bank_of(unit)].operate(unit, set_bit)
 
     def line_request(self, kind, line, bits=0):
-        bank = self.banks[bitmap_bank_of(line)]
+        bank = self.banks[self.bank_of(line)]
         if kind == SI_LINE_RESERVE:
             return bank.reserve(line)
         if kind == SI_LINE_FILL:
