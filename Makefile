@@ -220,6 +220,11 @@ signoff: gds
 model:
 	$(MAKE) -C model
 
+# The reference model against every bench run of the level, on the RTL, and the bad traces it must refuse.
+.PHONY: cross_check
+cross_check:
+	SIMULATE='$(SIMULATE)' scripts/cross_check.sh $(DESIGN) $(BUILD)/cross_check
+
 # CI
 # The full-size flow as far as it goes, then the checks that hold it to the plan.
 flow-ci: place check ir early equivalence

@@ -39,9 +39,10 @@ that constant.
 Reference model
 ---------------
 
-The cross check runs by hand on a log of a run with ``+trace``, for example ``python3 tb/reference/cross_check.py
-LOG``, and prints ``CROSS-CHECK PASS`` or each mismatch. We ran it on the traces of all twelve runs at both bank
-counts, and each passed. The traces in ``tests/cases`` are small inputs of its own. The script
+``make cross_check`` (``LEVEL=l2p`` or ``l2p_b4``) runs the twelve runs of the level in the simulator with
+``+trace`` and replays each log in ``tb/reference/cross_check.py``, which prints ``CROSS-CHECK PASS`` or each
+mismatch. It also feeds the model the three bad traces below and fails unless each is refused. CI runs it at both
+bank counts. By hand the script takes one log, ``python3 tb/reference/cross_check.py LOG``. The traces in ``tests/cases`` are small inputs of its own. The script
 ``tests/cases/cross_check_four_banks.py`` writes the three four-bank traces.
 
 .. list-table::

@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+design=$1
+out=$2
+mkdir -p "$out"
+
+# BENCH FILES
+if ! python3 - "$design" > "$out/files.f" <<'EOF'
+import json
+import sys
+design = json.load(open(sys.argv[1]))
+print("\n".join(design["files"] + design["bench"]["files"]))
+EOF
+then
+  echo "FAIL cross_check: cannot read $design"
+  exit 1
+fi
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+if [ "${#runs[@]}" -eq 0 ]; then
+  echo "FAIL cross_check: $design lists no bench run"
+  exit 1
+fi
+
+failed=0
+
+# BAD TRACES
+# Each of these breaks the specification once, so the model must refuse it on every run of this check.
+for trace in tests/cases/cross_check_relocation_corrupt.trace tests/cases/cross_check_four_banks_absent_bank_served.trace \
+  tests/cases/cross_check_four_banks_identity_eight.trace; do
+  python3 tb/reference/cross_check.py "$trace" > "$out/$(basename "$trace" .trace).log" 2>&1
+  if [ $? -ne 1 ]; then
+    echo "FAIL cross_check: $trace was not refused"
+    failed=1
+  fi
+done
+
+# RUNS
+# The simulator writes each run's transfers with +trace, and the model replays them.
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | tr -d '+' | tr ' =' ',_')
+  read -r -a words <<< "$run"
+  $SIMULATE -f "$out/files.f" -I tb sim/models/*.v --top "$top" "${words[@]}" +trace +period_ns="$period" \
+    > "$out/$name.log" 2>&1
+  if ! grep -q '^BENCH PASS$' "$out/$name.log"; then
+    echo "FAIL cross_check $top $run: the run did not pass (see $out/$name.log)"
+    failed=1
+    continue
+  fi
+  result=$(python3 tb/reference/cross_check.py "$out/$name.log" 2>&1 | tail -1)
+  echo "$top $run: $result"
+  case $result in
+    "CROSS-CHECK PASS"*) ;;
+    *) failed=1 ;;
+  esac
+done
+
+if [ $failed -ne 0 ]; then
+  echo "CROSS-CHECK FAIL"
+  exit 1
+fi
+echo "CROSS-CHECK PASS"
