@@ -212,3 +212,114 @@ whole macro tree, and the clock-tree stage lengthens it one buffer at a time unt
 at most 28 ps at SS, so that they are clocked no more than about 30 ps ahead once routed. The lead gives the macro inputs
 margin against their 50 ps hold check. The Lampeter-L2P integration notes give the insertion delay and the lead that
 the released layout reached.
+
+Four-bank derivative
+--------------------
+
+``l2p_b4`` holds one ``l2p`` at four banks and keeps its ring, pins, grid and clock entry. The figures below are
+from its placed database (``make place LEVEL=l2p_b4``), with ideal clocks. The implementation plan derives its
+outline and band sizes.
+
+.. image:: l2p_b4_layout_placed.png
+   :width: 320
+
+The placed layout of ``l2p_b4``, with M1 and M4 drawn. North is up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Macros
+     - Depth (um)
+   * - west column
+     - map bank 0, one half below and one above the host pin window
+     - 14.93
+   * - east column
+     - map bank 3, around the relocation pin window
+     - as the west
+   * - north band
+     - map banks 1 and 2 as face-to-face pairs at its ends, and the victim pair in the middle
+     - 42
+   * - south band
+     - four update slices (a bitmap data file over a count file) in face-to-face pairs at both ends, with a stack
+       of two tag macros beside each pair
+     - 67.2
+   * - center
+     - lanes, crossbars, center registers and update queues
+     - 67.38
+
+The core is 176.58 um square and the die 180.9 um. The two tag stacks face each other across the middle of the
+south band, 67.84 um wide, which holds the clock, reset and scan pins at its foot and is open to placement up to
+the top of the stacks. Above them a hard blockage keeps the middle empty up to the top of the band, since the
+slices on both sides face away from it. The count banks' 128x64 register files are as tall as the data files, so a
+slice is 67.2 um tall. The segment windows are 29.78 um wide and the side windows 92.39 um tall. The floorplan
+blocks 23 narrow channels and the one pocket.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed figure
+     - ``l2p_b4``
+   * - cells, taps and macros
+     - 18,239 um2, 58% of the core
+   * - placeable density at the floorplan
+     - 59.0%
+   * - setup at SS, ideal clocks
+     - +111.6 ps, inside count bank 1
+   * - hold at SS, ideal clocks
+     - +11.8 ps
+   * - global placement overflow
+     - 0.099
+   * - scan chains
+     - 24 of 645 or 646 flip-flops
+   * - SLVT cells
+     - 3,155 of 59,046 (5.3%)
+   * - early static drop, south band (estimate)
+     - 1.97% on VDD, 1.49% on VSS
+
+Measured as in the table of ``l2p`` above, the registers of each lane stand close to its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Request registers (um)
+     - Response registers (um)
+   * - host
+     - 3.5 to 19.6
+     - 3.1 to 19.2
+   * - relocation
+     - 3.2 to 15.9
+     - 3.0 to 5.2
+
+The request crossbar's center registers lie across the upper center and the response crossbar's below them,
+between the lanes and the banks.
+
+.. image:: l2p_b4_layout_routed.png
+   :width: 320
+
+The routed layout of ``l2p_b4`` (``make gds LEVEL=l2p_b4``), with M1 and M4 drawn. Its figures are the flow's own,
+on extracted wires, and from ``make netlist_checks`` and ``make hold_cells``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed figure
+     - ``l2p_b4``
+   * - cells, taps and macros
+     - 59.7% of the core
+   * - setup at SS, hold at FF
+     - +36.5 ps, +4.4 ps
+   * - global route overflow, router markers
+     - 0, 0
+   * - registers' insertion delay at SS
+     - 219.1 to 238.4 ps, mean 229.1 ps
+   * - macros ahead of the registers' mean
+     - 34.8 ps
+   * - hold cells
+     - 1,632
+   * - SLVT cells
+     - 686 of 61,398 (1.1%)
+
+The clock enters at the foot of the south band's middle, as in ``l2p``, and the derivative keeps the tree of
+``l2p`` (SLVT trunk, LVT leaves sized by load, a skew bound of 30 ps, and the macros on a tree of their own).

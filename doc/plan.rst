@@ -47,72 +47,85 @@ Units and cell budgets
      - Macros
      - Cells (planned)
      - Cells (R11)
+     - Cells (``l2p_b4``, trial)
    * - request lanes, host and relocation
      - ``l2p_lane`` x2
      -
      - 5,000
      - 2,247
+     - 2,240
    * - request crossbar and center register
      - ``l2p_req_xbar``
      -
      - 5,000
      - 1,114
+     - 859
    * - map banks
      - ``l2p_map_bank`` x8
      - two 256x34 each
      - 26,000
      - 20,824
+     - 10,592
    * - response crossbar and center register
      - ``l2p_rsp_xbar``
      -
      - 3,000
      - 3,033
+     - 1,700
    * - update crossbar and per-destination queues
      - ``l2p_upd_xbar``
      -
      - 18,000
      - 28,092
+     - 10,880
    * - bitmap banks
      - ``l2p_bitmap_bank`` x8
      - 128x64 tag, 128x64 two-port data
      - 10,000
      - 19,719
+     - 9,660
    * - count banks
      - ``l2p_count_bank`` x8
      - 64x64 two-port
      - 8,000
      - 21,391
+     - 10,926
    * - victim buckets
      - ``l2p_victim``
      - two 256x64
      - 2,000
      - 1,735
+     - 1,635
    * - segment streams in and out
      - ``l2p_seg_in``, ``l2p_seg_out``
      -
      - 4,000
      - 5,420
+     - 3,977
    * - configuration, reset and sweep
      - ``l2p_cfg``, ``l2p_reset_ctrl``
      -
      - 1,000
+     - 53
      - 53
    * - top level and update path outside the units
      - ``l2p``, ``l2p_update``
      -
      -
      - 3,760
+     - 2,234
    * - total
      -
      -
      - 82,000
      - 107,388
+     - 54,756
 
-Both columns count cells before scan insertion, the clock tree and hold repair. The measured column is the
+Every column counts cells before scan insertion, the clock tree and hold repair. The R11 column is the
 synthesized netlist of run R11, which is R6's, with each macro counted as one cell as synthesis counts it. Synthesis
 flattens the design but keeps each instance's hierarchical path in its name, and ``scripts/unit_cells.py`` counts
-the instances by that path. Its counts equal synthesis's own unit report. Where the two columns differ by more than
-a third:
+the instances by that path. Its counts equal synthesis's own unit report. Where the planned and R11 columns differ
+by more than a third:
 
 - The lanes and X1 came out far below the plan. Each lane is a skid buffer, an 8-entry response queue and the port
   registers, 565 flip-flops in the host lane. X1 holds 424 flip-flops of center registers and credit counters and
@@ -129,6 +142,18 @@ a third:
   holds the entry event buffer and stages each 128-bit beat in three registers, 803 flip-flops in all.
 - ``l2p_cfg`` holds only the 5-bit bucket shift register, and ``l2p_reset_ctrl`` 12 flip-flops for the two reset
   stages, the 8-bit sweep index and two flags.
+
+The last column is the trial synthesis of the four-bank derivative ``l2p_b4`` (``make synth LEVEL=l2p_b4``),
+counted by the same units below its ``u_l2p`` instance. It has four map, bitmap and count banks, and each count bank
+holds a 128x64 file. Its 54,756 cells lie 4% under the estimate of about 57,000, which scaled R11's units, so the
+estimate stands:
+
+- The banks halve. The map banks measure 10,592 cells against half of R11's 20,824, the bitmap banks 9,660
+  against 9,860, and the count banks 10,926 against 10,696, with one more index bit for their 128-word files.
+- The update crossbar falls to 10,880 cells, 39% of R11's, since it joins half the map banks to half the bitmap and
+  count banks.
+- The response crossbar (1,700) and ``seg_out`` (3,194 of the 3,977 segment cells) serve half the banks.
+- The lanes, the victim unit and the configuration stay at R11's size.
 
 The top level and the update path's own logic outside its units had no line in the plan. Every macro and the
 clock gate sit behind a wrapper. The footprints below are the LEF sizes.
@@ -618,6 +643,108 @@ a map bank also reaches a bitmap or count bank in two hops. Placed with ideal cl
 R6, whose worst paths lie inside the count banks and the update crossbar. They have not been timed after clock tree
 or routing.
 
+Four-bank derivative
+~~~~~~~~~~~~~~~~~~~~
+
+``l2p_b4`` takes its outline from its own trial synthesis by the rule of ``l2p``: a square core at 57% utilization,
+counting the macros' LEF footprints and each flip-flop at the size of its scan twin. The same floorplan script
+serves both levels and finds the macros by master and by their place below ``u_l2p``.
+
+- Cells take 9,669.3 um2 and the 22 macros 8,096.7 um2, so the core is (9,669.3 + 8,096.7) / 0.57 = 31,168 um2, a
+  side of 176.55 um, rounded up to 654 rows of 0.27 um.
+- The die adds the margin of 2.16 um on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline of ``l2p_b4``
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - die
+     - 180.90
+     - 180.90
+     - 32,724.8
+   * - core
+     - 176.58
+     - 176.58
+     - 31,180.5
+
+The ring keeps the order of ``l2p``, and every macro faces a channel or the open area as there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Contents
+     - Macros
+     - Size
+   * - west column
+     - map bank 0, one half below and one above the host pin window
+     - 2
+     - 14.93 um deep, window 92.39 um
+   * - east column
+     - map bank 3 around the relocation pin window
+     - 2
+     - as the west
+   * - north band
+     - map banks 1 and 2 as face-to-face pairs at its ends, the victim pair in the middle and a segment window on
+       each side of it
+     - 6
+     - 42 um deep, windows 29.78 um
+   * - south band
+     - four update slices, each a bitmap data file over a count file, in face-to-face pairs at both ends, and
+       beside each pair a stack of two tag macros that faces the open middle
+     - 12
+     - 67.2 um deep, middle 67.84 um
+   * - center
+     - lanes, crossbars, center registers and queues
+     -
+     - 146.72 x 67.38 um, open to the south band's middle and to the windows
+
+With the eight-bank band depths and a closed south window the cells would have the center alone and fill it to
+about 112% (design review item DR16). The four-bank ring therefore opens the free width of both bands to
+placement:
+
+- The count file is a 128x64 register file, as tall as the data file, so a slice is 2 x 33.6 = 67.2 um tall and
+  the band holds one group of four slices. Its slice pairs of 22.72 um stand at the ends of the band, and its two tag
+  stacks of 16.72 um face each other across the 67.84 um between them.
+- That middle carries the clock, reset and scan pins at its foot and is open to placement up to the top of the
+  tag stacks, which face into it, so the clock root can stand near its pin.
+- Above the tag stacks the middle lies between two slices that face away from it, as the pockets of ``l2p`` do,
+  and a hard blockage up to the top of the band keeps it empty. The first global route of ``l2p_b4``, without it,
+  overflowed four gcell edges by one track at the pin edges of slices 1 and 2, where logic of the data files
+  reached their pins across the slices on M6.
+- We keep the slices stacked. Each slice pair then sends 840 wires up its channel, as the pairs of ``l2p`` (836)
+  do, and the middle beside the tag stacks stays open. Side by side, eight register files and the tag stacks
+  would fill all but about 22 um of the band's width.
+- The segment windows and the column windows hold rows as in ``l2p``, and 23 narrow channels are blocked.
+
+The floorplan report gives the placeable density, the cells with their scan twins over the rows that are left after
+taps, channels and pockets. It counts every row, those in the bands and windows too, so it reads lower than the 67%
+of the center alone above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells with scan twins (um2)
+     - Placeable rows (um2)
+     - Placeable density
+   * - ``l2p``
+     - 18,713.5
+     - 34,077.2
+     - 54.9%
+   * - ``l2p_b4``
+     - 9,669.3
+     - 16,395.8
+     - 59.0%
+
+The pin windows hold the pins of ``l2p``: 140 pins in 20.2 um on each side edge, 132 and 130 pins of the segment
+streams in the two north windows, and 51 in the south middle. The farthest lane-to-bank case is from the host pins
+to a corner half of bank 3, about 168 um across the core and 67 um along the column, so about 235 um, which X1 and
+X2 split into two hops. The Lampeter-L2P floorplan note gives the placed figures of ``l2p_b4``.
+
 Routing capacity
 ----------------
 
@@ -652,6 +779,10 @@ are set by the south band, where each slice pair sends the pins of its two regis
      - 0
 
 The same reserves go to the placer, which swells cells where its estimate of the global routes crowds them.
+
+``l2p_b4`` keeps these reserves. Each of its slice pairs holds four 128x64 register files of 210 signal pins, 840
+wires in the same 22.72 um. With the pocket above its tag stacks blocked (section Four-bank derivative above), its
+global route after the clock tree and repair has no gcell edge over capacity.
 
 Port budgets
 ------------
@@ -746,6 +877,9 @@ register-to-macro paths at FF are about 30 ps short of it (estimate).
 The budget is 5 x 3,724 = 18,620 delay cells at most. At 0.058 um2 for HB1xp67, the smallest delay cell, that is
 about 1,090 um2, 2.2 points of utilization.
 
+``l2p_b4`` has 8 map macros, 4 tag macros, 8 register files of 128x64 (4 data and 4 count) and the 2 victim macros,
+1,944 inputs in all. Its budget is 9,720 delay cells, about 564 um2.
+
 Macro clock lead
 ~~~~~~~~~~~~~~~~
 
@@ -783,6 +917,27 @@ R14 stays below that bound, and its lead grew from 14.0 ps at the stage to 29.6 
 (``make netlist_checks``). Its hold cells at the macro inputs grew from R13's 309 to 635. The hold cells at
 the macro inputs are the price of that choice.
 
+``l2p_b4`` keeps the settings of R14. Its register tree has half the sinks, and the first layout of ``l2p_b4`` had
+the registers' mean insertion at SS at 217.5 ps at the clock-tree stage, against 254.8 ps in R14. The macros led by
+25.9 ps at SS and 10.4 ps at FF there, with no lead buffer, and by 34.8 ps on the extracted layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro paths before repair, ``l2p_b4``
+     - Worst slack
+     - Lead that would meet it unrepaired
+   * - setup into the macros at SS
+     - +47.4 ps, a bitmap data file's write data
+     - at most 73.3 ps at SS
+   * - hold into the macros at FF
+     - -12.0 ps, a map macro's write data
+     - 22.4 ps or more at FF
+
+By the factor of 1.5 above, 22.4 ps at FF is about 34 ps at SS, within what setup allows, so at four banks one lead
+could meet both corners without repair (estimate). We kept the plan's 30 ps and the stage's bound at both levels.
+The derivative's macro inputs took 258 hold cells at 108 endpoints.
+
 Hold cells
 ~~~~~~~~~~
 
@@ -797,31 +952,37 @@ forward through buffers and inverters.
      - R12
      - R13
      - R14
+     - ``l2p_b4``, first layout
    * - scan input of a flip-flop
      - 12,053
      - 2,615
      - 445
      - 618
+     - 303
    * - data input of a flip-flop
      - 1,783
      - 3,656
      - 881
      - 1,410
+     - 941
    * - SRAM or register-file input
      - 516
      - 1,795
      - 309
      - 635
+     - 258
    * - gate input, other
      - 290
      - 617
      - 160
      - 229
+     - 130
    * - all
      - 14,642
      - 8,683
      - 1,795
      - 2,892
+     - 1,632
 
 - In R11 most hold cells served scan hops between two branches of the clock tree, often behind different clock
   gates, where the clock-to-output delay alone could not cover the skew at FF. The chains were stitched by
@@ -847,6 +1008,8 @@ forward through buffers and inverters.
 - Flow timing now has the modes of sign-off, func at SS and FF and shift at FF. The SI pins of the scan
   flip-flops carry a hold check in func too, since the cell's check has no condition on SE, so leaving scan_en
   free had added no hold work of its own.
+- The first layout of ``l2p_b4``, on R14's settings, padded 374 flip-flop data inputs at a median of 12.4 ps
+  (9.1 to 19.4 ps) and 297 scan inputs at 15.4 ps (``make hold_padding``).
 
 
 Power grid and IR

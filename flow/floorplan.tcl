@@ -191,16 +191,25 @@ set north_window_out [list [expr {$victim_right + $victim_width}] \
   [expr {$band_right - ([llength $north_banks] - $left_count) * $pair_width}]]
 
 # South band: groups of four update slices, each two face-to-face slice pairs (data over count register file)
-# around a face-to-face pair of tag stacks (two tag macros each). Half the groups start from each end, and the
-# clock, reset and scan window lies between them.
+# around a pair of tag stacks (two tag macros each) that face each other. Half the groups start from each end, and
+# the clock, reset and scan window lies between them. With an open middle, the one group spans the band and its
+# tag stacks face the free width between them, which holds the window and opens to placement beside the stacks.
 set slice_width [macro_width $macros(count,0)]
 set count_height [macro_height $macros(count,0)]
 set tag_width [macro_width $macros(tag,0)]
 set tag_height [macro_height $macros(tag,0)]
 set slice_pair_width [expr {2 * $slice_width + $pair_channel}]
-set tag_pair_width [expr {2 * $tag_width + $pair_channel}]
-set group_width [expr {2 * $slice_pair_width + $tag_pair_width}]
 set group_count [expr {$bank_count / 4}]
+if {$south_open_middle} {
+  if {$group_count != 1} {
+    error "floorplan: an open middle in the south band needs one group of four slices, not $group_count"
+  }
+  set tag_channel [expr {$band_right - $band_left - 2 * $slice_pair_width - 2 * $tag_width}]
+} else {
+  set tag_channel $pair_channel
+}
+set tag_pair_width [expr {2 * $tag_width + $tag_channel}]
+set group_width [expr {2 * $slice_pair_width + $tag_pair_width}]
 set left_groups [expr {($group_count + 1) / 2}]
 if {$group_count == 1} {
   set left_groups 0
@@ -223,16 +232,21 @@ for {set group 0} {$group < $group_count} {incr group} {
   put_slice $first $x MY
   put_slice [expr {$first + 1}] [expr {$x + $slice_width + $pair_channel}] R0
   set x [expr {$x + $slice_pair_width}]
+  if {$south_open_middle} {
+    set middle [list [expr {$x + $tag_width}] [expr {$x + $tag_width + $tag_channel}]]
+  }
   lappend tag_pockets [list $x [expr {$x + $tag_pair_width}]]
   put $macros(tag,$first) $x 0.0 MY
   put $macros(tag,[expr {$first + 1}]) $x [expr {$tag_height + $macro_stack_gap}] MY
-  put $macros(tag,[expr {$first + 2}]) [expr {$x + $tag_width + $pair_channel}] 0.0 R0
-  put $macros(tag,[expr {$first + 3}]) [expr {$x + $tag_width + $pair_channel}] [expr {$tag_height + $macro_stack_gap}] R0
+  put $macros(tag,[expr {$first + 2}]) [expr {$x + $tag_width + $tag_channel}] 0.0 R0
+  put $macros(tag,[expr {$first + 3}]) [expr {$x + $tag_width + $tag_channel}] [expr {$tag_height + $macro_stack_gap}] R0
   set x [expr {$x + $tag_pair_width}]
   put_slice [expr {$first + 2}] $x MY
   put_slice [expr {$first + 3}] [expr {$x + $slice_width + $pair_channel}] R0
 }
-if {$group_count == 1} {
+if {$south_open_middle} {
+  set south_window $middle
+} elseif {$group_count == 1} {
   set south_window [list $band_left [expr {$band_right - $group_width}]]
 } else {
   set south_window [list [expr {$band_left + $left_groups * $group_width}] \
@@ -287,7 +301,14 @@ foreach key [array names macros data,*] {
   set band_top [expr {max($band_top, [microns [[$macros($key) getBBox] yMax]] - $core_y)}]
 }
 set tag_top [expr {2 * $tag_height + $macro_stack_gap}]
-set pockets [list [list {*}$south_window [expr {$window_root_rows * $row_height}]]]
+# An open middle keeps its foot open up to the top of the tag stacks, which face it, for their logic, the clock
+# root and the port buffers. Above the stacks it is a pocket between two slices that face away, as in l2p. In the
+# first global route of l2p_b4, logic there reached the data files' pins across the slices on M6 and overflowed
+# four gcell edges at their pin edges.
+set pockets {}
+if {!$south_open_middle} {
+  lappend pockets [list {*}$south_window [expr {$window_root_rows * $row_height}]]
+}
 foreach pocket $tag_pockets {
   lappend pockets [list {*}$pocket $tag_top]
 }
@@ -329,6 +350,14 @@ foreach pocket $pockets {
   }
   create_blockage -region [list [expr {$core_x + $left}] [microns $bottom_row] [expr {$core_x + $right}] [microns $top_row]]
   incr pocket_rows $rows
+}
+
+# PLACEABLE DENSITY
+# The cells, with each flip-flop at the size of its scan twin, over the rows that are left for them.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
 }
 
 # PORTS
@@ -373,6 +402,8 @@ puts $report [format "north windows              %.2f-%.2f, %.2f-%.2f um" {*}$no
 puts $report [format "south window               %.2f-%.2f um" {*}$south_window]
 puts $report [format "band top, tag top          %.2f, %.2f um" $band_top $tag_top]
 puts $report [format "pockets blocked            %10d, %d row pieces removed" [llength $pockets] $pocket_rows]
+puts $report [format "placeable area             %10.1f um2" $row_area]
+puts $report [format "placeable density          %10.1f %%" [expr {100 * $cell_area / $row_area}]]
 close $report
 
 write_db $results/floorplan.odb

@@ -34,6 +34,18 @@ set macro_step_y 0.048
 # Stacked macros stand two M4 pitches apart. Abutted, the lowest pin of the upper macro lies 48 nm from the lower
 # macro's M4 obstruction, which the rules treat as wide metal and keep 72 nm away.
 set macro_stack_gap 0.096
+# At eight banks the south band's two slice groups keep their tag stacks one pin channel apart, and the clock
+# window between the groups is closed to placement. At four banks the ring would leave a center too small for the
+# cells, so the one group spans the band and the free width between its tag stacks opens to placement up to
+# their top.
+set south_open_middle [dict get {l2p 0 l2p_b4 1} $level]
+# Macros of the level by kind, as master and count.
+set planned_macros [dict get {
+  l2p {map {fakeram7_256x34 16} tag {fakeram7_128x64 8} data {fakeregfile_128x64 8}
+       count {fakeregfile_64x64 8} victim {fakeram_256x64 2}}
+  l2p_b4 {map {fakeram7_256x34 8} tag {fakeram7_128x64 4} data {fakeregfile_128x64 4}
+          count {fakeregfile_128x64 4} victim {fakeram_256x64 2}}
+} $level]
 
 # SCAN
 set scan_chains 24

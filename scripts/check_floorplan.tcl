@@ -86,6 +86,52 @@ foreach inst [concat $cells $macros] {
 }
 puts [format "INFO placed utilization %.2f %% (cells, taps and macros)" [expr {100 * $placed_area / ($core_width * $core_height)}]]
 
+# MACROS BY KIND
+# Each macro is known by its place in the hierarchy and must have the planned master, and each kind the planned
+# count of the level.
+set kind_patterns {
+  map    {g_map_bank\[[0-9]+\]\.u_map_bank\.g_half\[[0-9]\]\.u_sram\.u_macro$}
+  tag    {g_bitmap_bank\[[0-9]+\]\.u_bitmap_bank\.u_tag\.u_macro$}
+  data   {g_bitmap_bank\[[0-9]+\]\.u_bitmap_bank\.u_data\.u_macro$}
+  count  {g_count_bank\[[0-9]+\]\.u_count_bank\.u_counts\.g_[0-9]+_words\.u_macro$}
+  victim {u_victim\.u_(low|high)\.u_macro$}
+}
+set kind_counts [dict map {kind pattern} $kind_patterns {expr 0}]
+set misfits {}
+foreach inst $macros {
+  set name [string map {\\ {}} [$inst getName]]
+  set master [[$inst getMaster] getName]
+  set found ""
+  dict for {kind pattern} $kind_patterns {
+    if {[regexp $pattern $name]} {
+      set found $kind
+      break
+    }
+  }
+  if {$found eq ""} {
+    lappend misfits "$name ($master, no kind)"
+  } elseif {$master ne [lindex [dict get $planned_macros $found] 0]} {
+    lappend misfits "$name ($master for $found)"
+  } else {
+    dict incr kind_counts $found
+  }
+}
+set planned_total 0
+set count_text {}
+dict for {kind plan} $planned_macros {
+  lassign $plan master count
+  incr planned_total $count
+  lappend count_text "[dict get $kind_counts $kind] of $count $kind $master"
+  if {[dict get $kind_counts $kind] != $count} {
+    lappend misfits "$kind: [dict get $kind_counts $kind] of $count"
+  }
+}
+set detail "[llength $macros] macros, planned $planned_total: [join $count_text {, }]"
+if {[llength $misfits]} {
+  append detail "; [join [lrange $misfits 0 3] {, }]"
+}
+result macro_kinds [expr {[llength $misfits] == 0 && [llength $macros] == $planned_total}] $detail
+
 # KEEP-OUTS
 # Every gap under 14 um between two macros, or between a macro and the core's edge, has a hard placement
 # blockage over it, no row and no cell.

@@ -6,7 +6,9 @@ from netlist_sim import CheckError, netlist_sources, netlist_top, run_check, set
 
 KEY = "netlist_latency_rate"
 LANES = ("host", "relocation")
-BANKS = 8
+# The slot's bank field has three bits at both levels. Requests to a bank that the level lacks are rejected.
+SLOT_BANKS = 8
+LEVEL_BANKS = {"l2p": 8, "l2p_b4": 4}
 
 
 # LATENCY MONITOR
@@ -88,6 +90,13 @@ def goal_limits():
         raise CheckError(f"the limits file has no goal {missing}")
 
 
+def level_banks():
+    level = setting("FLOW_LEVEL")
+    if level not in LEVEL_BANKS:
+        raise CheckError(f"no bank count for the level {level}")
+    return LEVEL_BANKS[level]
+
+
 # The level's bench, from its design file.
 def bench_sources():
     design = json.load(open(setting("CHECK_DESIGN")))
@@ -111,15 +120,18 @@ def figure(output, name):
     return int(found[-1]) if found else None
 
 
-# The bench's table: one line for each map bank and lane, every one present once and parsed.
-def bench_latency_table(output, problems):
+# The bench's table: one line for each map bank of the level and lane, every one present once and parsed.
+def bench_latency_table(output, banks, problems):
     table = {}
     for line in output.splitlines():
         if not line.startswith("LATENCY"):
             continue
         found = re.fullmatch(r"LATENCY bank=(\d+) lane=(\w+) min=(\d+) max=(\d+)\s*", line)
-        if not found or int(found.group(1)) >= BANKS or found.group(2) not in LANES:
+        if not found or found.group(2) not in LANES:
             problems.append(f"unparsed bench line '{line.strip()}'")
+            continue
+        if int(found.group(1)) >= banks:
+            problems.append(f"the bench printed a latency of bank {found.group(1)}, which the level lacks")
             continue
         bank, lane, fastest, slowest = int(found.group(1)), found.group(2), int(found.group(3)), int(found.group(4))
         if (bank, lane) in table:
@@ -130,6 +142,7 @@ def bench_latency_table(output, problems):
 
 def check():
     latency_limit, rate_limit = goal_limits()
+    banks = level_banks()
     folder = work_folder("latency_rate")
     netlist, sources = netlist_sources(folder)
     netlist_top(netlist)
@@ -146,11 +159,11 @@ def check():
     if failure:
         problems.append(failure)
     bench_worst = figure(output, "uncontended_latency_cycles")
-    bench_table = bench_latency_table(output, problems)
+    bench_table = bench_latency_table(output, banks, problems)
     table = re.findall(r"^MONITOR lane (\d) bank (\d) requests (\d+) fastest (\d+) slowest (\d+)", output, re.MULTILINE)
     rejected = re.findall(r"^REJECTED lane (\d) requests (\d+) slowest (\d+)", output, re.MULTILINE)
-    if len(table) != len(LANES) * BANKS or len(rejected) != len(LANES):
-        raise CheckError(f"the latency monitor printed {len(table)} of {len(LANES) * BANKS} bank lines "
+    if len(table) != len(LANES) * SLOT_BANKS or len(rejected) != len(LANES):
+        raise CheckError(f"the latency monitor printed {len(table)} of {len(LANES) * SLOT_BANKS} bank lines "
                          f"(see {folder}/latency.log)")
     by_bank = {(int(lane), int(bank)): (int(requests), int(fastest), int(slowest))
                for lane, bank, requests, fastest, slowest in table}
@@ -158,7 +171,7 @@ def check():
     # BENCH TABLE
     print("uncontended latency in cycles on the netlist, bench run test=latency")
     print(f"{'bank':>4s}  {'host min':>8s}  {'host max':>8s}  {'relocation min':>14s}  {'relocation max':>14s}")
-    for bank in range(BANKS):
+    for bank in range(banks):
         cells = []
         for lane, name in enumerate(LANES):
             if (bank, name) not in bench_table:
@@ -174,6 +187,10 @@ def check():
                 problems.append(f"bank {bank} from the {name} lane: the bench gives {fastest} to {slowest} cycles, "
                                 f"the monitor {monitor_fastest} to {monitor_slowest} over {requests} requests")
         print(f"{bank:4d}  {cells[0]:>8s}  {cells[1]:>8s}  {cells[2]:>14s}  {cells[3]:>14s}")
+    for (lane, bank), (requests, _, _) in sorted(by_bank.items()):
+        if bank >= banks and requests:
+            problems.append(f"{requests} map requests to bank {bank}, which the level lacks, were not rejected "
+                            f"on the {LANES[lane]} lane")
     for lane, requests, slowest in rejected:
         print(f"rejected requests on the {LANES[int(lane)]} lane: {requests}, slowest {slowest} cycles")
     monitor_worst = max([slowest for requests, _, slowest in by_bank.values() if requests] +
