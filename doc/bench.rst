@@ -158,13 +158,13 @@ as it stands, which added the count word pairs and the fills behind a held ``seg
      - caught by the fills behind a held ``seg_out``, where answers are lost
    * - ``l2p_b4``
      - count file write clock inverted in count bank 3
-     - survives, equivalent at the ports, see below
+     - survives, by our reading equivalent at the ports, see below
    * - ``l2p_b4``
      - write buffer head place not excluded from the hits of B0 while it drains, map bank 1 half 1
-     - survives, equivalent at the ports, see below
+     - survives, by our reading equivalent at the ports, see below
    * - ``l2p_b4``
      - X1 pipeline occupancy bits not cleared by reset
-     - survives, equivalent at the ports, see below
+     - survives, by our reading equivalent at the ports, see below
 
 We checked each outcome with the mutant switched on in a scratch build of the bench against sign-off's mutated RTL.
 
