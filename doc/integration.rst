@@ -2,8 +2,11 @@ Lampeter-L2P integration notes
 ==============================
 
 Lampeter-L2P is the map-update engine of the SSD controller, handed over as one flat ASAP7 block, ``l2p``, with one
-clock ``clk`` of 909 ps and 42 SRAM and register-file macros. Every result below names the run that made it. The
-layout is that of run R14, and its figures of sign-off come from the release run on R14. Figures that rest on the kit's
+clock ``clk`` of 909 ps and 42 SRAM and register-file macros, and as its four-bank derivative ``l2p_b4``, whose
+differences stand in the last section. Every result below names the run that made it. The eight-bank layout is that
+of run R14, and its figures of sign-off come from the release run on R14. R15, laid out from the RTL that takes its
+widths from ``NUM_BANKS``, equals it but for the names of the eight count macros, which now read
+``u_update.g_count_bank[N].u_count_bank.u_counts.g_64_words.u_macro``. Figures that rest on the kit's
 typical-only SRAM and register-file models are marked (estimate). The ports' function is given in the Lampeter-L2P
 interface specification and the floorplan in the Lampeter-L2P floorplan note.
 
@@ -305,3 +308,62 @@ of the release run.
 - OpenSTA pairs cells of the same name across libraries. Read without scenes, a func and a shift model in one
   session gave a warning that the ``scan_en`` checks of the shift model have no match in the func model. Each mode
   therefore belongs in a scene or session of its own.
+
+Four-bank derivative
+--------------------
+
+``l2p_b4`` is a block of its own, with top module and cell ``l2p_b4`` in every view, so that both blocks can sit in
+one library. It holds one ``l2p`` at four banks as ``u_l2p``, so every instance name inside it starts with
+``u_l2p.``. Ports, packet formats, port budgets and their reasons, reset, scan, layers and the power plan are those
+above. The hand-off SDC comes from the same constraint files. The figures below are from its layout D1 and the whole
+sign-off run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``l2p_b4``
+     - From
+   * - die, core
+     - 180.9 x 180.9 um, core 176.58 um a side
+     - D1, sign-off
+   * - macros the integrator supplies
+     - fakeram7_256x34 (8), fakeram7_128x64 (4), fakeregfile_128x64 (8: 4 bitmap data, 4 counts), fakeram_256x64
+       (2), as empty cells in the GDS
+     - D1
+   * - requests and fills to banks 4 to 7
+     - rejected, as the interface specification's section Bank count says
+     - bench runs config, fills and latency
+   * - late insertion delay over every register at SS
+     - 219.1 to 238.4 ps, mean 229.1 ps, 19.4 ps of skew
+     - D1, ``make netlist_checks``, extracted
+   * - mean arrival at the 1,018 port registers at SS
+     - 210.9 ps, every port register within 7.0 ps of it
+     - sign-off on D1
+   * - macros ahead of the registers' mean
+     - 34.8 ps
+     - D1, ``make netlist_checks``, extracted
+   * - worst setup, func at SS
+     - +40.3 ps, from ``rel_rsp_ready`` into the relocation lane
+     - sign-off on D1
+   * - worst hold, FF
+     - +3.1 ps, on a scan input
+     - sign-off on D1
+   * - shift setup of ``scan_en`` at SS
+     - +1,696.7 ps
+     - sign-off on D1
+   * - static drop VDD, VSS (estimate)
+     - 1.13% (7.9 mV), 1.09% (7.6 mV), at 151.0 mW, of which the macros draw 135.7 mW with their 2 mW added
+     - sign-off on D1
+   * - scan chains
+     - 24 of 645 or 646 flip-flops, each shifted through on the routed netlist
+     - D1, ``make netlist_checks``
+
+The bumps follow the same 40 um grid from the die's lower left corner, which the sign-off configuration of
+``l2p_b4`` lists. ``make views LEVEL=l2p_b4`` writes the same twelve views into ``build/l2p_b4/views``, named
+``l2p_b4.gds``, ``l2p_b4.lef``, ``l2p_b4_func.sdc``, ``l2p_b4_func_SS.lib`` and so on, each model holding the cell
+``l2p_b4`` in a library named by mode and corner (``l2p_b4_func_SS``). ``make check_views LEVEL=l2p_b4`` passed all
+six checks on D1. Its models have the same arc sets as those of ``l2p``: 1,160 in func with 339 inputs with setup
+and hold, and 1,162 in shift with 340. The hand-off SDC of func read alone gave a worst setup slack of 38.4 ps and a
+worst hold slack of 17.3 ps at SS.
+
