@@ -208,12 +208,15 @@ equivalence: $(RESULTS)/final.v
 # four jobs, so it runs alone. SIGNOFF_FLAGS takes --record after a change that moves the figures, and --release
 # for a release.
 SIGNOFF_FLAGS ?=
+# Make runs a recipe line that names $(MAKE) even under -n, which would start the whole run. The checks after it are
+# therefore called through OWN_CHECKS, so that make -n signoff only prints.
+OWN_CHECKS = $(MAKE)
 signoff: gds
 	@status=0; \
 	$(SIGNOFF) run -j 4 $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT_$(LEVEL)) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check_routed || status=1; \
-	$(MAKE) netlist_checks || status=1; \
-	$(MAKE) equivalence || status=1; \
+	$(OWN_CHECKS) check_routed || status=1; \
+	$(OWN_CHECKS) netlist_checks || status=1; \
+	$(OWN_CHECKS) equivalence || status=1; \
 	exit $$status
 
 # MODELS
