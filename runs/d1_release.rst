@@ -9,7 +9,7 @@ build/signoff/l2p_b4 --release`` and our own checks, all in 1 hour 5 minutes on 
 CI run. ``make views LEVEL=l2p_b4`` and ``make check_views LEVEL=l2p_b4`` followed in the same clone. Every figure
 through an SRAM or register-file pin is an estimate.
 
-The release run of ``l2p`` from the same commit has not been made yet, so release 1.2 is not complete.
+The release run of ``l2p`` from the same commit is recorded in "Release 1.2 on R15, the eight-bank block".
 
 Report
 ------

@@ -37,10 +37,11 @@ from R6's only in the names of the eight count macros. D1 is the first layout of
 ``l2p_b4``, from its own synthesis, and its area counts the derivative's smaller core.
 
 R1 to R6 are recorded below. R7 to R15 and D1 each have a record of their own in this folder, under the run's name,
-and R12's record holds its trials, the failed ones too. The whole sign-off runs on R11, R12, R14, R15 and D1, and the release runs on R12, R14 and D1,
-each have their own record with the report's lines. ``runs/signoff.csv`` holds the main figures that the ``record``
-check of later runs compares against, one set for each level under its name. The whole runs with ``--record`` on
-R15 and on D1 wrote the rows of ``l2p`` and of ``l2p_b4``, and each run renews only its own level's rows.
+and R12's record holds its trials, the failed ones too. The whole sign-off runs on R11, R12, R14, R15 and D1, and
+the release runs on R12, R14, R15 and D1, each have their own record with the report's lines. ``runs/signoff.csv``
+holds the main figures that the ``record`` check of later runs compares against, one set for each level under its
+name. The whole runs with ``--record`` on R15 and on D1 wrote the rows of ``l2p`` and of ``l2p_b4``, and each run
+renews only its own level's rows.
 
 R1, flow bring-up and the power grid
 ------------------------------------
