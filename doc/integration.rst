@@ -3,12 +3,12 @@ Lampeter-L2P integration notes
 
 Lampeter-L2P is the map-update engine of the SSD controller, handed over as one flat ASAP7 block, ``l2p``, with one
 clock ``clk`` of 909 ps and 42 SRAM and register-file macros, and as its four-bank derivative ``l2p_b4``, whose
-differences stand in the last section. Every result below names the run that made it. The eight-bank layout is that
-of run R14, and its figures of sign-off come from the release run on R14. R15, laid out from the RTL that takes its
-widths from ``NUM_BANKS``, equals it but for the names of the eight count macros, which now read
-``u_update.g_count_bank[N].u_count_bank.u_counts.g_64_words.u_macro``. Figures that rest on the kit's
-typical-only SRAM and register-file models are marked (estimate). The ports' function is given in the Lampeter-L2P
-interface specification and the floorplan in the Lampeter-L2P floorplan note.
+differences stand in the last section. Every result below names the run that made it. The eight-bank layout is R15.
+Laid out from the RTL that takes its widths from ``NUM_BANKS``, it equals R14's layout but for the names of the
+eight count macros, which now read ``u_update.g_count_bank[N].u_count_bank.u_counts.g_64_words.u_macro``. Its
+sign-off figures come from the release run on R15 and equal those of R14, so the figures below that name R14 stand
+for R15. Figures that rest on the kit's typical-only SRAM and register-file models are marked (estimate). The ports'
+function is given in the Lampeter-L2P interface specification and the floorplan in the Lampeter-L2P floorplan note.
 
 Ports and budgets
 -----------------
@@ -298,8 +298,8 @@ The models stand for the block as the top sees it at the ``clk`` pin, with the r
      - 340
      - 622.8
 
-The figures come from ``make views`` and ``make check_views`` on the routed database of R14, in the clean checkout
-of the release run.
+The figures come from ``make views`` and ``make check_views`` on the routed database of R15, in the clean checkout
+of the release run of 1.2. The arc sets, inputs and periods came out as those of R14's views.
 
 - The func models hold ``scan_en`` at 0, as the func SDC does, so ``scan_en`` has no arc there and a capture cycle
   is timed as functional. ``scan_in`` keeps its arcs, as in the func SDC.

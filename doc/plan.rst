@@ -235,7 +235,8 @@ read-modify-write pipeline.
 
 The requester samples the response at edge 7, so the uncontended latency is 7 cycles against the specification's
 limit of 8, for every bank from either lane. The latency bench run measures 7 cycles on the RTL. The specification
-asks for the figure from netlist simulation, which has not been run on any netlist yet (run R6).
+asks for the figure from netlist simulation, and the routed netlists of R15 and D1 give 7 cycles for every bank
+from either lane (``make netlist_checks``).
 
 After X1 the pipeline never stalls, so responses come back in order with no arbitration on the return path. X1 grants
 a request only when its credits allow it: the lane's 8-entry response queue, the half's credits and the bank's
@@ -402,7 +403,7 @@ The workload run drives both lanes every cycle with random slots over all banks.
 random mapped address, so the old addresses of the measured window are random and their clears mostly miss. Each lane
 writes new units in sequence into its own open superblock, whose bitmap lines are filled beforehand, and both open
 superblocks lie in one count bank. Responses and ``seg_out`` are always ready. The workload bench run measures 1,943
-commits per 1,000 cycles on the RTL. Netlist simulation has not been run.
+commits per 1,000 cycles on the RTL, and the routed netlist of R15 1,930 (``make netlist_checks``).
 
 Clocks, reset and test
 ----------------------
