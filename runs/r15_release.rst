@@ -137,8 +137,9 @@ What the run did not judge
 --------------------------
 
 - drc ran the deck on 125 of the die's 625 windows and did not judge 207,050 markers in 15 rules that stock blocks
-  also break. The draws with seeds 7 and 8 were made on R14's GDS (record of R14), none on R15's. R15's DEF equals
-  R14's with the count macros' names mapped back.
+  also break. A further draw, ``signoff run signoff/l2p.toml --only drc --seed 9``, on the GDS of the R15 record
+  build, whose DEF equals the release build's, passed with 0 violations on another 125 windows in 48 minutes. The
+  draws with seeds 7 and 8 were made on R14's GDS (record of R14).
 - antenna is not applicable, since the kit has no antenna rules. lvs traced metal and vias to the cells' pins, and
   the five macro types are empty cells.
 - equiv and rtl compared with ``scan_en`` at 0. Shift mode rests on our scan shift simulation.
