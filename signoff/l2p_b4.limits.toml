@@ -67,3 +67,9 @@ figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 0.9091
 max = 1.1
+
+# Outline frozen at the derivative's RTL freeze: die 180.9 um square, core sized at 57% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 32720
+max = 32730
