@@ -147,6 +147,61 @@ finish: $(RESULTS)/final.odb
 $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v &: $(BUILD)/sums/finish
 	$(call layout_stage,finish)
 
+# METAL-ONLY ECO
+# A connection edit list on a routed DEF. The edit session writes the edited DEF and its changed nets, a scratch
+# session routes those nets alone among the held ones, made special, and their wiring is spliced into the edited
+# DEF. The router writes its reports only to real paths, so the sessions get the folder with links resolved.
+ECO_BASE_DEF ?= $(RESULTS)/final.def
+ECO_EDITS ?=
+ECO_DIR ?= $(BUILD)/eco_route
+ECO_WORK = $$(cd $(ECO_DIR) && pwd -P)
+ECO_TIME = /usr/bin/time -v -o
+define eco_session
+	FLOW_LEVEL=$(LEVEL) ECO_BASE_DEF=$(abspath $(ECO_BASE_DEF)) ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_DIR=$(ECO_WORK) \
+	  $(ECO_TIME) $(ECO_DIR)/logs/$(1).time $(LAYOUT) eco/$(1).tcl > $(ECO_DIR)/logs/$(1).log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/logs/$(1).log; false)
+	grep '^ECO-' $(ECO_DIR)/logs/$(1).log
+endef
+
+.PHONY: eco_edit eco_route eco_compare
+eco_edit: $(ECO_DIR)/edited.def
+$(ECO_DIR)/edited.def $(ECO_DIR)/changed_nets.txt &: eco/edit.tcl eco/read_lefs.tcl flow/settings.tcl $(ECO_EDITS) $(ECO_BASE_DEF)
+	$(if $(ECO_EDITS),,$(error ECO_EDITS names no edit list))
+	@mkdir -p $(ECO_DIR)/logs
+	$(call eco_session,edit)
+
+$(ECO_DIR)/scratch.def: eco/hold.tcl $(ECO_DIR)/edited.def
+	$(call eco_session,hold)
+
+$(ECO_DIR)/routed_scratch.def: eco/route.tcl $(ECO_DIR)/scratch.def
+	$(call eco_session,route)
+
+$(ECO_DIR)/final.def: eco/splice.tcl eco/def_sections.tcl $(ECO_DIR)/routed_scratch.def
+	$(ECO_TIME) $(ECO_DIR)/logs/splice.time tclsh eco/splice.tcl $(ECO_BASE_DEF) $(ECO_DIR)/edited.def \
+	  $(ECO_DIR)/routed_scratch.def $(ECO_DIR)/changed_nets.txt $@ $(ECO_DIR)/wiring.rpt
+
+$(ECO_DIR)/final.v: eco/finish.tcl $(ECO_DIR)/final.def
+	$(call eco_session,finish)
+
+# The report gathers the edit, the wiring of the changed nets, the router's checks and the comparison of every
+# other net with the base.
+eco_route: $(ECO_DIR)/eco_route.rpt
+$(ECO_DIR)/eco_route.rpt: eco/compare_nets.tcl $(ECO_DIR)/final.v
+	$(ECO_TIME) $(ECO_DIR)/logs/compare.time tclsh eco/compare_nets.tcl $(ECO_BASE_DEF) $(ECO_DIR)/final.def \
+	  $(ECO_DIR)/changed_nets.txt > $(ECO_DIR)/compare.rpt || (cat $(ECO_DIR)/compare.rpt; false)
+	cat $(ECO_DIR)/edit.rpt > $@.new
+	printf '\n' >> $@.new
+	cat $(ECO_DIR)/wiring.rpt >> $@.new
+	printf '\nROUTE\n' >> $@.new
+	cat $(ECO_DIR)/route.rpt $(ECO_DIR)/finish.rpt $(ECO_DIR)/compare.rpt >> $@.new
+	mv $@.new $@
+	cat $(ECO_DIR)/compare.rpt
+
+# The unchanged-wiring comparison alone, of any DEF against the base.
+ECO_CANDIDATE_DEF ?= $(ECO_DIR)/final.def
+eco_compare:
+	tclsh eco/compare_nets.tcl $(ECO_BASE_DEF) $(ECO_CANDIDATE_DEF) $(ECO_DIR)/changed_nets.txt
+
 # GDS
 # The macros of the kit have no layout and stay empty cells.
 MACROS_WITHOUT_LAYOUT = fakeram7_256x34 fakeram7_128x64 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64

@@ -1,0 +1,73 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set_thread_count $thread_count
+source [file join [file dirname [info script]] read_lefs.tcl]
+set work $::env(ECO_DIR)
+read_def $work/edited.def
+set block [ord::get_db_block]
+
+set changed [dict create]
+set list [open $work/changed_nets.txt]
+foreach name [split [string trim [read $list]] \n] {
+  dict set changed $name 1
+}
+close $list
+
+# HELD NETS
+# Each net that keeps its wiring becomes a special net whose special wires are the exact shapes of its old wire,
+# vias at their origins and rectangles at their drawn size, so that the router can neither route nor move it.
+# Clock nets keep their non-default widths that way. A sum of each net's shapes goes with the DEF, for the
+# router's session to check what it read.
+set held 0
+set unrouted {}
+set sums [open $work/held_shapes.txt w]
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $changed $name]} {
+    continue
+  }
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set special_wire [odb::dbSWire_create $net ROUTED]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $special_wire $via $x $y NONE
+        lappend shapes "[$via getName] $x $y"
+      } else {
+        set layer [$shape getTechLayer]
+        odb::dbSBox_create $special_wire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        lappend shapes "[$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+      }
+    }
+    odb::dbWire_destroy $wire
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted $name
+  }
+  $net setSpecial
+  foreach iterm [$net getITerms] {
+    $iterm setSpecial
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm setSpecial
+  }
+  puts $sums "$name [llength $shapes] [zlib crc32 [join [lsort $shapes] \n]]"
+  incr held
+}
+close $sums
+
+# A held net with pins but no wire was open in the base already.
+if {[llength $unrouted] > 0} {
+  puts "ECO-HOLD FAIL [llength $unrouted] held nets have no wire: [lrange $unrouted 0 9]"
+  exit 1
+}
+
+write_def $work/scratch.def
+puts "ECO-HOLD PASS $held held nets made special"
