@@ -154,10 +154,11 @@ $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v &: $(BUILD)/sums/fi
 ECO_BASE_DEF ?= $(RESULTS)/final.def
 ECO_EDITS ?=
 ECO_DIR ?= $(BUILD)/eco_route
+ECO_THREADS ?= 8
 ECO_WORK = $$(cd $(ECO_DIR) && pwd -P)
 ECO_TIME = /usr/bin/time -v -o
 define eco_session
-	FLOW_LEVEL=$(LEVEL) ECO_BASE_DEF=$(abspath $(ECO_BASE_DEF)) ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_DIR=$(ECO_WORK) \
+	FLOW_LEVEL=$(LEVEL) ECO_THREADS=$(ECO_THREADS) ECO_BASE_DEF=$(abspath $(ECO_BASE_DEF)) ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_DIR=$(ECO_WORK) \
 	  $(ECO_TIME) $(ECO_DIR)/logs/$(1).time $(LAYOUT) eco/$(1).tcl > $(ECO_DIR)/logs/$(1).log 2>&1 \
 	  || (tail -20 $(ECO_DIR)/logs/$(1).log; false)
 	grep '^ECO-' $(ECO_DIR)/logs/$(1).log
@@ -165,22 +166,22 @@ endef
 
 .PHONY: eco_edit eco_route eco_compare
 eco_edit: $(ECO_DIR)/edited.def
-$(ECO_DIR)/edited.def $(ECO_DIR)/changed_nets.txt &: eco/edit.tcl eco/read_lefs.tcl flow/settings.tcl $(ECO_EDITS) $(ECO_BASE_DEF)
+$(ECO_DIR)/edited.def $(ECO_DIR)/changed_nets.txt &: eco/edit.tcl eco/session.tcl flow/settings.tcl $(ECO_EDITS) $(ECO_BASE_DEF)
 	$(if $(ECO_EDITS),,$(error ECO_EDITS names no edit list))
 	@mkdir -p $(ECO_DIR)/logs
 	$(call eco_session,edit)
 
-$(ECO_DIR)/scratch.def: eco/hold.tcl $(ECO_DIR)/edited.def
+$(ECO_DIR)/scratch.def: eco/hold.tcl eco/session.tcl $(ECO_DIR)/edited.def
 	$(call eco_session,hold)
 
-$(ECO_DIR)/routed_scratch.def: eco/route.tcl $(ECO_DIR)/scratch.def
+$(ECO_DIR)/routed_scratch.def: eco/route.tcl eco/session.tcl $(ECO_DIR)/scratch.def
 	$(call eco_session,route)
 
 $(ECO_DIR)/final.def: eco/splice.tcl eco/def_sections.tcl $(ECO_DIR)/routed_scratch.def
 	$(ECO_TIME) $(ECO_DIR)/logs/splice.time tclsh eco/splice.tcl $(ECO_BASE_DEF) $(ECO_DIR)/edited.def \
 	  $(ECO_DIR)/routed_scratch.def $(ECO_DIR)/changed_nets.txt $@ $(ECO_DIR)/wiring.rpt
 
-$(ECO_DIR)/final.v: eco/finish.tcl $(ECO_DIR)/final.def
+$(ECO_DIR)/final.v: eco/finish.tcl eco/session.tcl flow/libraries.tcl $(ECO_DIR)/final.def
 	$(call eco_session,finish)
 
 # The report gathers the edit, the wiring of the changed nets, the router's checks and the comparison of every

@@ -38,14 +38,24 @@ foreach name $held_reference {
 if {[llength $differing] > 0} {
   lappend faults "[llength $differing] held nets differ, first [lrange $differing 0 4]"
 }
-set special_same [expr {[dict get $reference special] eq [dict get $candidate special]}]
-if {!$special_same} {
+if {[dict get $reference special] ne [dict get $candidate special]} {
   lappend faults "SPECIALNETS differ"
+}
+
+# OTHER SECTIONS
+# Components, pins, blockages and the rest stay as they were too, apart from the writer's comment lines.
+proc without_comments {text} {
+  regsub -all -line {^#.*\n} $text {} text
+  return $text
+}
+if {[without_comments [dict get $reference head]] ne [without_comments [dict get $candidate head]] \
+  || [dict get $reference tail] ne [dict get $candidate tail]} {
+  lappend faults "sections outside NETS and SPECIALNETS differ"
 }
 
 set held [llength $held_reference]
 if {[llength $faults] == 0} {
-  puts "UNCHANGED WIRING PASS: $held held nets and SPECIALNETS identical to $reference_path"
+  puts "UNCHANGED WIRING PASS: $held held nets, SPECIALNETS and all other sections identical to $reference_path"
   exit 0
 }
 puts "UNCHANGED WIRING FAIL: [join $faults {, }] ($held held nets against $reference_path)"

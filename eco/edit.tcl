@@ -1,9 +1,6 @@
-source [file join [file dirname [info script]] .. flow settings.tcl]
-set_thread_count $thread_count
-source [file join [file dirname [info script]] read_lefs.tcl]
+source [file join [file dirname [info script]] session.tcl]
 read_def $::env(ECO_BASE_DEF)
 set block [ord::get_db_block]
-set work $::env(ECO_DIR)
 
 # EDIT LIST
 # One edit a line, its fields split at white space, names written as the DEF writes them, escapes included:
@@ -38,19 +35,26 @@ proc editable_net {number net} {
   }
 }
 
-# Pins of each changed net before its first edit, in the order the edits reach them.
-set changed [dict create]
-proc mark_changed {net before} {
-  if {![dict exists $::changed [$net getName]]} {
-    dict set ::changed [$net getName] $before
+# Pins of each edited net before its first edit, in the order the edits reach them. A new net has none.
+set edited [dict create]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "PIN [$bterm getName]"
+  }
+  return [lsort $pins]
+}
+proc mark_edited {net} {
+  if {![dict exists $::edited [$net getName]]} {
+    dict set ::edited [$net getName] [net_pins $net]
   }
 }
 
-proc pin_count {net} {
-  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-}
-
 set edits [open $::env(ECO_EDITS)]
+set created {}
 set number 0
 set edit_count 0
 while {[gets $edits line] >= 0} {
@@ -72,7 +76,8 @@ while {[gets $edits line] >= 0} {
       }
       set net [odb::dbNet_create $block $name]
       $net setSigType SIGNAL
-      mark_changed $net new
+      mark_edited $net
+      lappend created $name
     }
     connect {
       if {[llength $fields] != 3} {
@@ -88,7 +93,7 @@ while {[gets $edits line] >= 0} {
         refuse $number "no net $net_name"
       }
       editable_net $number $net
-      mark_changed $net [pin_count $net]
+      mark_edited $net
       $iterm connect $net
     }
     disconnect {
@@ -102,7 +107,7 @@ while {[gets $edits line] >= 0} {
         refuse $number "$instance_name $pin_name is on no net"
       }
       editable_net $number $net
-      mark_changed $net [pin_count $net]
+      mark_edited $net
       $iterm disconnect
     }
     default {
@@ -114,6 +119,18 @@ while {[gets $edits line] >= 0} {
 close $edits
 if {$edit_count == 0} {
   refuse $number "no edits"
+}
+
+# CHANGED NETS
+# A net is changed when it is new or its pins differ after all edits. A pin taken off and put back leaves it held.
+set changed [dict create]
+dict for {name before} $edited {
+  if {$name in $created || [net_pins [$block findNet $name]] ne $before} {
+    dict set changed $name $before
+  }
+}
+if {[dict size $changed] == 0} {
+  refuse $number "the edits change no net"
 }
 
 # DRIVERS
@@ -159,7 +176,8 @@ puts $report "changed nets [dict size $changed]"
 puts $report [format "%-60s %8s %8s" net before after]
 dict for {name before} $changed {
   puts $list $name
-  puts $report [format "%-60s %8s %8s" $name $before [pin_count [$block findNet $name]]]
+  set after [llength [net_pins [$block findNet $name]]]
+  puts $report [format "%-60s %8s %8s" $name [expr {$name in $created ? "new" : [llength $before]}] $after]
 }
 close $list
 close $report

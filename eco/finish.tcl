@@ -1,8 +1,5 @@
-source [file join [file dirname [info script]] .. flow settings.tcl]
-set_thread_count $thread_count
-source [file join [file dirname [info script]] read_lefs.tcl]
+source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] .. flow libraries.tcl]
-set work $::env(ECO_DIR)
 read_def $work/final.def
 set block [ord::get_db_block]
 
@@ -35,7 +32,7 @@ close $list
 write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $work/final.v
 
 set report [open $work/finish.rpt w]
-puts $report "router violations $violations"
+puts $report "checker violations on the final DEF $violations"
 puts $report "wiring faults $wiring_faults"
 puts $report "changed nets unrouted [llength $unrouted]"
 close $report

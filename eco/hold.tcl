@@ -1,7 +1,4 @@
-source [file join [file dirname [info script]] .. flow settings.tcl]
-set_thread_count $thread_count
-source [file join [file dirname [info script]] read_lefs.tcl]
-set work $::env(ECO_DIR)
+source [file join [file dirname [info script]] session.tcl]
 read_def $work/edited.def
 set block [ord::get_db_block]
 
@@ -13,10 +10,10 @@ foreach name [split [string trim [read $list]] \n] {
 close $list
 
 # HELD NETS
-# Each net that keeps its wiring becomes a special net whose special wires are the exact shapes of its old wire,
-# vias at their origins and rectangles at their drawn size, so that the router can neither route nor move it.
-# Clock nets keep their non-default widths that way. A sum of each net's shapes goes with the DEF, for the
-# router's session to check what it read.
+# The detailed router moves the regular wires around a changed net, clock trunks too, whatever their wire type or
+# dont_touch. Each net that keeps its wiring therefore becomes a special net whose special wires are the shapes of
+# its old wire, vias at their origins and rectangles at their drawn size, non-default widths included. A sum of
+# each net's shapes goes with the DEF, for the route session to check what it read.
 set held 0
 set unrouted {}
 set sums [open $work/held_shapes.txt w]

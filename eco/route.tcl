@@ -1,7 +1,4 @@
-source [file join [file dirname [info script]] .. flow settings.tcl]
-set_thread_count $thread_count
-source [file join [file dirname [info script]] read_lefs.tcl]
-set work $::env(ECO_DIR)
+source [file join [file dirname [info script]] session.tcl]
 read_def $work/scratch.def
 set block [ord::get_db_block]
 
@@ -66,6 +63,6 @@ write_def $work/routed_scratch.def
 set report [open $work/route.rpt w]
 puts $report "global route $global_seconds s"
 puts $report "detailed route $detail_seconds s"
-puts $report "router violations $violations"
+puts $report "violations after the route $violations"
 close $report
 puts "ECO-ROUTE global $global_seconds s, detailed $detail_seconds s, $violations violations"

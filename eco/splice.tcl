@@ -104,7 +104,7 @@ foreach name [dict keys $changed] {
 
 puts $report ""
 puts $report "BY LAYER"
-puts $report [format "%-6s %10s %6s" layer wire_um vias]
+puts $report [format "%-6s %10s %8s" layer wire_um vias_up]
 set touched {}
 foreach layer $layers {
   set length [expr {[dict exists $total_lengths $layer] ? [dict get $total_lengths $layer] : 0}]
@@ -123,7 +123,7 @@ foreach layer $layers {
   if {$length > 0 || $up > 0 || $down > 0} {
     lappend touched $layer
   }
-  puts $report [format "%-6s %10.2f %6d" $layer [expr {$length / 1000.0}] $up]
+  puts $report [format "%-6s %10.2f %8d" $layer [expr {$length / 1000.0}] $up]
 }
 puts $report "layers touched: [join $touched { }]"
 close $report

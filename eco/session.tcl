@@ -1,3 +1,8 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set thread_count $::env(ECO_THREADS)
+set_thread_count $thread_count
+set work $::env(ECO_DIR)
+
 # LIBRARIES
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_flavours {
