@@ -8,7 +8,7 @@ set sums [open $work/held_shapes.txt]
 set checked 0
 set differing {}
 while {[gets $sums line] >= 0} {
-  lassign $line name count sum
+  lassign [regexp -all -inline {\S+} $line] name count sum
   set net [$block findNet $name]
   set shapes {}
   if {$net ne "NULL" && [$net isSpecial]} {
