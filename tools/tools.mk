@@ -33,3 +33,7 @@ SIGNOFF = signoff
 # poppy sim compiles and runs at once, in four states, with the cells' timing off. Threads are pinned so that runs
 # repeat.
 SIMULATE = poppy sim -nospecify --threads 4 --build-threads 4
+
+# NETLIST COMPARISON
+# tclsh tools/eqcheck_netlists.tcl WORK GOLDEN CANDIDATE: eqcheck compares two gate netlists register by register.
+COMPARE_NETLISTS = tclsh tools/eqcheck_netlists.tcl
