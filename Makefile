@@ -42,7 +42,7 @@ SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESI
 STAGE_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) SDC_FILE=$(SDC_FUNC) SDC_SHIFT_FILE=$(SDC_SHIFT) \
   SYNTH_NETLIST=$(SYNTH_NETLIST) LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_HOOKS=$(ECO_HOOKS)
 
-.PHONY: ci signoff all synth floorplan scan pdn place_global stitch place cts route_global route_detail eco finish gds ir image image_routed check check_routed hold_cells hold_padding early equivalence model flow-ci clean FORCE
+.PHONY: ci signoff all synth floorplan scan pdn place_global spares stitch place cts route_global route_detail eco finish gds ir image image_routed check check_routed hold_cells hold_padding early equivalence model flow-ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -50,11 +50,27 @@ all: place
 # INPUT SUMS
 # Each stage depends on a sum of its inputs' content. The sum file is rewritten only when the content changes, so
 # a stage reruns on new content and not on new dates. Paths in the build folder are written relative to it.
+# The spares stage alone reads the SPARE CELLS section of the settings. Every other sum takes the settings without
+# it, so that a change of the spares reruns no other stage and a level without spares keeps its sums.
 define input_sum
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sed 's|  $(BUILD)/|  BUILD/|' > $@.new
+	@for file in $(filter-out FORCE,$^); do \
+	  if [ $$file = flow/settings.tcl ] && [ $(@F) != spares ]; then \
+	    sed '/^# SPARE CELLS$$/,/^$$/d' $$file | sha256sum | sed 's|-$$|'$$file'|'; \
+	  else \
+	    sha256sum $$file; \
+	  fi; \
+	done | sed 's|  $(BUILD)/|  BUILD/|' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# SPARE CELLS
+# A level whose settings name spare regions gets the spares stage between global placement and stitching.
+SPARE_REGIONS := $(shell printf 'source flow/settings.tcl\nputs [dict size $$spare_regions]\n' | FLOW_LEVEL=$(LEVEL) tclsh)
+ifeq ($(SPARE_REGIONS),)
+$(error the settings of $(LEVEL) could not be read for its spare regions)
+endif
+STITCH_INPUT = $(if $(filter 0,$(SPARE_REGIONS)),global,spared)
 
 FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/modes.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
@@ -68,7 +84,9 @@ $(BUILD)/sums/pdn: flow/pdn.tcl $(FLOW_COMMON) $(RESULTS)/scan.odb FORCE
 	$(input_sum)
 $(BUILD)/sums/place_global: flow/place_global.tcl $(FLOW_COMMON) $(RESULTS)/pdn.odb FORCE
 	$(input_sum)
-$(BUILD)/sums/stitch: flow/scan_stitch.tcl $(FLOW_COMMON) $(RESULTS)/global.odb FORCE
+$(BUILD)/sums/spares: flow/spares.tcl $(FLOW_COMMON) $(RESULTS)/global.odb FORCE
+	$(input_sum)
+$(BUILD)/sums/stitch: flow/scan_stitch.tcl $(FLOW_COMMON) $(RESULTS)/$(STITCH_INPUT).odb FORCE
 	$(input_sum)
 $(BUILD)/sums/place: flow/place_detail.tcl $(FLOW_COMMON) $(RESULTS)/stitched.odb FORCE
 	$(input_sum)
@@ -117,6 +135,10 @@ $(RESULTS)/pdn.odb: $(BUILD)/sums/pdn
 place_global: $(RESULTS)/global.odb
 $(RESULTS)/global.odb: $(BUILD)/sums/place_global
 	$(call layout_stage,place_global)
+
+spares: $(RESULTS)/spared.odb
+$(RESULTS)/spared.odb: $(BUILD)/sums/spares
+	$(call layout_stage,spares)
 
 stitch: $(RESULTS)/stitched.odb
 $(RESULTS)/stitched.odb: $(BUILD)/sums/stitch

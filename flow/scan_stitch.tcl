@@ -4,7 +4,12 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 source [file join [file dirname [info script]] libraries.tcl]
-read_db $results/global.odb
+# A level with spare cells is stitched after they are placed, so that its spare flip-flops join the chains.
+if {[dict size $spare_regions] > 0} {
+  read_db $results/spared.odb
+} else {
+  read_db $results/global.odb
+}
 read_sdc $::env(SDC_FILE)
 
 set db [ord::get_db]

@@ -95,6 +95,45 @@ set place_seed 1
 set setup_margin 50
 set improve_effort 2
 
+# SPARE CELLS
+# Islands of spare cells go in after global placement, so that a later functional change can be made in metal
+# alone. A region is found by its instance names, optionally only below a fraction of the core's height, or by the
+# flip-flops on its ports, and its islands stand where its logic is densest. Regions are placed in this order, so
+# the center takes its places first.
+set spare_regions [dict get {
+  l2p {
+    center {islands 44 names {u_host_lane.* u_rel_lane.* u_req_xbar.* u_rsp_xbar.* u_cfg.*}}
+    south {islands 24 names {u_update.g_bitmap_bank* u_update.g_count_bank*} below 0.5}
+    seg_in {islands 4 names {u_update.u_seg_in.*}}
+    seg_out {islands 4 names {u_update.u_seg_out.*}}
+    host {islands 2 ports {host_*}}
+    rel {islands 2 ports {rel_*}}
+  }
+  l2p_b4 {}
+} $level]
+# Cells of one island by kind, as master and count. The delay cell is an HB cell, which dont_use_cells bars from
+# repair, so only a hand-made change will ever use it. It gives about 29 ps at FF where BUFx2 gives 11.
+set spare_island_cells {
+  nand2 {NAND2x1_ASAP7_75t_L 2}
+  nor2 {NOR2x1_ASAP7_75t_L 2}
+  inv {INVx1_ASAP7_75t_L 2}
+  ao22 {AO22x1_ASAP7_75t_L 1}
+  oa22 {OA22x2_ASAP7_75t_L 1}
+  xor2 {XOR2x1_ASAP7_75t_L 1}
+  buf2 {BUFx2_ASAP7_75t_L 1}
+  buf4 {BUFx4_ASAP7_75t_L 1}
+  delay {HB4xp67_ASAP7_75t_L 1}
+  flop {SDFHx1_ASAP7_75t_L 2}
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+# Neither the limits nor the kit's Liberty set a fanout bar, so this bound is ours. One tie serves an island.
+set spare_tie_fanout 32
+# Islands keep a pin channel's width from macros and blockages, out of the rows where the macros' pin wires fan
+# out. With the rows' own 2 um, R16's first layout left one gcell edge above the south band one track over after
+# the global route's repair.
+set spare_clearance 6.0
+set spare_island_spacing 1.0
+
 # EARLY IR
 # The kit gives M8 and M9 no resistance. Sign-off takes 0.4 ohm a square (0.01 kohm/um at the 0.04 um rule width).
 set mesh_resistance 0.01
