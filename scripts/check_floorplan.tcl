@@ -441,6 +441,83 @@ foreach net [$block getNets] {
 result routing_layers [expr {$settings_ok && $high_pins == 0 && $high_wires == 0}] \
   "settings $signal_layers and $clock_layers, $high_pins signal pins and $high_wires signal nets above M7"
 
+# SPARE CELLS
+# Spare instances are known by their names, spare_REGION_ISLAND_KIND_N. Each region of the settings has its count
+# of islands, each island the planned cells and a tie cell. Every gate input and every flip-flop's data input is
+# on a tie net, gates, ties and tie nets are dont_touch, and the flip-flops are free and hang on the clk port's net.
+set islands [dict create]
+set strays {}
+foreach inst $cells {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  if {![regexp {^spare_(.+)_([0-9]{2})_([a-z0-9]+)_([0-9]+)$} [$inst getName] -> region island kind n]} {
+    lappend strays [$inst getName]
+    continue
+  }
+  dict lappend islands "$region $island" $kind $inst
+}
+set planned_islands 0
+dict for {region query} $spare_regions {
+  incr planned_islands [dict get $query islands]
+}
+set wrong_islands {}
+set wiring {}
+set clock_net [[$block findBTerm clk] getNet]
+dict for {key members} $islands {
+  lassign $key region island
+  set kinds [dict create]
+  foreach {kind inst} $members {
+    dict incr kinds $kind
+  }
+  set content_ok [expr {[dict exists $kinds tie] && [dict size $kinds] == [dict size $spare_island_cells] + 1}]
+  dict for {kind plan} $spare_island_cells {
+    if {![dict exists $kinds $kind] || [dict get $kinds $kind] != [lindex $plan 1]} {
+      set content_ok 0
+    }
+  }
+  if {!$content_ok || ![dict exists $spare_regions $region] || $island >= [dict get $spare_regions $region islands]} {
+    lappend wrong_islands "$region $island ($kinds)"
+  }
+  foreach {kind inst} $members {
+    set master_name [[$inst getMaster] getName]
+    if {$kind ne "tie" && $master_name ne [lindex [dict get $spare_island_cells $kind] 0]} {
+      lappend wiring "[$inst getName] is $master_name"
+    }
+    if {[$inst isDoNotTouch] != ($kind ne "flop")} {
+      lappend wiring "[$inst getName] dont_touch [$inst isDoNotTouch]"
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$kind eq "tie" || ![$iterm isInputSignal] && $pin ne "CLK" || $pin in {SI SE}} {
+        continue
+      }
+      if {$pin eq "CLK"} {
+        if {$net ne $clock_net} {
+          lappend wiring "[$inst getName]/CLK off the clk net"
+        }
+        continue
+      }
+      set tied 0
+      if {$net ne "NULL" && [$net isDoNotTouch]} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend wiring "[$inst getName]/$pin not on a dont_touch tie net"
+      }
+    }
+  }
+}
+set islands_ok [expr {[dict size $islands] == $planned_islands && [llength $wrong_islands] == 0 && [llength $strays] == 0}]
+result spare_islands $islands_ok "[dict size $islands] islands of $planned_islands planned,\
+  [llength $wrong_islands] with other cells, [llength $strays] stray names [lrange [concat $wrong_islands $strays] 0 2]"
+result spare_wiring [expr {[llength $wiring] == 0}] "[llength $wiring] faults in spare wiring [lrange $wiring 0 3]"
+
 # THRESHOLD FLAVOURS
 set slvt 0
 set logic 0
