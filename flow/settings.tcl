@@ -99,13 +99,15 @@ set improve_effort 2
 # Islands of spare cells go in after global placement, so that a later functional change can be made in metal
 # alone. A region is found by its instance names, optionally only below a fraction of the core's height, or by the
 # flip-flops on its ports, and its islands stand where its logic is densest. Regions are placed in this order, so
-# the center takes its places first.
+# the center takes its places first. The center is X1, X2 and the configuration alone: with the lanes in it, their
+# pin registers at the die's edges drew half of its islands away from the decode and drain logic.
 set spare_regions [dict get {
   l2p {
-    center {islands 44 names {u_host_lane.* u_rel_lane.* u_req_xbar.* u_rsp_xbar.* u_cfg.*}}
-    south {islands 24 names {u_update.g_bitmap_bank* u_update.g_count_bank*} below 0.5}
-    seg_in {islands 4 names {u_update.u_seg_in.*}}
-    seg_out {islands 4 names {u_update.u_seg_out.*}}
+    center {islands 52 names {u_req_xbar.* u_rsp_xbar.* u_cfg.*}}
+    lanes {islands 8 names {u_host_lane.* u_rel_lane.*}}
+    south {islands 16 names {u_update.g_bitmap_bank* u_update.g_count_bank*} below 0.5}
+    seg_in {islands 3 names {u_update.u_seg_in.*}}
+    seg_out {islands 3 names {u_update.u_seg_out.*}}
     host {islands 2 ports {host_*}}
     rel {islands 2 ports {rel_*}}
   }
