@@ -169,6 +169,70 @@ finish: $(RESULTS)/final.odb
 $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v &: $(BUILD)/sums/finish
 	$(call layout_stage,finish)
 
+# THE CHANGE
+# Release 1.3's functional change stands in eco/ as a patch to the RTL, bench, model and specification. Make
+# applies it to a copy in build/eco/source, synthesizes that copy as the base was synthesized, and finds the patch
+# that makes the routed base's netlist equal to the copy's synthesis. The patch is mapped onto the spare kinds,
+# placed on spares of the routed base, and made in metal alone below. The base is the l2p flow's final database.
+CHANGE = build/eco
+CHANGE_SOURCE = $(CHANGE)/source
+CHANGE_COPIED = rtl tb scripts tests sim design.json doc/interface.rst doc/bench.rst
+CHANGE_REGISTER = u_cfg.map_errors$$_DFF_P_
+
+$(CHANGE)/sums/source: eco/map_errors.patch eco/patched_design.py $(shell git ls-files $(CHANGE_COPIED) 2>/dev/null) FORCE
+	$(input_sum)
+$(CHANGE)/design.json: $(CHANGE)/sums/source
+	rm -rf $(CHANGE_SOURCE)
+	mkdir -p $(CHANGE_SOURCE)
+	mkdir -p $(CHANGE_SOURCE)/doc
+	for item in $(CHANGE_COPIED); do cp -r $$item $(CHANGE_SOURCE)/$$item; done
+	patch -s -p1 -d $(CHANGE_SOURCE) < eco/map_errors.patch
+	python3 eco/patched_design.py $(CHANGE_SOURCE)/design.json $(CHANGE_SOURCE) $@
+
+CHANGE_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | sed 's|[^ ]*|$(CHANGE_SOURCE)/&|g')
+$(CHANGE)/sums/synth: $(SYNTH_SCRIPT) $(SDC_FUNC) $(CHANGE)/design.json FORCE
+	$(input_sum)
+$(CHANGE)/synth/l2p.v: $(CHANGE)/sums/synth
+	@mkdir -p $(@D) $(CHANGE)/logs
+	printf '%s\n' $(CHANGE_SOURCES) > $(CHANGE)/synth/sources.txt
+	rm -rf $(CHANGE)/synth/stages
+	$(SYNTHESIZE) $(CHANGE)/synth $(SDC_FUNC) $(CHANGE)/synth/sources.txt l2p > $(CHANGE)/logs/synth.log 2>&1 || (tail -20 $(CHANGE)/logs/synth.log; false)
+
+# The spare flip-flop that takes MAP_ERRORS, by its clock arrival at FF against its neighbours'.
+$(CHANGE)/sums/flop: eco/choose_flop.tcl $(FLOW_COMMON) $(RESULTS)/final.odb FORCE
+	$(input_sum)
+$(CHANGE)/patch/flop.txt: $(CHANGE)/sums/flop
+	@mkdir -p $(@D)
+	ECO_BASE_DB=$(RESULTS)/final.odb ECO_FLOP=$@ SDC_FILE=$(SDC_FUNC) SDC_SHIFT_FILE=$(SDC_SHIFT) \
+	  $(LAYOUT) eco/choose_flop.tcl > $(CHANGE)/patch/choose_flop.log 2>&1 || (tail -20 $(CHANGE)/patch/choose_flop.log; false)
+	grep '^CHOSEN' $(CHANGE)/patch/choose_flop.log
+
+# Search, with each round proved by the netlist comparison, then the mapping onto spare kinds and the places.
+$(CHANGE)/sums/patch: eco/search_patch.sh eco/find_patch.py eco/netlist.py $(CHANGE)/synth/l2p.v $(RESULTS)/final.v \
+  $(CHANGE)/patch/flop.txt FORCE
+	$(input_sum)
+$(CHANGE)/patch/patch.json: $(CHANGE)/sums/patch
+	COMPARE_NETLISTS='$(COMPARE_NETLISTS)' PYTHONDONTWRITEBYTECODE=1 eco/search_patch.sh $(RESULTS)/final.v \
+	  $(CHANGE)/synth/l2p.v $(CHANGE)/patch --bind '$(CHANGE_REGISTER)='$$(cat $(CHANGE)/patch/flop.txt)
+
+$(CHANGE)/patch/mapped.json: eco/map_patch.py $(CHANGE)/patch/patch.json
+	PYTHONDONTWRITEBYTECODE=1 python3 eco/map_patch.py --patch $(CHANGE)/patch/patch.json \
+	  --patched $(CHANGE)/synth/l2p.v --work $(abspath $(CHANGE)/patch/map) --out $@
+
+$(CHANGE)/patch/edits.txt: eco/place_patch.py $(CHANGE)/patch/mapped.json $(RESULTS)/final.def
+	PYTHONDONTWRITEBYTECODE=1 python3 eco/place_patch.py --def $(RESULTS)/final.def --patch $(CHANGE)/patch/patch.json \
+	  --mapped $(CHANGE)/patch/mapped.json --bind '$(CHANGE_REGISTER)='$$(cat $(CHANGE)/patch/flop.txt) \
+	  --edits $@ --out $(CHANGE)/patch/places.json
+
+.PHONY: eco_source eco_synth eco_patch eco_edits
+eco_source: $(CHANGE)/design.json
+eco_synth: $(CHANGE)/synth/l2p.v
+eco_patch: $(CHANGE)/patch/patch.json
+eco_edits: $(CHANGE)/patch/edits.txt
+
+ECO_EDITS ?= $(CHANGE)/patch/edits.txt
+ECO_DIR ?= $(CHANGE)/route
+
 # METAL-ONLY ECO
 # A connection edit list on a routed DEF. The edit session writes the edited DEF and its changed nets, a scratch
 # session routes those nets alone among the held ones, made special, and their wiring is spliced into the edited
@@ -224,6 +288,25 @@ $(ECO_DIR)/eco_route.rpt: eco/compare_nets.tcl $(ECO_DIR)/final.v
 ECO_CANDIDATE_DEF ?= $(ECO_DIR)/final.def
 eco_compare:
 	tclsh eco/compare_nets.tcl $(ECO_BASE_DEF) $(ECO_CANDIDATE_DEF) $(ECO_DIR)/changed_nets.txt
+
+# The changed design: the metal-only stage's DEF and netlist, and its GDS, where sign-off reads them.
+.PHONY: eco_gds eco_signoff
+$(CHANGE)/results/final.def: $(ECO_DIR)/eco_route.rpt
+	@mkdir -p $(@D)
+	cp $(ECO_DIR)/final.def $@
+$(CHANGE)/results/final.v: $(ECO_DIR)/eco_route.rpt
+	@mkdir -p $(@D)
+	cp $(ECO_DIR)/final.v $@
+eco_gds: $(CHANGE)/results/l2p.gds
+$(CHANGE)/results/l2p.gds: scripts/merge_gds.py $(CHANGE)/results/final.def $(CHANGE)/results/final.v
+	$(MERGE_GDS) --def $(CHANGE)/results/final.def --platform $(FLOW_HOME)/platforms/asap7 --out $@ \
+	  --empty $(MACROS_WITHOUT_LAYOUT) > $(CHANGE)/logs/gds.log 2>&1 || (tail -20 $(CHANGE)/logs/gds.log; false)
+	tail -2 $(CHANGE)/logs/gds.log
+
+# Sign-off of the changed design under its own configuration, against the base as its frozen start.
+SIGNOFF_OUT_ECO = build/signoff/l2p_eco
+eco_signoff: eco_gds $(CHANGE)/design.json
+	$(SIGNOFF) run -j 4 eco/l2p_eco.toml -D build=$(BUILD) -D eco=$(CHANGE) --out $(SIGNOFF_OUT_ECO) $(SIGNOFF_FLAGS)
 
 # GDS
 # The macros of the kit have no layout and stay empty cells.

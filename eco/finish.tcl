@@ -14,12 +14,24 @@ while {[gets $drc line] >= 0} {
   }
 }
 close $drc
-set wiring_faults [check_wiring]
+# Faults of the base's own wiring are not the change's, so only those on changed nets count.
+with_output_to_variable wiring_text {check_wiring -verbose}
 
 # Every changed net with more than one pin carries wire.
 set list [open $work/changed_nets.txt]
 set changed_names [split [string trim [read $list]] \n]
 close $list
+set changed_set [dict create]
+foreach name $changed_names {
+  dict set changed_set $name 1
+}
+set wiring_faults 0
+foreach line [split $wiring_text \n] {
+  if {[regexp {^(Loop|Open|Dead end|Joint)\S*\s+(\S+)} $line -> kind net_name] && [dict exists $changed_set $net_name]} {
+    incr wiring_faults
+    puts $line
+  }
+}
 set unrouted {}
 foreach name $changed_names {
   set net [$block findNet $name]

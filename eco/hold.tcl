@@ -14,6 +14,20 @@ close $list
 # dont_touch. Each net that keeps its wiring therefore becomes a special net whose special wires are the shapes of
 # its old wire, vias at their origins and rectangles at their drawn size, non-default widths included. A sum of
 # each net's shapes goes with the DEF, for the route session to check what it read.
+# The router keeps only the LEF's spacing to special wires. A net with a non-default rule therefore has its wire
+# shapes grown by what its rule's spacing adds, so that new wires keep the rule's distance to clock trunks.
+proc rule_margin {net layer} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    return 0
+  }
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} {
+    return 0
+  }
+  return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+}
+
 set held 0
 set unrouted {}
 set sums [open $work/held_shapes.txt w]
@@ -40,8 +54,10 @@ foreach net [$block getNets] {
         lappend shapes "[$via getName] $x $y"
       } else {
         set layer [$shape getTechLayer]
-        odb::dbSBox_create $special_wire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        lappend shapes "[$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+        set grow [rule_margin $net $layer]
+        set box [list [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}]]
+        odb::dbSBox_create $special_wire $layer {*}$box NONE
+        lappend shapes "[$layer getName] $box"
       }
     }
     odb::dbWire_destroy $wire
