@@ -213,6 +213,85 @@ at most 28 ps at SS, so that they are clocked no more than about 30 ps ahead onc
 margin against their 50 ps hold check. The Lampeter-L2P integration notes give the insertion delay and the lead that
 the released layout reached.
 
+Spare cells
+-----------
+
+From R16 on, ``l2p`` carries islands of spare cells for later changes in metal alone. They go in after global
+placement, before the chains are stitched, and detailed placement legalizes them with the rest. The figures here
+are from R16's placement (``reports/spares.rpt``).
+
+.. image:: layout_spares.png
+   :width: 320
+
+R16 placed, with the islands boxed by region: center red, lanes green, south white, ``seg_in`` magenta,
+``seg_out`` orange, host pins cyan, relocation pins yellow. North is up.
+
+An island is two rows of 3.67 um and holds 15 LVT cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - NAND2x1, NOR2x1, INVx1
+     - 2 each
+     - any small function, polarity
+   * - AO22x1, OA22x2
+     - 1 each
+     - a mux or a set and clear term in one cell
+   * - XOR2x1
+     - 1
+     - compares and parity
+   * - BUFx2, BUFx4
+     - 1 each
+     - long nets of a change
+   * - HB4xp67
+     - 1
+     - hold on a new path
+   * - SDFHx1
+     - 2
+     - new state, on the functional clock tree and in the scan chains
+   * - TIELOx1
+     - 1
+     - ties the island's 25 gate and data inputs low
+
+Islands stand where a region's logic is densest. The regions are found by instance names after global
+placement, and the ports' regions by the flip-flops behind the ports. The center comes first and takes most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Found by
+     - Logic cells
+     - Islands
+   * - center
+     - X1, X2 and the configuration (``u_req_xbar``, ``u_rsp_xbar``, ``u_cfg``)
+     - 4,152
+     - 52
+   * - lanes
+     - ``u_host_lane``, ``u_rel_lane``
+     - 2,245
+     - 8
+   * - south
+     - bitmap and count banks in the lower half of the core
+     - 38,785
+     - 16
+   * - ``seg_in``, ``seg_out``
+     - their units
+     - 817, 4,582
+     - 3 each
+   * - host, relocation pins
+     - flip-flops behind the ports
+     - 241 each
+     - 2 each
+
+That is 1,290 cells with the ties, about 1% of the block. Islands keep 6 um, a pin channel, from macros and
+placement blockages. The gates, ties and tie nets are dont_touch, so repair and the tree leave them alone. The
+spare flip-flops are not, because the tree builder stops on a dont_touch sink. Their data input is tied, their
+clock is on ``clk``, and stitching puts them in the chains like any other flip-flop.
+
 Four-bank derivative
 --------------------
 
