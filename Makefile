@@ -208,21 +208,48 @@ $(CHANGE)/patch/flop.txt: $(CHANGE)/sums/flop
 	grep '^CHOSEN' $(CHANGE)/patch/choose_flop.log
 
 # Search, with each round proved by the netlist comparison, then the mapping onto spare kinds and the places.
+# eco/patterns.json keeps the patterns of the searches so far, written by the search and copied by make
+# eco_patterns, so that a new search starts where they ended.
+CHANGE_PATTERNS = $(wildcard eco/patterns.json)
 $(CHANGE)/sums/patch: eco/search_patch.sh eco/find_patch.py eco/netlist.py $(CHANGE)/synth/l2p.v $(RESULTS)/final.v \
-  $(CHANGE)/patch/flop.txt FORCE
+  $(CHANGE)/patch/flop.txt $(CHANGE_PATTERNS) FORCE
 	$(input_sum)
 $(CHANGE)/patch/patch.json: $(CHANGE)/sums/patch
 	COMPARE_NETLISTS='$(COMPARE_NETLISTS)' PYTHONDONTWRITEBYTECODE=1 eco/search_patch.sh $(RESULTS)/final.v \
-	  $(CHANGE)/synth/l2p.v $(CHANGE)/patch --bind '$(CHANGE_REGISTER)='$$(cat $(CHANGE)/patch/flop.txt)
+	  $(CHANGE)/synth/l2p.v $(CHANGE)/patch --bind '$(CHANGE_REGISTER)='$$(cat $(CHANGE)/patch/flop.txt) \
+	  $(if $(CHANGE_PATTERNS),--patterns $(CHANGE_PATTERNS))
+
+.PHONY: eco_patterns
+eco_patterns: $(CHANGE)/patch/patch.json
+	cp $(CHANGE)/patch/patterns.json eco/patterns.json
 
 $(CHANGE)/patch/mapped.json: eco/map_patch.py $(CHANGE)/patch/patch.json
 	PYTHONDONTWRITEBYTECODE=1 python3 eco/map_patch.py --patch $(CHANGE)/patch/patch.json \
 	  --patched $(CHANGE)/synth/l2p.v --work $(abspath $(CHANGE)/patch/map) --out $@
 
-$(CHANGE)/patch/edits.txt: eco/place_patch.py $(CHANGE)/patch/mapped.json $(RESULTS)/final.def
+$(CHANGE)/patch/edits.txt: eco/place_patch.py eco/avoid.txt $(CHANGE)/patch/mapped.json $(RESULTS)/final.def
 	PYTHONDONTWRITEBYTECODE=1 python3 eco/place_patch.py --def $(RESULTS)/final.def --patch $(CHANGE)/patch/patch.json \
 	  --mapped $(CHANGE)/patch/mapped.json --bind '$(CHANGE_REGISTER)='$$(cat $(CHANGE)/patch/flop.txt) \
+	  $(if $(wildcard $(CHANGE)/patch/critical.txt),--critical $(CHANGE)/patch/critical.txt$(COMMA)$(CHANGE)/patch/places_before.json) \
+	  --avoid eco/avoid.txt \
 	  --edits $@ --out $(CHANGE)/patch/places.json
+
+# The whole stage: a first placement, its route and timing, then a second placement in which the gates that
+# stood on failing paths choose first, its route and timing. A first placement that passes ends it.
+.PHONY: eco_close
+eco_close:
+	$(MAKE) eco_route
+	$(MAKE) eco_timing || { $(MAKE) eco_replace && $(MAKE) eco_route && $(MAKE) eco_timing; }
+
+# A second placement in which the gates that stood on failing paths of the first choose their spares first.
+COMMA = ,
+.PHONY: eco_replace
+eco_replace:
+	test -s $(ECO_DIR)/critical.txt || (echo "eco_replace: run make eco_timing first"; false)
+	cp $(ECO_DIR)/critical.txt $(CHANGE)/patch/critical.txt
+	cp $(CHANGE)/patch/places.json $(CHANGE)/patch/places_before.json
+	rm -f $(CHANGE)/patch/edits.txt
+	$(MAKE) eco_edits
 
 .PHONY: eco_source eco_synth eco_patch eco_edits
 eco_source: $(CHANGE)/design.json
@@ -244,7 +271,7 @@ ECO_THREADS ?= 8
 ECO_WORK = $$(cd $(ECO_DIR) && pwd -P)
 ECO_TIME = /usr/bin/time -v -o
 define eco_session
-	FLOW_LEVEL=$(LEVEL) ECO_THREADS=$(ECO_THREADS) ECO_BASE_DEF=$(abspath $(ECO_BASE_DEF)) ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_DIR=$(ECO_WORK) \
+	FLOW_LEVEL=$(LEVEL) ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_SEED=$(ECO_ROUTE_SEED) ECO_BASE_DEF=$(abspath $(ECO_BASE_DEF)) ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_DIR=$(ECO_WORK) \
 	  $(ECO_TIME) $(ECO_DIR)/logs/$(1).time $(LAYOUT) eco/$(1).tcl > $(ECO_DIR)/logs/$(1).log 2>&1 \
 	  || (tail -20 $(ECO_DIR)/logs/$(1).log; false)
 	grep '^ECO-' $(ECO_DIR)/logs/$(1).log
@@ -272,7 +299,14 @@ $(ECO_DIR)/final.v: eco/finish.tcl eco/session.tcl flow/libraries.tcl $(ECO_DIR)
 
 # The report gathers the edit, the wiring of the changed nets, the router's checks and the comparison of every
 # other net with the base.
-eco_route: $(ECO_DIR)/eco_route.rpt
+# A route that leaves a violation among the changed nets is tried again with another seed, up to three times.
+eco_route:
+	@for seed in 1 2 3; do \
+	  if $(MAKE) --no-print-directory $(ECO_DIR)/eco_route.rpt ECO_ROUTE_SEED=$$seed; then exit 0; fi; \
+	  echo "eco_route: seed $$seed left a fault, routing again"; \
+	  rm -f $(ECO_DIR)/routed_scratch.def $(ECO_DIR)/final.def $(ECO_DIR)/final.v; \
+	done; \
+	exit 1
 $(ECO_DIR)/eco_route.rpt: eco/compare_nets.tcl $(ECO_DIR)/final.v
 	$(ECO_TIME) $(ECO_DIR)/logs/compare.time tclsh eco/compare_nets.tcl $(ECO_BASE_DEF) $(ECO_DIR)/final.def \
 	  $(ECO_DIR)/changed_nets.txt > $(ECO_DIR)/compare.rpt || (cat $(ECO_DIR)/compare.rpt; false)
@@ -302,6 +336,22 @@ $(CHANGE)/results/l2p.gds: scripts/merge_gds.py $(CHANGE)/results/final.def $(CH
 	$(MERGE_GDS) --def $(CHANGE)/results/final.def --platform $(FLOW_HOME)/platforms/asap7 --out $@ \
 	  --empty $(MACROS_WITHOUT_LAYOUT) > $(CHANGE)/logs/gds.log 2>&1 || (tail -20 $(CHANGE)/logs/gds.log; false)
 	tail -2 $(CHANGE)/logs/gds.log
+
+# Timing of the changed design on its extracted wiring, with the slack of every path through a changed net.
+.PHONY: eco_timing eco_equivalence eco_cross_check
+# The session writes timing.rpt and critical.txt whatever the slack, and the stamp only when no changed path fails.
+eco_timing: $(ECO_DIR)/timing.pass
+$(ECO_DIR)/timing.pass: eco/timing.tcl eco/session.tcl flow/libraries.tcl flow/modes.tcl $(ECO_DIR)/eco_route.rpt
+	SDC_FILE=$(SDC_FUNC) SDC_SHIFT_FILE=$(SDC_SHIFT) $(call eco_session,timing)
+	touch $@
+
+# The changed netlist against the patched RTL, and the patched bench's runs against the patched model.
+eco_equivalence: $(CHANGE)/results/final.v $(CHANGE)/synth/l2p.v
+	$(EQUIVALENCE) $(CHANGE) $(CHANGE)/synth/sources.txt $(CHANGE)/results/final.v l2p > $(CHANGE)/logs/equivalence.log 2>&1 || (tail -30 $(CHANGE)/logs/equivalence.log; false)
+	tail -5 $(CHANGE)/logs/equivalence.log
+
+eco_cross_check: $(CHANGE)/design.json
+	SIMULATE='$(SIMULATE)' $(CHANGE_SOURCE)/scripts/cross_check.sh design.json $(abspath $(CHANGE))/cross_check
 
 # Sign-off of the changed design under its own configuration, against the base as its frozen start.
 SIGNOFF_OUT_ECO = build/signoff/l2p_eco
@@ -333,6 +383,14 @@ image_routed: $(IMAGE_PREFIX_$(LEVEL))_routed.png
 $(IMAGE_PREFIX_$(LEVEL))_routed.png: $(RESULTS)/final.def flow/image.tcl
 	IMAGE_DEF=$(RESULTS)/final.def IMAGE_FILE=$(abspath $(REPORTS)/layout_routed.png) $(PICTURE) flow/image.tcl > $(LOGS)/image_routed.log 2>&1 || (tail -20 $(LOGS)/image_routed.log; false)
 	convert $(REPORTS)/layout_routed.png -resize 640x640 -colors 32 $@
+
+# The placed layout with the spare islands boxed by region, for the levels that have them.
+.PHONY: image_spares
+image_spares: $(IMAGE_PREFIX_$(LEVEL))_spares.png
+$(IMAGE_PREFIX_$(LEVEL))_spares.png: $(RESULTS)/placed.def flow/image.tcl scripts/mark_islands.py
+	IMAGE_DEF=$(RESULTS)/placed.def IMAGE_FILE=$(abspath $(REPORTS)/layout_spares.png) IMAGE_ISLANDS=$(abspath $(REPORTS)/islands.txt) \
+	  $(PICTURE) flow/image.tcl > $(LOGS)/image_spares.log 2>&1 || (tail -20 $(LOGS)/image_spares.log; false)
+	python3 scripts/mark_islands.py $(REPORTS)/layout_spares.png $(REPORTS)/islands.txt $@
 
 # CHECKS
 # The placed design and the flow's settings against the floorplan and scan targets.

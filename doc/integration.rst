@@ -309,6 +309,29 @@ of the release run of 1.2. The arc sets, inputs and periods came out as those of
   session gave a warning that the ``scan_en`` checks of the shift model have no match in the func model. Each mode
   therefore belongs in a scene or session of its own.
 
+Spare cells and changes in metal alone
+--------------------------------------
+
+From R16 on the block carries 86 islands of spare cells, 1,290 cells, for changes made in metal alone after
+hand-off. The floorplan note lists an island's cells and where the islands stand. Each spare has a name that says
+its island and kind, such as ``spare_center_07_nor2_1``, so a change finds them by query. Their inputs are tied
+low, their outputs are open, and the flip-flops are clocked from ``clk`` and sit in the scan chains with their
+data tied. Nothing in the block's function depends on them.
+
+A change is made as ours was:
+
+- The RTL, bench, model and specification change stand as a patch in ``eco/``. ``make eco_source`` applies it to
+  a copy under ``build/eco``, and ``make eco_synth`` synthesizes the copy with the block's own script.
+- ``make eco_patch`` finds the logic that makes the routed netlist equal to the copy's synthesis and proves it with
+  a register-by-register comparison. ``make eco_edits`` maps that logic onto the spare kinds and chooses spares near
+  the logic it joins. A new register takes a spare flip-flop whose clock arrival at FF is near that of its
+  neighbours.
+- ``make eco_route`` reconnects the pins and routes only the changed nets, on M2 to M7, with every other net
+  held as special wiring. Every other net's wiring comes out byte for byte as it was. ``make eco_timing`` times
+  the paths through the changed nets.
+- The changed design has a sign-off configuration of its own, ``eco/l2p_eco.toml``, with the block's limits and a
+  frozen base. ``make eco_signoff`` runs it.
+
 Four-bank derivative
 --------------------
 

@@ -21,6 +21,9 @@ arguments.add_argument("--width", type=int, default=4096)
 arguments.add_argument("--seed", type=int, default=1)
 arguments.add_argument("--sizing", action="store_true", help="new registers unbound, for sizing on a base without spares")
 arguments.add_argument("--witness", action="append", default=[], help="equivalence report whose witnesses become patterns")
+arguments.add_argument("--patterns", help="patterns kept from earlier searches, as written by --save-patterns")
+arguments.add_argument("--save-patterns", help="write the patterns of this search")
+arguments.add_argument("--two-steps", action="store_true", help="also try corrections of two gates at a sink")
 arguments.add_argument("--netlist", help="write the base netlist with the patch, in the patched netlist's cells")
 arguments.add_argument("--out", required=True)
 options = arguments.parse_args()
@@ -88,6 +91,19 @@ for path in options.witness:
             twin = key.replace("host", "\0").replace("rel", "host").replace("\0", "rel")
             swapped[twin] = bit
         patterns.extend([pattern] * 4 + [swapped] * 4)
+if options.patterns:
+    patterns = json.load(open(options.patterns)) + patterns
+if options.save_patterns:
+    unique = []
+    seen_patterns = set()
+    for pattern in patterns:
+        text = json.dumps(pattern, sort_keys=True)
+        if text not in seen_patterns:
+            seen_patterns.add(text)
+            unique.append(pattern)
+    with open(options.save_patterns, "w") as handle:
+        json.dump(unique, handle, indent=0, sort_keys=True)
+        handle.write("\n")
 if len(patterns) > options.width // 2:
     sys.exit("FAIL find_patch: more witnesses than half the patterns")
 log(f"{len(patterns)} patterns from witnesses")
@@ -240,10 +256,10 @@ corrected = {}
 
 
 def sink_value(values, net, key):
-    if key in corrected:
-        operation, operand = corrected[key]
-        return OPERATIONS[operation](values[net], operand)
-    return values[net]
+    value = values[net]
+    for operation, operand in corrected.get(key, []):
+        value = OPERATIONS[operation](value, operand)
+    return value
 
 
 def sink_error(values, nets):
@@ -320,54 +336,113 @@ if options.sizing:
                     new_outputs[net] = f"eco_{net}"
 
 # CORRECTIONS AT SINKS
-# Where a sink's new word is its old one AND, OR or XOR one other word, the sink takes one gate at its pin, fed by
-# its old net and that word: a net the base has, or a patched net with its cone. The old logic stays in place, so
-# a path that the change leaves alone keeps its timing.
+# Where a sink's new word is its old one AND, OR or XOR one other word, or its old one ANDed with one word and ORed
+# with another (or the reverse), the sink takes one or two gates at its pin, fed by its old net and those words:
+# nets the base has, or patched nets with their cones. The old logic stays in place, so a path that the change
+# leaves alone keeps its timing, and a register's many cones need not be built again.
 values = dict(base_values)
 choices = []
 by_word = words_of(values)
 base_candidates = [net for net in base_values if (net in base_model.driver or net in base_model.sources) and valid(net)]
-gate_cost = {"and": 1, "or": 1, "xor": 1}
+words_to_try = [("base", net, values[net]) for net in base_candidates] + \
+    [("patched", net, patched_values[net]) for net in patched_nets]
+
+
+def find_operand(care, target, sink_net):
+    """The cheapest word equal to target where care is set."""
+    # A word matched on a few patterns alone is chance, so the patterns that decide must be many.
+    if care.bit_count() < width // 16:
+        return None
+    best = None
+    for inverted in (0, 1):
+        flip = mask if inverted else 0
+        for source, net, value in words_to_try:
+            if ((value ^ flip) & care) != target or net == sink_net or value in (0, mask):
+                continue
+            if source == "base":
+                found = (inverted, source, net, inverted, [], {})
+            else:
+                cone = patch_cone(net, values, by_word, {sink_net})
+                if cone is None:
+                    continue
+                found = (inverted + len(cone[0]), source, net, inverted, cone[0], cone[1])
+            if best is None or found[0] < best[0]:
+                best = found
+            if source == "base":
+                break
+    return best
+
+
+def step_word(step):
+    word_value = values[step[2]] if step[1] == "base" else patched_values[step[2]]
+    return word_value ^ (mask if step[3] else 0)
+
+
 for key in differing:
     sink_net = base_model.sinks[base_sink(key)]
     old = values[sink_net]
     new = patched_sink_value[base_sink(key)]
-    best = None
+    fixes = []
     for operation in ("and", "or", "xor"):
         if operation == "and" and new & ~old & mask:
             continue
         if operation == "or" and old & ~new & mask:
             continue
         care = {"and": old, "or": mask ^ old, "xor": mask}[operation]
-        # A word matched on a few patterns alone is chance, so the patterns that decide must be many.
-        if care.bit_count() < width // 16:
-            continue
-        target = (new if operation != "xor" else old ^ new) & care
-        for inverted in (0, 1):
-            flip = mask if inverted else 0
-            for net in base_candidates:
-                if ((values[net] ^ flip) & care) == target and net != sink_net:
-                    cost = 1 + inverted
-                    if best is None or cost < best[0]:
-                        best = (cost, operation, "base", net, inverted, [], {})
-                    break
-            for net in patched_nets:
-                if ((patched_values[net] ^ flip) & care) == target:
+        found = find_operand(care, (new if operation != "xor" else old ^ new) & care, sink_net)
+        if found:
+            fixes.append((1 + found[0], [(operation,) + found[1:4]], found[4], found[5]))
+    if not fixes and options.two_steps:
+        # Two steps: the first word may only clear (AND) or only set (OR) bits that must change, the second takes
+        # the rest. The first word is one of those that leave the second the least to do.
+        for first_step, second_step in (("and", "or"), ("or", "and")):
+            if (old if first_step == "and" else mask ^ old).bit_count() < width // 16:
+                continue
+            scored = []
+            for source, net, value in words_to_try:
+                if value in (0, mask):
+                    continue
+                for inverted in (0, 1):
+                    word_value = value ^ (mask if inverted else 0)
+                    if first_step == "and":
+                        if word_value & old & ~new & mask:
+                            continue
+                        score = (old & new & ~word_value).bit_count()
+                    else:
+                        if (new & ~old & ~word_value) & mask:
+                            continue
+                        score = (~old & ~new & word_value & mask).bit_count()
+                    scored.append((score, source, net, inverted))
+            scored.sort(key=lambda item: item[0])
+            for score, source, net, inverted in scored[:6]:
+                if source == "base":
+                    first_found = (inverted, source, net, inverted, [], {})
+                else:
                     cone = patch_cone(net, values, by_word, {sink_net})
                     if cone is None:
                         continue
-                    cost = 1 + inverted + len(cone[0])
-                    if best is None or cost < best[0]:
-                        best = (cost, operation, "patched", net, inverted, cone[0], cone[1])
-    if best is None or best[0] > 4:
+                    first_found = (inverted + len(cone[0]), source, net, inverted, cone[0], cone[1])
+                middle = OPERATIONS[first_step](old, step_word((first_step,) + first_found[1:4]))
+                care = middle if second_step == "and" else mask ^ middle
+                second_found = find_operand(care, new & care, sink_net)
+                if second_found:
+                    fixes.append((2 + first_found[0] + second_found[0],
+                                    [(first_step,) + first_found[1:4], (second_step,) + second_found[1:4]],
+                                    first_found[4] + second_found[4], {**first_found[5], **second_found[5]}))
+    if not fixes:
         continue
-    cost, operation, source, net, inverted, gates, leaves = best
-    operand = (values[net] if source == "base" else patched_values[net]) ^ (mask if inverted else 0)
-    corrected[base_sink(key)] = (operation, operand)
-    choices.append({"correction": base_sink(key), "operation": operation, "old_net": sink_net, "source": source,
-                    "operand_net": net, "inverted": inverted, "gates": gates,
-                    "leaves": {k: list(v) for k, v in leaves.items()}})
-    log(f"sink {key} takes {operation} of its old net and {'~' if inverted else ''}{net}: {cost} gates")
+    cost, steps, gates, leaves = min(fixes, key=lambda fix: fix[0])
+    # A correction with a cone of its own lengthens the sink's path, where a cut upstream might not: it is taken
+    # only when it costs two gates or fewer, or four with two steps.
+    if cost > (4 if len(steps) > 1 else 2):
+        continue
+    corrected[base_sink(key)] = [(step[0], step_word(step)) for step in steps]
+    choices.append({"correction": base_sink(key), "old_net": sink_net,
+                    "steps": [{"operation": step[0], "source": step[1], "operand_net": step[2], "inverted": step[3]}
+                              for step in steps],
+                    "gates": sorted(set(gates)), "leaves": {k: list(v) for k, v in leaves.items()}})
+    log(f"sink {key} takes {' then '.join(step[0] + ' ' + ('~' if step[3] else '') + step[2] for step in steps)}: "
+        f"{cost} gates")
 
 # RECTIFICATION
 # Greedy: the cut that mends every sink behind it with the fewest gates goes first. Where no net of the current
@@ -491,15 +566,16 @@ if options.netlist:
     for index, choice in enumerate(ordered):
         if "correction" in choice:
             instance, pin = choice["correction"].split("/", 1)
-            instance = binding_of_spare.get(instance, instance)
-            operand = choice["operand_net"] if choice["source"] == "base" else patch_net(choice["operand_net"])
-            if choice["inverted"]:
-                instances[f"eco_operand_inverter_{index}"] = ("INVx1_ASAP7_75t_L", {"A": operand, "Y": f"eco_operand_{index}"})
-                operand = f"eco_operand_{index}"
             current = instances[instance][1][pin]
-            instances[f"eco_correction_{index}"] = (cells_of_operation[choice["operation"]],
-                                                   {"A": current, "B": operand, "Y": f"eco_corrected_{index}"})
-            instances[instance][1][pin] = f"eco_corrected_{index}"
+            for number, step in enumerate(choice["steps"]):
+                operand = step["operand_net"] if step["source"] == "base" else patch_net(step["operand_net"])
+                if step["inverted"]:
+                    instances[f"eco_operand_inverter_{index}_{number}"] = ("INVx1_ASAP7_75t_L", {"A": operand, "Y": f"eco_operand_{index}_{number}"})
+                    operand = f"eco_operand_{index}_{number}"
+                instances[f"eco_correction_{index}_{number}"] = (cells_of_operation[step["operation"]],
+                                                                {"A": current, "B": operand, "Y": f"eco_corrected_{index}_{number}"})
+                current = f"eco_corrected_{index}_{number}"
+            instances[instance][1][pin] = current
             continue
         if "sink" in choice or "new_sink" in choice:
             instance, pin = (choice.get("sink") or choice["new_sink"]).split("/", 1)

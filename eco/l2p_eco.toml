@@ -124,7 +124,7 @@ sources.VSS = [["M9", 4.160, 3.000], ["M9", 4.160, 5.000], ["M9", 4.160, 7.000],
 [frozen]
 start = "$build/results/final.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "a functional change on spare cells, routed on M2 to M7 alone"
 
 # THE CHANGE'S OWN TARGETS

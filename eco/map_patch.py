@@ -136,10 +136,12 @@ def tap(base_net):
 symbols = {"and": "&", "or": "|", "xor": "^"}
 for index, choice in enumerate(patch["cuts"]):
     if "correction" in choice:
-        other = tap(choice["operand_net"]) if choice["source"] == "base" else operand(choice["operand_net"])
-        if choice["inverted"]:
-            other = f"~{other}"
-        value = f"{tap(choice['old_net'])} {symbols[choice['operation']]} {other}"
+        value = tap(choice["old_net"])
+        for step in choice["steps"]:
+            other = tap(step["operand_net"]) if step["source"] == "base" else operand(step["operand_net"])
+            if step["inverted"]:
+                other = f"~{other}"
+            value = f"({value} {symbols[step['operation']]} {other})"
     else:
         value = operand(choice["patched_net"])
         if choice.get("inverted"):

@@ -16,6 +16,8 @@ arguments.add_argument("--def", dest="def_file", required=True, help="routed DEF
 arguments.add_argument("--patch", required=True, help="the patch found in the patched synthesis")
 arguments.add_argument("--mapped", required=True, help="the patch mapped onto the spare kinds")
 arguments.add_argument("--bind", action="append", default=[], help="NEW=SPARE, as given to the patch search")
+arguments.add_argument("--critical", help="spare cells on failing paths of an earlier placement, with its report")
+arguments.add_argument("--avoid", help="spares not to use, one a line, with # comments")
 arguments.add_argument("--edits", required=True)
 arguments.add_argument("--out", required=True)
 options = arguments.parse_args()
@@ -161,50 +163,111 @@ for port, choice in cut_choice.items():
     moves.append((source, loads))
 
 # PLACES
-# Fixed points of each mapped gate: where its taps are driven and where its cut loads stand. Gates then settle
-# at the mean of their fixed points and neighbours.
+# A gate is drawn to the loads of the cuts it feeds, and less to the drivers of the nets it taps: a tapped net's
+# driver is an existing cell that drives the one long wire, and the patch's own small gates then stand together
+# near the loads, joined by short wires.
+OUTPUT_PINS = {"Y", "QN", "Q", "L", "H", "GCLK"}
 gates = {name: {"master": master, "pins": pins} for name, (master, pins) in mapped.instances.items()}
-fixed = {name: [] for name in gates}
-neighbours = {name: set() for name in gates}
 drivers_of_wire = {}
-for name, gate in gates.items():
-    for pin, net in gate["pins"].items():
-        if net and pin == "Y":
-            drivers_of_wire[resolve(net)] = name
+readers_of_wire = {}
 for name, gate in gates.items():
     for pin, net in gate["pins"].items():
         if not net:
             continue
+        if pin == "Y":
+            drivers_of_wire[resolve(net)] = name
+        else:
+            readers_of_wire.setdefault(resolve(net), []).append(name)
+
+tap_points = {name: [] for name in gates}
+for name, gate in gates.items():
+    for pin, net in gate["pins"].items():
+        if not net or pin == "Y":
+            continue
         net = resolve(net)
         if net in tap_of_port:
             for instance, base_pin in net_pins[plain(tap_of_port[net])]["pins"]:
-                place = location(instance, base_pin)
-                if place:
-                    fixed[name].append(place)
-        elif net in drivers_of_wire and drivers_of_wire[net] != name:
-            neighbours[name].add(drivers_of_wire[net])
-            neighbours[drivers_of_wire[net]].add(name)
+                if instance == "PIN" or base_pin in OUTPUT_PINS or base_pin.startswith("rd_out"):
+                    place = location(instance, base_pin)
+                    if place:
+                        tap_points[name].append(place)
+
+load_points = {name: [] for name in gates}
 for source, loads in moves:
     if source in drivers_of_wire:
         for instance, pin in loads:
             place = location(instance, pin)
             if place:
-                fixed[drivers_of_wire[source]].append(place)
+                load_points[drivers_of_wire[source]].append(place)
 
-position = {}
+
+def reached_loads(name, seen):
+    if name in seen:
+        return seen[name]
+    seen[name] = []
+    points = list(load_points[name])
+    for pin, net in gates[name]["pins"].items():
+        if pin == "Y" and net:
+            for reader in readers_of_wire.get(resolve(net), []):
+                points += reached_loads(reader, seen)
+    seen[name] = points
+    return points
+
+
+def mean(points):
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
+neighbours = {name: set() for name in gates}
+for net, reader_names in readers_of_wire.items():
+    if net in drivers_of_wire:
+        for reader in reader_names:
+            neighbours[reader].add(drivers_of_wire[net])
+            neighbours[drivers_of_wire[net]].add(reader)
+
+seen = {}
+anchor = {}
 for name in gates:
-    points = fixed[name] or [(0, 0)]
-    position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-for _ in range(30):
+    loads_reached = reached_loads(name, seen)
+    taps = tap_points[name]
+    if loads_reached and taps:
+        load_x, load_y = mean(loads_reached)
+        tap_x, tap_y = mean(taps)
+        anchor[name] = ((3 * load_x + tap_x) / 4, (3 * load_y + tap_y) / 4)
+    elif loads_reached or taps:
+        anchor[name] = mean(loads_reached or taps)
+    else:
+        anchor[name] = None
+position = {name: anchor[name] or (0, 0) for name in gates}
+for _ in range(20):
     for name in gates:
-        points = list(fixed[name]) + [position[other] for other in neighbours[name]]
-        if points:
-            position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        others = [position[other] for other in neighbours[name]]
+        if anchor[name] and others:
+            ox, oy = mean(others)
+            position[name] = ((2 * anchor[name][0] + ox) / 3, (2 * anchor[name][1] + oy) / 3)
+        elif others:
+            position[name] = mean(others)
 
 # SPARE CHOICE
 # Every pair of gate and free spare of its kind, nearest first, so that no gate takes a spare that another needs
 # more. Then each gate's place is taken again from its neighbours' spares, and the choice is made once more.
+critical_gates = set()
+if options.critical:
+    critical_file, earlier_report = options.critical.split(",")
+    if os.path.exists(critical_file) and os.path.exists(earlier_report):
+        earlier = json.load(open(earlier_report))["spares"]
+        gate_of_spare = {spare: gate for gate, spare in earlier.items()}
+        for line in open(critical_file):
+            fields = line.split()
+            if fields and fields[0] in gate_of_spare and gate_of_spare[fields[0]] in gates:
+                critical_gates.add(gate_of_spare[fields[0]])
+    print(f"{len(critical_gates)} gates stood on failing paths")
 used_by_binding = set(bound)
+if options.avoid:
+    for line in open(options.avoid):
+        name = line.split("#", 1)[0].strip()
+        if name:
+            used_by_binding.add(name)
 assignment = {}
 for rounds in range(3):
     pairs = []
@@ -216,7 +279,8 @@ for rounds in range(3):
         for spare, entry in spares.items():
             if entry["master"] == gate["master"] and spare not in used_by_binding:
                 pairs.append((abs(entry["x"] - x) + abs(entry["y"] - y), name, spare))
-    pairs.sort()
+    # Gates that stood on failing paths last time choose first.
+    pairs.sort(key=lambda pair: (0 if pair[1] in critical_gates else 1, pair[0]))
     assignment = {}
     used = set(used_by_binding)
     for distance, name, spare in pairs:
@@ -228,10 +292,12 @@ for rounds in range(3):
     if missing_gates:
         sys.exit(f"FAIL place_patch: no free spare left for {len(missing_gates)} gates")
     for name in gates:
-        points = list(fixed[name]) + [(spares[assignment[other]]["x"], spares[assignment[other]]["y"])
-                                      for other in neighbours[name]]
-        if points:
-            position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        others = [(spares[assignment[other]]["x"], spares[assignment[other]]["y"]) for other in neighbours[name]]
+        if anchor[name] and others:
+            ox, oy = mean(others)
+            position[name] = ((2 * anchor[name][0] + ox) / 3, (2 * anchor[name][1] + oy) / 3)
+        elif others:
+            position[name] = mean(others)
 
 # EDITS
 # A used spare's inputs leave their tie net; its output, open until now, takes the patch net.

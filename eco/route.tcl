@@ -46,6 +46,10 @@ set_routing_layers -signal $signal_layers
 set start [clock seconds]
 global_route -critical_nets_percentage 0
 set global_seconds [expr {[clock seconds] - $start}]
+# The seed comes from the make line when a route is tried again.
+if {[info exists ::env(ECO_ROUTE_SEED)] && $::env(ECO_ROUTE_SEED) ne ""} {
+  set route_seed $::env(ECO_ROUTE_SEED)
+}
 set start [clock seconds]
 detailed_route -output_drc $work/route_drc.rpt -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer -or_seed $route_seed -no_timing -verbose 1

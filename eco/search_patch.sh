@@ -29,7 +29,8 @@ for round in $(seq 1 "$rounds"); do
   rm -rf "$folder"
   mkdir -p "$folder"
   if ! python3 eco/find_patch.py --base "$base" --patched "$patched" "${witnesses[@]}" "$@" \
-      --netlist "$folder/patched_base.v" --out "$folder/patch.json" > "$folder/search.log" 2>&1; then
+      --save-patterns "$folder/patterns.json" --netlist "$folder/patched_base.v" --out "$folder/patch.json" \
+      > "$folder/search.log" 2>&1; then
     tail -5 "$folder/search.log"
     echo "FAIL search_patch: the search stopped in round $round"
     exit 1
@@ -40,6 +41,7 @@ for round in $(seq 1 "$rounds"); do
   if [ $status -eq 0 ]; then
     cp "$folder/patch.json" "$out/patch.json"
     cp "$folder/patched_base.v" "$out/patched_base.v"
+    cp "$folder/patterns.json" "$out/patterns.json"
     echo "PASS search_patch: the patched base equals the patched synthesis after $round rounds"
     exit 0
   fi

@@ -47,5 +47,25 @@ foreach name $changed {
   }
 }
 puts $report [format "changed paths: worst setup %.1f, worst hold %.1f" $worst_setup $worst_hold]
+
+# The spare cells on failing setup paths, for the next placement of the patch to serve first.
+set critical [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 4 -slack_max 0] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set instance [get_property $pin instance]
+    if {$instance ne "" && [string match spare_* [get_full_name $instance]]} {
+      dict incr critical [get_full_name $instance]
+    }
+  }
+}
+set file [open $work/critical.txt w]
+dict for {name count} $critical {
+  puts $file "$name $count"
+}
+close $file
 close $report
 puts [format "ECO-TIMING changed paths: worst setup %.1f ps, worst hold %.1f ps" $worst_setup $worst_hold]
+if {$worst_setup < 0 || $worst_hold < 0} {
+  exit 1
+}
