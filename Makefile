@@ -346,8 +346,13 @@ $(ECO_DIR)/timing.pass: eco/timing.tcl eco/session.tcl flow/libraries.tcl flow/m
 	touch $@
 
 # The changed netlist against the patched RTL, and the patched bench's runs against the patched model.
+# The spare flip-flop that holds MAP_ERRORS takes the register's name in a copy, so that the proof pairs them.
 eco_equivalence: $(CHANGE)/results/final.v $(CHANGE)/synth/l2p.v
-	$(EQUIVALENCE) $(CHANGE) $(CHANGE)/synth/sources.txt $(CHANGE)/results/final.v l2p > $(CHANGE)/logs/equivalence.log 2>&1 || (tail -30 $(CHANGE)/logs/equivalence.log; false)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); spare = open(sys.argv[2]).read().strip(); \
+	  named, count = re.subn(r"(?<![\w.\\])" + re.escape(spare) + r"(?=\s)", lambda match: "\\" + sys.argv[3] + " ", text); \
+	  sys.exit(f"no instance {spare}") if count != 1 else open(sys.argv[4], "w").write(named)' \
+	  $(CHANGE)/results/final.v $(CHANGE)/patch/flop.txt '$(CHANGE_REGISTER)' $(CHANGE)/results/final_named.v
+	$(EQUIVALENCE) $(CHANGE) $(CHANGE)/synth/sources.txt $(CHANGE)/results/final_named.v l2p > $(CHANGE)/logs/equivalence.log 2>&1 || (tail -30 $(CHANGE)/logs/equivalence.log; false)
 	tail -5 $(CHANGE)/logs/equivalence.log
 
 eco_cross_check: $(CHANGE)/design.json

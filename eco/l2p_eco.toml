@@ -144,3 +144,9 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Every rerouted net is one that the edit changed: 223 on R16, as make eco_route counts them.
+[[goal]]
+figure = "nets_rerouted"
+min = 223
+max = 223
