@@ -349,3 +349,58 @@ scaling R11's units, the 128x64 file's read access against the 64x64 file's, the
 words, the unchanged 7-cycle pipeline, 0.6 bitmap operations per bank per cycle at 1.2 commits per cycle and at most
 1.875 commits per cycle on the map side, the victim bit order, the macro power list, and the clock, port budgets,
 uncertainty, layers, latency and rate goal of the locked limits.
+
+The fourth review worked release 1.3 through: spare cells in a new base of ``l2p`` and the first change in metal
+alone. Its fixes are in the plan's section on spare cells and in the change's patch in ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR17
+     - With the change edited into the RTL, bench and model, the checkout no longer describes the base: its own RTL
+       and bench checks fail on the new identity, and a clone without the base's commit cannot rebuild it.
+     - high
+     - The base's RTL, bench, model and scripts stay as they are. The change is a patch in ``eco/`` that make applies
+       to a copy under ``build/``, with a sign-off configuration of its own. ``l2p_b4`` stays at D1.
+     - R16's whole sign-off from the checkout with the patch in it (record "R16, l2p with spare cells"), the patched
+       copy's bench, coverage and mutants under ``eco/l2p_eco.toml``, and D1 rebuilt byte for byte
+   * - DR18
+     - Making 0x03 known changes the decode that gates every lane grant, both pops and the fill ready. The fan-in
+       cones of every register so changed would take about all of the die's spare gates.
+     - high
+     - The patch is cut at the first nets where the patched synthesis differs from the base, found by matching
+       their functions, and sized on R15 before R16 was laid out.
+     - the patch of R17: 41 synthesized gates, 123 spare gates against the center's 104 of each two-input kind
+       (record "R17, MAP_ERRORS in metal alone")
+   * - DR19
+     - X1 gates every configuration write by the shift's refusal alone, and BUCKET_SHIFT loads on every accepted
+       write, so a clear of MAP_ERRORS with full buckets is refused and one with empty buckets overwrites the shift.
+     - high
+     - A write of 0x03 is accepted whatever the population and changes nothing else. BUCKET_SHIFT, and its clock
+       gate's enable, change only on an accepted write of 0x01.
+     - the patched bench's ``+test=config`` (a clear with a superblock in a bucket, BUCKET_SHIFT read back after
+       writes of 1 and 0) and its planted faults ``shift_allowed_alone`` and ``shift_on_every_write``
+   * - DR20
+     - A set taken at the lane's output or the port lands after the drain packet samples, so with the relocation
+       response held a parity error granted one cycle before a read is missed. A set from the bank's status also
+       fires on a map fill and on an entry write-back request.
+     - high
+     - The bit is set from X2's lane responses, a map request not rejected with status parity error, no later than
+       the edge at which the response leaves X2.
+     - the patched bench's ``+test=compare`` (the race with ``rel_rsp_ready`` held low, bad-parity fills and
+       write-back requests) and its planted faults ``set_at_lane_output`` and ``set_from_bank_status``; a set one
+       cycle late is not caught by the bench and rests on the equivalence of R17 with the patched RTL
+   * - DR21
+     - A detailed route on the routed database also moves neighbouring nets and clock trunks, and a change may add
+       no cell, so a trunk moved by a few picoseconds at FF breaks hold far from the change.
+     - high
+     - Only the changed nets are routed, among every other net held as special wiring, and the rest of the DEF is
+       kept byte for byte.
+     - sign-off's ``frozen`` check on R17 (9 of 9, 223 nets rerouted, the changed nets), the unchanged-wiring
+       comparison of ``make eco_route``, and hold at FF on R17's changed paths (+23.3 ps)
