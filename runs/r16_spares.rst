@@ -146,10 +146,10 @@ The four-bank derivative
 ------------------------
 
 ``l2p_b4`` names no spare region, so its stitching still reads ``global.odb``, and every stage's input sum leaves
-the settings' spare section out. In a copy of D1's build folder, with the spares stage as committed, we removed every
-result from ``stitched.odb`` on and ran ``make gds LEVEL=l2p_b4``. ``stitched.odb``, ``placed.odb``, ``final.def``
-and ``final.v`` came out byte for byte as D1's, and ``make check LEVEL=l2p_b4`` passes with 0 islands of 0 planned.
-That run was made before the center was split from the lanes, a change to the l2p settings alone.
+the settings' spare section out. In a copy of D1's build folder we removed every result from ``stitched.odb`` on
+and ran ``make gds LEVEL=l2p_b4`` with the settings of R16 (7 min 54 s). ``stitched.odb``, ``placed.odb``,
+``final.def`` and ``final.v`` came out byte for byte as D1's (``cmp``), and ``make check LEVEL=l2p_b4`` passes
+with 0 islands of 0 planned.
 
 Unchecked
 ---------
