@@ -13,8 +13,9 @@ The patch
 The patched copy synthesizes to 107,929 cells against R16's 107,388. Every unit's netlist changes, not only X1,
 X2 and the configuration, because synthesis optimizes across the units' borders. The patch was therefore found by
 function, not by name. ``eco/find_patch.py`` simulates R16's routed netlist and the patched synthesis on 4,096
-patterns from the same words at the registers, ports and macro outputs, and 118 of the patterns come from earlier
-witnesses of a difference. Of 34,532 compared pins, 52 differ.
+patterns from the same words at the registers, ports and macro outputs. 680 of the patterns are set from earlier
+witnesses of a difference, 118 distinct ones, which ``eco/patterns.json`` keeps. Of 34,532 compared pins, 52
+differ.
 
 - Ten differing register inputs take one gate at their pin, fed by their old net and one word that the base or
   the patched netlist already has: eight IDENTITY bits of the drain result and the two bits of its status.
@@ -25,7 +26,8 @@ witnesses of a difference. Of 34,532 compared pins, 52 differ.
 
 The proof of each round is a register-by-register comparison of the patched R16 netlist with the patched
 synthesis (``tools/eqcheck_netlists.tcl``), whose witnesses become the next round's patterns. With the kept
-patterns the first round passed::
+patterns and witnesses the first round passed. From a clean clone, with the kept patterns alone, CI's search
+took three rounds to the same 41 gates::
 
     [ 146.3 s] 24 cuts, 41 patched gates, 0 sinks still differ
     Verdict: EQUIVALENT (exit 0): ... mode strict, register by register, assuming inputs held at constants: scan_en=0
