@@ -135,6 +135,7 @@ module l2p
   logic [31:0] config_read_data;
   logic        shift_write_allowed;
   logic [10:0] bucket_population;
+  logic        bucket_change_pending;
   logic [4:0]  bucket_shift;
 
   l2p_cfg #(
@@ -149,6 +150,7 @@ module l2p
     .config_read_data(config_read_data),
     .shift_write_allowed(shift_write_allowed),
     .bucket_population(bucket_population),
+    .bucket_change_pending(bucket_change_pending),
     .bucket_shift(bucket_shift)
   );
 
@@ -375,6 +377,7 @@ module l2p
     .query_data(query_data),
     .bucket_shift(bucket_shift),
     .bucket_population(bucket_population),
+    .bucket_change_pending(bucket_change_pending),
     .fill_valid(fill_valid),
     .fill_ready(fill_ready),
     .fill_write(fill_write),

@@ -17,6 +17,7 @@ module l2p_cfg
 
   // UPDATE PATH
   input  logic [10:0] bucket_population,
+  input  logic        bucket_change_pending,
   output logic [4:0]  bucket_shift
 );
 
@@ -39,8 +40,10 @@ module l2p_cfg
       bucket_shift <= config_value;
   end
 
-  // Buckets filled with the old shift would go stale, so the shift changes only while no superblock is in one.
-  assign shift_write_allowed = bucket_population == '0;
+  // Buckets filled with the old shift would go stale, so the shift changes only while no superblock is in one and
+  // no count operation holds a bucket taken with the old shift. The victim unit counts a move in the population at
+  // the edge where it takes it, while the bank still counts it as pending.
+  assign shift_write_allowed = (bucket_population == '0) & !bucket_change_pending;
 
   // READ MUX
   always_comb begin

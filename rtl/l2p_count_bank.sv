@@ -41,6 +41,7 @@ module l2p_count_bank
   output logic                       move_add,
   output logic [4:0]                 move_to,
   input  logic                       move_pop,
+  output logic                       bucket_change_pending,
 
   // EVENTS TO SEG_OUT
   output logic                       event_valid,
@@ -380,7 +381,8 @@ module l2p_count_bank
   );
 
   // W STAGE, BUCKET AND ZERO DECISIONS
-  // The shift is copied next to the bank; it changes only while the update path is idle.
+  // The shift is copied next to the bank. A shift write is refused while bucket_change_pending is high, so an
+  // operation never takes its two buckets under different shifts.
   logic        w_clock;
   logic        new_zero;
   logic [4:0]  new_bucket;
@@ -568,6 +570,11 @@ module l2p_count_bank
 
   assign event_valid = event_summary;
 
+  // BUCKET CHANGES PENDING
+  // An operation in R, W or E, or a move not yet taken by the victim unit, has its bucket from the shift in force.
+  // A load still at the input has not, and follows a new shift.
+  assign bucket_change_pending = (in_flight != 3'd0) | push_move | (move_count != 2'd0);
+
   // IDLE
   assign idle = (group_count == 3'd0) & !(|entry_valid) & !(r_valid & !r_query) & !w_valid & !push_move & (move_count == 2'd0);
 
@@ -577,5 +584,7 @@ module l2p_count_bank
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push_event && (event_count == 2'(EVENT_DEPTH))));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(sweep_active && (r_valid || w_valid || group_valid)));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(event_strip && event_advance));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (bucket_shift == shift) || !$past(bucket_change_pending));
 
 endmodule

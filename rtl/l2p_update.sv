@@ -39,6 +39,7 @@ module l2p_update
   // CONFIGURATION
   input  logic [4:0]  bucket_shift,
   output logic [10:0] bucket_population,
+  output logic        bucket_change_pending,
 
   // MAP FILL PORT TO X1
   output logic        fill_valid,
@@ -197,6 +198,7 @@ module l2p_update
   logic [NUM_BANKS-1:0]                      event_done;
   logic [NUM_BANKS-1:0][1:0]                 event_pop;
   logic [NUM_BANKS-1:0]                      count_idle;
+  logic [NUM_BANKS-1:0]                      count_change_pending;
   logic                                      query_held;
   logic                                      query_held_bucket;
   logic [9:0]                                query_held_index;
@@ -234,6 +236,7 @@ module l2p_update
       .move_add(move_add[i]),
       .move_to(move_to[i]),
       .move_pop(move_pop[i]),
+      .bucket_change_pending(count_change_pending[i]),
       .event_valid(event_valid[i]),
       .event_superblock(event_superblock[i]),
       .event_free(event_free[i]),
@@ -244,6 +247,8 @@ module l2p_update
   end
 
   // VICTIM BUCKETS
+  assign bucket_change_pending = |count_change_pending;
+
   logic        victim_result_valid;
   logic [31:0] victim_result;
   logic        victim_idle;
