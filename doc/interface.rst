@@ -60,6 +60,9 @@ In the table, A is a unit address and S a superblock (A[31:22]).
    * - sustained commit rate of the random-address workload
      - at least 1.8 per cycle
      - at least 1.2 per cycle
+   * - peak commit rate
+     - 2 per cycle, one from each lane, while each bitmap bank receives at most one operation a cycle
+     - 2 per cycle, one from each lane, while each bitmap bank receives at most one operation a cycle
 
 A slot whose map bank field (slot bits 11:9) is ``NUM_BANKS`` or above names no entry. Map requests to it are rejected
 (see Requests), and map fills and write-back requests to it change nothing (see Inbound). The workload of the
@@ -127,8 +130,9 @@ time.
      - scan shift; ``scan_out`` is low until the chains are stitched
 
 Every output comes from a flip-flop. The request readies and ``seg_in_tready`` are registered, so each of these inputs
-ends in a two-entry buffer. ``host_rsp_ready``, ``rel_rsp_ready`` and ``seg_out_tready`` act in the same cycle, so a
-response lane or ``seg_out`` can transfer on every edge. ``scan_en`` is held low in functional mode.
+ends in a two-entry buffer. While the block is idle, the request readies and ``seg_in_tready`` are high.
+``host_rsp_ready``, ``rel_rsp_ready`` and ``seg_out_tready`` act in the same cycle, so a response lane or ``seg_out``
+can transfer on every edge. ``scan_en`` is held low in functional mode.
 
 Requests
 --------
@@ -194,11 +198,11 @@ Both lanes take 96-bit requests in one format.
    * - 6
      - configuration read
      - host
-     - returns register old address [7:0]
+     - returns register old address [7:0] (bits 31:8 ignored)
    * - 7
      - configuration write
      - host
-     - register old address [7:0] := new address, returns its previous value
+     - register old address [7:0] (bits 31:8 ignored) := new address, returns its previous value
    * - 8 to 15
      - reserved
      - none
@@ -267,9 +271,11 @@ Latency
 
 A map request (opcodes 0 to 3, and a rejected request) transferred at edge 0 is answered with ``rsp_valid`` high after
 edge 6, so the requester samples the response at edge 7. This holds for every map bank from either lane when nothing
-contends: the response lane is empty and ready, the other lane does not address the same half, and no drain packet is
+contends: the response lane is ready at every edge (the lane's own earlier responses do not delay a request), the
+other lane does not address the same half, the half has a free credit (see Map halves), and no drain packet is
 waiting. Contention only delays a response and never reorders a lane. Drain packets (opcodes 4 to 7) wait for the
-update queues and take longer.
+update queues and take longer. A configuration request rejected for its register number is answered as a map request.
+A refused BUCKET_SHIFT write is a drain packet.
 
 Map entries
 -----------
@@ -279,8 +285,8 @@ Parity bit 0 (entry bit 32) is the XOR of address bits 15:0 and parity bit 1 (en
 unmapped value is ``0xFFFFFFFF``, whose parity bits are both zero.
 
 * A write, trim or successful relocation is a commit. Its response carries the previous address.
-* An entry whose parity fails is never changed. Map requests to it answer parity error and post nothing. Only a map
-  fill can store bad parity, since the block computes parity for every value that it writes.
+* An entry whose parity fails is never changed by a map request. Map requests to it answer parity error and post
+  nothing. Only a map fill can store bad parity, since the block computes parity for every value that it writes.
 * A relocation whose old address differs from the entry answers compare failed and posts nothing.
 * A relocation whose old address is unmapped succeeds only on an unmapped entry.
 * Requests to one entry take effect in grant order, whatever the lane, without a stall. A request sees the result of
@@ -299,7 +305,7 @@ rules of a half:
 
 * X1 holds at most six requests of each half, counted from grant until the credit comes back through the half's
   return register. A stream of requests on one entry, from one lane, from both or with the fill port, is granted on
-  every cycle and never waits for the half's credits.
+  every cycle while every request that holds a credit of the half is on that entry.
 * A request skips its macro read only when the request granted to the half one cycle earlier is on the same entry,
   and then takes that request's result. A map fill never reads.
 * Every other request reads the macro and takes the newest copy of its entry: the result in B1 if B1 holds the same
@@ -328,7 +334,8 @@ superblock 1023 holds one unit fewer than the others.
 
 The operations of one map bank reach each bitmap bank and each count bank in commit order. Between map banks the
 order is free. Bitmaps, counts and buckets are exact once every operation has been applied, which a drain packet
-waits for.
+waits for. Each bitmap bank takes one operation per cycle. Commits whose operations arrive faster wait at X1, a stream
+on one entry included.
 
 Valid bitmap
 ------------
@@ -394,7 +401,7 @@ all of these hold, in this order:
 1. The superblock is closed. Firmware hands out none of its units any more, and every request whose new address lies
    in it has answered. A request still waiting at X1 behind the read count below would otherwise commit after the
    erase.
-2. Its FREE_SUPERBLOCK has arrived.
+2. A FREE_SUPERBLOCK of it has arrived, before or after the close.
 3. A read count of the superblock, sent after both, has returned zero.
 
 A read count sent before the event does not qualify, even when it answers zero, because the event may leave
@@ -445,7 +452,7 @@ Configuration registers
 
 A write of BUCKET_SHIFT is accepted only while BUCKET_POPULATION is zero. Otherwise it is rejected and the shift is
 unchanged, since buckets computed with the old shift would go stale. Firmware sets the shift after reset, before
-traffic.
+traffic. A COUNT_LOAD that meets a BUCKET_SHIFT write takes effect wholly before or wholly after it.
 
 Segment streams
 ---------------
@@ -492,6 +499,9 @@ Inbound
      -
      - taken and discarded
 
+Packets for the bitmap and count banks take effect in ``seg_in`` order, and so do map fills and entry write-back
+requests among themselves.
+
 Map fills and entry write-back requests enter the map pipeline beside the lanes and take effect in grant order with
 the lane requests on that entry. One whose slot names a map bank at or above ``NUM_BANKS`` changes no entry and still
 answers in grant order: MAP_FILL_DONE, or ENTRY_WRITEBACK with the entry field zero. Between ``seg_in`` and a lane the
@@ -509,7 +519,8 @@ grant order is free, so firmware keeps these rules for a slot and the logical pa
   slot of its own map bank at once, since one bank's operations keep their order.
 
 A map fill changes no bitmap, count or bucket. Firmware releases a superblock after a COUNT_LOAD only once
-COUNT_LOAD_DONE has arrived.
+COUNT_LOAD_DONE has arrived. A COUNT_LOAD is not ordered with the queued operations of commits that have answered.
+Firmware that needs it after them sends it only once a read count, sent after those commits answered, has answered.
 
 Outbound
 ~~~~~~~~
@@ -568,10 +579,11 @@ Reset
 * transfers at edges n and n+1 are discarded without a response, and so is every request still in the block,
 * ``rst_n`` must stay low for at least four edges (n to n+3), which clears every pipeline and handshake.
 
-After the last low edge the block clears every map entry (to unmapped), tag, count and bucket in a sweep of 256
-cycles. The configuration registers return to their reset values. The request readies and ``seg_in_tready`` rise
-within 264 edges of the first edge at which ``rst_n`` is high, and a request at the first edge where ready is high is
-served like any other. Outputs are low during reset and the sweep.
+After the last low edge the block clears every map entry (to unmapped), bitmap line (none is cached), count and
+bucket in a sweep of 256 cycles. The configuration registers return to their reset values. The request readies and
+``seg_in_tready`` rise within 264 edges of the first edge at which ``rst_n`` is high, and a request at the first edge
+where ready is high is served like any other. Ready and valid outputs are low during reset and the sweep, and the data
+outputs are then free.
 
 Scan
 ----

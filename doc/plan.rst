@@ -304,7 +304,8 @@ A half's macro has one port. Commits to one entry must never stall, so the half 
 - X1 allows six requests in flight for each half, counted from grant until the credit comes back through its return
   register. A credit comes back when its write is done (direct, merged or drained), or after B1 for a request
   without a write. Six covers that whole loop, so a stream on one entry, which skips its reads, runs at one per
-  cycle. Four or five stall such a stream, and three buffer entries overflow.
+  cycle while every request that holds a credit of the half is on that entry. Four or five stall such a stream, and
+  three buffer entries overflow.
 
 A stream of distinct entries on one half needs a read and a write for each request, so it is held by the credits to
 about one request every two cycles. Random traffic puts about 1.93 / 16 = 0.12 requests per cycle on a half, far
