@@ -170,14 +170,12 @@ $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v &: $(BUILD)/sums/fi
 	$(call layout_stage,finish)
 
 # THE CHANGE
-# Release 1.3's functional change stands in eco/ as a patch to the RTL, bench, model and specification. Make
-# applies it to a copy in build/eco/source, synthesizes that copy as the base was synthesized, and finds the patch
-# that makes the routed base's netlist equal to the copy's synthesis. The patch is mapped onto the spare kinds,
-# placed on spares of the routed base, and made in metal alone below. The base is the l2p flow's final database.
+# The MAP_ERRORS change stands in eco/ as a patch to the RTL, bench, model and specification. Make applies it to a
+# copy in build/eco/source, whose function checks run under eco/l2p_eco.toml. The metal-only stage's scripts in eco/
+# are not part of this build (the README names the commit at which they run).
 CHANGE = build/eco
 CHANGE_SOURCE = $(CHANGE)/source
 CHANGE_COPIED = rtl tb scripts tests sim design.json doc/interface.rst doc/bench.rst
-CHANGE_REGISTER = u_cfg.map_errors$$_DFF_P_
 
 $(CHANGE)/sums/source: eco/map_errors.patch eco/patched_design.py $(shell git ls-files $(CHANGE_COPIED) 2>/dev/null) FORCE
 	$(input_sum)
@@ -189,179 +187,12 @@ $(CHANGE)/design.json: $(CHANGE)/sums/source
 	patch -s -p1 -d $(CHANGE_SOURCE) < eco/map_errors.patch
 	python3 eco/patched_design.py $(CHANGE_SOURCE)/design.json $(CHANGE_SOURCE) $@
 
-CHANGE_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | sed 's|[^ ]*|$(CHANGE_SOURCE)/&|g')
-$(CHANGE)/sums/synth: $(SYNTH_SCRIPT) $(SDC_FUNC) $(CHANGE)/design.json FORCE
-	$(input_sum)
-$(CHANGE)/synth/l2p.v: $(CHANGE)/sums/synth
-	@mkdir -p $(@D) $(CHANGE)/logs
-	printf '%s\n' $(CHANGE_SOURCES) > $(CHANGE)/synth/sources.txt
-	rm -rf $(CHANGE)/synth/stages
-	$(SYNTHESIZE) $(CHANGE)/synth $(SDC_FUNC) $(CHANGE)/synth/sources.txt l2p > $(CHANGE)/logs/synth.log 2>&1 || (tail -20 $(CHANGE)/logs/synth.log; false)
-
-# The spare flip-flop that takes MAP_ERRORS, by its clock arrival at FF against its neighbours'.
-$(CHANGE)/sums/flop: eco/choose_flop.tcl $(FLOW_COMMON) $(RESULTS)/final.odb FORCE
-	$(input_sum)
-$(CHANGE)/patch/flop.txt: $(CHANGE)/sums/flop
-	@mkdir -p $(@D)
-	ECO_BASE_DB=$(RESULTS)/final.odb ECO_FLOP=$@ SDC_FILE=$(SDC_FUNC) SDC_SHIFT_FILE=$(SDC_SHIFT) \
-	  $(LAYOUT) eco/choose_flop.tcl > $(CHANGE)/patch/choose_flop.log 2>&1 || (tail -20 $(CHANGE)/patch/choose_flop.log; false)
-	grep '^CHOSEN' $(CHANGE)/patch/choose_flop.log
-
-# Search, with each round proved by the netlist comparison, then the mapping onto spare kinds and the places.
-# eco/patterns.json keeps the patterns of the searches so far, written by the search and copied by make
-# eco_patterns, so that a new search starts where they ended.
-CHANGE_PATTERNS = $(wildcard eco/patterns.json)
-$(CHANGE)/sums/patch: eco/search_patch.sh eco/find_patch.py eco/netlist.py $(CHANGE)/synth/l2p.v $(RESULTS)/final.v \
-  $(CHANGE)/patch/flop.txt $(CHANGE_PATTERNS) FORCE
-	$(input_sum)
-$(CHANGE)/patch/patch.json: $(CHANGE)/sums/patch
-	COMPARE_NETLISTS='$(COMPARE_NETLISTS)' PYTHONDONTWRITEBYTECODE=1 eco/search_patch.sh $(RESULTS)/final.v \
-	  $(CHANGE)/synth/l2p.v $(CHANGE)/patch --bind '$(CHANGE_REGISTER)='$$(cat $(CHANGE)/patch/flop.txt) \
-	  $(if $(CHANGE_PATTERNS),--patterns $(CHANGE_PATTERNS))
-
-.PHONY: eco_patterns
-eco_patterns: $(CHANGE)/patch/patch.json
-	cp $(CHANGE)/patch/patterns.json eco/patterns.json
-
-$(CHANGE)/patch/mapped.json: eco/map_patch.py $(CHANGE)/patch/patch.json
-	PYTHONDONTWRITEBYTECODE=1 python3 eco/map_patch.py --patch $(CHANGE)/patch/patch.json \
-	  --patched $(CHANGE)/synth/l2p.v --work $(abspath $(CHANGE)/patch/map) --out $@
-
-$(CHANGE)/patch/edits.txt: eco/place_patch.py eco/avoid.txt $(CHANGE)/patch/mapped.json $(RESULTS)/final.def
-	PYTHONDONTWRITEBYTECODE=1 python3 eco/place_patch.py --def $(RESULTS)/final.def --patch $(CHANGE)/patch/patch.json \
-	  --mapped $(CHANGE)/patch/mapped.json --bind '$(CHANGE_REGISTER)='$$(cat $(CHANGE)/patch/flop.txt) \
-	  $(if $(wildcard $(CHANGE)/patch/critical.txt),--critical $(CHANGE)/patch/critical.txt$(COMMA)$(CHANGE)/patch/places_before.json) \
-	  --avoid eco/avoid.txt \
-	  --edits $@ --out $(CHANGE)/patch/places.json
-
-# The whole stage: a first placement, its route and timing, then a second placement in which the gates that
-# stood on failing paths choose first, its route and timing. A first placement that passes ends it.
-.PHONY: eco_close
-eco_close:
-	$(MAKE) eco_route
-	$(MAKE) eco_timing || { $(MAKE) eco_replace && $(MAKE) eco_route && $(MAKE) eco_timing; }
-
-# A second placement in which the gates that stood on failing paths of the first choose their spares first.
-COMMA = ,
-.PHONY: eco_replace
-eco_replace:
-	test -s $(ECO_DIR)/critical.txt || (echo "eco_replace: run make eco_timing first"; false)
-	cp $(ECO_DIR)/critical.txt $(CHANGE)/patch/critical.txt
-	cp $(CHANGE)/patch/places.json $(CHANGE)/patch/places_before.json
-	rm -f $(CHANGE)/patch/edits.txt
-	$(MAKE) eco_edits
-
-.PHONY: eco_source eco_synth eco_patch eco_edits
+.PHONY: eco_source eco_cross_check
 eco_source: $(CHANGE)/design.json
-eco_synth: $(CHANGE)/synth/l2p.v
-eco_patch: $(CHANGE)/patch/patch.json
-eco_edits: $(CHANGE)/patch/edits.txt
 
-ECO_EDITS ?= $(CHANGE)/patch/edits.txt
-ECO_DIR ?= $(CHANGE)/route
-
-# METAL-ONLY ECO
-# A connection edit list on a routed DEF. The edit session writes the edited DEF and its changed nets, a scratch
-# session routes those nets alone among the held ones, made special, and their wiring is spliced into the edited
-# DEF. The router writes its reports only to real paths, so the sessions get the folder with links resolved.
-ECO_BASE_DEF ?= $(RESULTS)/final.def
-ECO_EDITS ?=
-ECO_DIR ?= $(BUILD)/eco_route
-ECO_THREADS ?= 8
-ECO_WORK = $$(cd $(ECO_DIR) && pwd -P)
-ECO_TIME = /usr/bin/time -v -o
-define eco_session
-	FLOW_LEVEL=$(LEVEL) ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_SEED=$(ECO_ROUTE_SEED) ECO_BASE_DEF=$(abspath $(ECO_BASE_DEF)) ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_DIR=$(ECO_WORK) \
-	  $(ECO_TIME) $(ECO_DIR)/logs/$(1).time $(LAYOUT) eco/$(1).tcl > $(ECO_DIR)/logs/$(1).log 2>&1 \
-	  || (tail -20 $(ECO_DIR)/logs/$(1).log; false)
-	grep '^ECO-' $(ECO_DIR)/logs/$(1).log
-endef
-
-.PHONY: eco_edit eco_route eco_compare
-eco_edit: $(ECO_DIR)/edited.def
-$(ECO_DIR)/edited.def $(ECO_DIR)/changed_nets.txt &: eco/edit.tcl eco/session.tcl flow/settings.tcl $(ECO_EDITS) $(ECO_BASE_DEF)
-	$(if $(ECO_EDITS),,$(error ECO_EDITS names no edit list))
-	@mkdir -p $(ECO_DIR)/logs
-	$(call eco_session,edit)
-
-$(ECO_DIR)/scratch.def: eco/hold.tcl eco/session.tcl $(ECO_DIR)/edited.def
-	$(call eco_session,hold)
-
-$(ECO_DIR)/routed_scratch.def: eco/route.tcl eco/session.tcl $(ECO_DIR)/scratch.def
-	$(call eco_session,route)
-
-$(ECO_DIR)/final.def: eco/splice.tcl eco/def_sections.tcl $(ECO_DIR)/routed_scratch.def
-	$(ECO_TIME) $(ECO_DIR)/logs/splice.time tclsh eco/splice.tcl $(ECO_BASE_DEF) $(ECO_DIR)/edited.def \
-	  $(ECO_DIR)/routed_scratch.def $(ECO_DIR)/changed_nets.txt $@ $(ECO_DIR)/wiring.rpt
-
-$(ECO_DIR)/final.v: eco/finish.tcl eco/session.tcl flow/libraries.tcl $(ECO_DIR)/final.def
-	$(call eco_session,finish)
-
-# The report gathers the edit, the wiring of the changed nets, the router's checks and the comparison of every
-# other net with the base.
-# A route that leaves a violation among the changed nets is tried again with another seed, up to three times.
-eco_route:
-	@for seed in 1 2 3; do \
-	  if $(MAKE) --no-print-directory $(ECO_DIR)/eco_route.rpt ECO_ROUTE_SEED=$$seed; then exit 0; fi; \
-	  echo "eco_route: seed $$seed left a fault, routing again"; \
-	  rm -f $(ECO_DIR)/routed_scratch.def $(ECO_DIR)/final.def $(ECO_DIR)/final.v; \
-	done; \
-	exit 1
-$(ECO_DIR)/eco_route.rpt: eco/compare_nets.tcl $(ECO_DIR)/final.v
-	$(ECO_TIME) $(ECO_DIR)/logs/compare.time tclsh eco/compare_nets.tcl $(ECO_BASE_DEF) $(ECO_DIR)/final.def \
-	  $(ECO_DIR)/changed_nets.txt > $(ECO_DIR)/compare.rpt || (cat $(ECO_DIR)/compare.rpt; false)
-	cat $(ECO_DIR)/edit.rpt > $@.new
-	printf '\n' >> $@.new
-	cat $(ECO_DIR)/wiring.rpt >> $@.new
-	printf '\nROUTE\n' >> $@.new
-	cat $(ECO_DIR)/route.rpt $(ECO_DIR)/finish.rpt $(ECO_DIR)/compare.rpt >> $@.new
-	mv $@.new $@
-	cat $(ECO_DIR)/compare.rpt
-
-# The unchanged-wiring comparison alone, of any DEF against the base.
-ECO_CANDIDATE_DEF ?= $(ECO_DIR)/final.def
-eco_compare:
-	tclsh eco/compare_nets.tcl $(ECO_BASE_DEF) $(ECO_CANDIDATE_DEF) $(ECO_DIR)/changed_nets.txt
-
-# The changed design: the metal-only stage's DEF and netlist, and its GDS, where sign-off reads them.
-.PHONY: eco_gds eco_signoff
-$(CHANGE)/results/final.def: $(ECO_DIR)/eco_route.rpt
-	@mkdir -p $(@D)
-	cp $(ECO_DIR)/final.def $@
-$(CHANGE)/results/final.v: $(ECO_DIR)/eco_route.rpt
-	@mkdir -p $(@D)
-	cp $(ECO_DIR)/final.v $@
-eco_gds: $(CHANGE)/results/l2p.gds
-$(CHANGE)/results/l2p.gds: scripts/merge_gds.py $(CHANGE)/results/final.def $(CHANGE)/results/final.v
-	$(MERGE_GDS) --def $(CHANGE)/results/final.def --platform $(FLOW_HOME)/platforms/asap7 --out $@ \
-	  --empty $(MACROS_WITHOUT_LAYOUT) > $(CHANGE)/logs/gds.log 2>&1 || (tail -20 $(CHANGE)/logs/gds.log; false)
-	tail -2 $(CHANGE)/logs/gds.log
-
-# Timing of the changed design on its extracted wiring, with the slack of every path through a changed net.
-.PHONY: eco_timing eco_equivalence eco_cross_check
-# The session writes timing.rpt and critical.txt whatever the slack, and the stamp only when no changed path fails.
-eco_timing: $(ECO_DIR)/timing.pass
-$(ECO_DIR)/timing.pass: eco/timing.tcl eco/session.tcl flow/libraries.tcl flow/modes.tcl $(ECO_DIR)/eco_route.rpt
-	SDC_FILE=$(SDC_FUNC) SDC_SHIFT_FILE=$(SDC_SHIFT) $(call eco_session,timing)
-	touch $@
-
-# The changed netlist against the patched RTL, and the patched bench's runs against the patched model.
-# The spare flip-flop that holds MAP_ERRORS takes the register's name in a copy, so that the proof pairs them.
-eco_equivalence: $(CHANGE)/results/final.v $(CHANGE)/synth/l2p.v
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); spare = open(sys.argv[2]).read().strip(); \
-	  named, count = re.subn(r"(?<![\w.\\])" + re.escape(spare) + r"(?=\s)", lambda match: "\\" + sys.argv[3] + " ", text); \
-	  sys.exit(f"no instance {spare}") if count != 1 else open(sys.argv[4], "w").write(named)' \
-	  $(CHANGE)/results/final.v $(CHANGE)/patch/flop.txt '$(CHANGE_REGISTER)' $(CHANGE)/results/final_named.v
-	$(EQUIVALENCE) $(CHANGE) $(CHANGE)/synth/sources.txt $(CHANGE)/results/final_named.v l2p > $(CHANGE)/logs/equivalence.log 2>&1 || (tail -30 $(CHANGE)/logs/equivalence.log; false)
-	tail -5 $(CHANGE)/logs/equivalence.log
-
+# The patched bench's runs against the patched model.
 eco_cross_check: $(CHANGE)/design.json
 	SIMULATE='$(SIMULATE)' $(CHANGE_SOURCE)/scripts/cross_check.sh design.json $(abspath $(CHANGE))/cross_check
-
-# Sign-off of the changed design under its own configuration, against the base as its frozen start.
-SIGNOFF_OUT_ECO = build/signoff/l2p_eco
-eco_signoff: eco_gds $(CHANGE)/design.json
-	$(SIGNOFF) run -j 4 eco/l2p_eco.toml -D build=$(BUILD) -D eco=$(CHANGE) --out $(SIGNOFF_OUT_ECO) $(SIGNOFF_FLAGS)
 
 # GDS
 # The macros of the kit have no layout and stay empty cells.

@@ -84,18 +84,10 @@ step views make views
 step check_views make check_views
 
 # THE CHANGE
-# The patched copy's function checks, its synthesis, and the metal-only stage on the base just built, with the
-# changed design's timing, its frozen base and its equivalence with the patched RTL.
+# The MAP_ERRORS change's patched copy: its function checks and cross check.
 step eco_source make eco_source
 step function_eco signoff run eco/l2p_eco.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_eco
 step cross_check_eco make eco_cross_check
-step eco_synth make eco_synth
-step eco_patch make eco_patch
-step eco_edits make eco_edits
-step eco_timing make eco_close
-step eco_gds make eco_gds
-step eco_frozen signoff run eco/l2p_eco.toml -j 8 --only frozen --out build/signoff/ci_frozen_eco
-step eco_equivalence make eco_equivalence
 
 # FOUR BANKS
 # The derivative's function checks and its flow through placement, with the checks that hold it to the plan.
