@@ -531,9 +531,16 @@ four-bank derivative rename the eight count macros of ``l2p`` and change nothing
        the kit's largest two-port register file holds.
    * - ``l2p_b4`` is a new top. It holds one ``l2p`` at ``NUM_BANKS`` 4 and has the ports of ``l2p``.
      - The four-bank derivative is a level of its own (DR15).
+   * - Each ``l2p_count_bank`` reports ``bucket_change_pending`` while an operation is in its R, W or E stage or a
+       bucket move waits in its move queue. ``l2p_update`` ORs the banks' terms, and ``l2p_cfg`` refuses a
+       BUCKET_SHIFT write while the OR is high or BUCKET_POPULATION is not zero. An assertion in the count bank
+       checks that the shift never changes in the cycle after the bank reported a pending change.
+     - The refusal read the population alone, and a drain packet does not wait for ``seg_in``. A write that met a
+       COUNT_LOAD could so be accepted after the load had taken its bucket from the old shift and before the victim
+       unit counted it, which left the superblock in the old shift's bucket.
 
-The RTL of both levels is frozen again at commit aa9755b, which made the changes above. The derivative's outline,
-180.9 um a side, is frozen with it and stands as a goal on ``die_area_um2`` in the derivative's limits.
+The RTL of both levels is frozen again at commit 88f5c0e, which made the last change above. The derivative's
+outline, 180.9 um a side, stands as a goal on ``die_area_um2`` in the derivative's limits.
 
 The run ``+test=reset`` still exits with status 1 in the four-state simulator. It starts from an unknown state with
 ``rst_n`` high, so the internal reset is a known 0 for 12 edges while the registers are still X, and the
