@@ -41,8 +41,11 @@ Reference model
 
 ``make cross_check`` (``LEVEL=l2p`` or ``l2p_b4``) runs the twelve runs of the level in the simulator with
 ``+trace`` and replays each log in ``tb/reference/cross_check.py``, which prints ``CROSS-CHECK PASS`` or each
-mismatch. It also feeds the model the three bad traces below and fails unless each is refused. CI runs it at both
-bank counts. By hand the script takes one log, ``python3 tb/reference/cross_check.py LOG``. The traces in ``tests/cases`` are small inputs of its own. The script
+mismatch. A run counts as passed only when the simulator exits 0 and the log holds ``BENCH PASS``, so an RTL
+assertion that fails in four states fails the check. The case ``tests/cases/cross_check_failing_assertion.sv`` prints
+``BENCH PASS`` beside an assertion that fails on every edge, and the check fails unless that case is graded as failed.
+It also feeds the model the three bad traces below and fails unless each is refused. CI runs it at both bank counts,
+and ``make eco_cross_check`` runs the patched copy's script. By hand the script takes one log, ``python3 tb/reference/cross_check.py LOG``. The traces in ``tests/cases`` are small inputs of its own. The script
 ``tests/cases/cross_check_four_banks.py`` writes the three four-bank traces.
 
 .. list-table::
@@ -66,6 +69,16 @@ bank counts. By hand the script takes one log, ``python3 tb/reference/cross_chec
    * - ``cross_check_four_banks_identity_eight``
      - 4
      - fails on an IDENTITY read of 0x4C325018
+
+Power-up reset
+--------------
+
+Every run starts with ``rst_n`` low from time zero, as at power-up. In ``+test=reset`` the first reset lasts 12 edges,
+and the other ports carry random valids, readies and data throughout it, whatever state the registers start in
+(unknown in four states, random in the netlist runs of sign-off). The RTL assertions are off while the internal reset
+is not a known 0, and it only falls to 0 once every register with a reset has taken it, so no assertion sees the
+start state. The run exits 0 with no assertion failure in the four-state simulator at both bank counts. The resets in
+traffic and the reset before the line index pass keep the minimum length of four edges.
 
 Four-bank phases
 ----------------

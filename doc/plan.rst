@@ -534,9 +534,8 @@ four-bank derivative rename the eight count macros of ``l2p`` and change nothing
 The RTL of both levels is frozen again at commit aa9755b, which made the changes above. The derivative's outline,
 180.9 um a side, is frozen with it and stands as a goal on ``die_area_um2`` in the derivative's limits.
 
-The run ``+test=reset`` still exits with status 1 in the four-state simulator. It starts from an unknown state with
-``rst_n`` high, so the internal reset is a known 0 for 12 edges while the registers are still X, and the
-assertions fail on that state until the first reset. Its bench verdict is ``BENCH PASS``.
+Every bench run starts with ``rst_n`` low from time zero, as at power-up, and all twelve exit 0 in the four-state
+simulator with no assertion failure.
 
 .. list-table::
    :header-rows: 1

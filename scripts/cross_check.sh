@@ -27,6 +27,34 @@ fi
 
 failed=0
 
+# RUN VERDICT
+# A run passes only when the simulator exits 0 and its log holds BENCH PASS. The simulator exits 1 on
+# $error and on a failed assertion, which the bench verdict does not see.
+run_verdict() {
+  local status=$1
+  local log=$2
+  if [ "$status" -ne 0 ]; then
+    echo "the simulator exited with status $status, $(grep -c 'assertion failed' "$log") assertion failures," \
+      "$(grep -Em1 '^BENCH (PASS|FAIL)$' "$log" || echo 'no bench verdict')"
+    return 1
+  fi
+  if ! grep -q '^BENCH PASS$' "$log"; then
+    echo "no BENCH PASS"
+    return 1
+  fi
+  return 0
+}
+
+# The bad case prints BENCH PASS beside an assertion that fails, so it must be graded as failed on every run.
+bad_run=tests/cases/cross_check_failing_assertion.sv
+$SIMULATE "$bad_run" --top cross_check_failing_assertion > "$out/failing_assertion.log" 2>&1
+if verdict=$(run_verdict $? "$out/failing_assertion.log"); then
+  echo "FAIL cross_check: $bad_run was graded as passed"
+  failed=1
+else
+  echo "cross_check bad case $bad_run: $verdict"
+fi
+
 # BAD TRACES
 # Each of these breaks the specification once, so the model must refuse it on every run of this check.
 for trace in tests/cases/cross_check_relocation_corrupt.trace tests/cases/cross_check_four_banks_absent_bank_served.trace \
@@ -45,8 +73,8 @@ for run in "${runs[@]}"; do
   read -r -a words <<< "$run"
   $SIMULATE -f "$out/files.f" -I tb sim/models/*.v --top "$top" "${words[@]}" +trace +period_ns="$period" \
     > "$out/$name.log" 2>&1
-  if ! grep -q '^BENCH PASS$' "$out/$name.log"; then
-    echo "FAIL cross_check $top $run: the run did not pass (see $out/$name.log)"
+  if ! verdict=$(run_verdict $? "$out/$name.log"); then
+    echo "FAIL cross_check $top $run: $verdict (see $out/$name.log)"
     failed=1
     continue
   fi

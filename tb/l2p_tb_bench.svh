@@ -1392,9 +1392,9 @@
       repeat (n) tick();
     endtask
 
-    // Inputs at time zero, before any edge. The reset run starts from the random state with rst_n high.
+    // Inputs at time zero, before any edge. Every run starts with rst_n low, as at power-up.
     function automatic void drive_idle();
-      drive_rst_n = test_name == "reset";
+      drive_rst_n = 1'b0;
       drive_host_req_valid = 0;
       drive_host_req_data = '0;
       drive_host_rsp_ready = 0;

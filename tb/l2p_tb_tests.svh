@@ -1910,11 +1910,11 @@
       bit [31:0] cached;
       int limit = 600;
 
-      // the first reset, at its minimum length, after random inputs from a random start
+      // power-up: rst_n low from time zero, with random inputs on every other port
       prereset_noise = 1;
+      reset_left = 12;
       wait_edges(12);
       prereset_noise = 0;
-      reset_left = 4;
       while (reset_left > 0 || reset_low) tick();
       host_cursor = unit_base(110, 0);
       rel_cursor = unit_base(111, 0);
