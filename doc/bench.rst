@@ -44,9 +44,11 @@ Reference model
 mismatch. A run counts as passed only when the simulator exits 0 and the log holds ``BENCH PASS``, so an RTL
 assertion that fails in four states fails the check. The case ``tests/cases/cross_check_failing_assertion.sv`` prints
 ``BENCH PASS`` beside an assertion that fails on every edge, and the check fails unless that case is graded as failed.
-It also feeds the model the three bad traces below and fails unless each is refused. CI runs it at both bank counts,
-and ``make eco_cross_check`` runs the patched copy's script. By hand the script takes one log, ``python3 tb/reference/cross_check.py LOG``. The traces in ``tests/cases`` are small inputs of its own. The script
-``tests/cases/cross_check_four_banks.py`` writes the three four-bank traces.
+It also feeds the model the traces below and fails unless each passes or is refused as the table says. CI runs it at
+both bank counts, and ``make eco_cross_check`` runs the patched copy's script. By hand the script takes one log,
+``python3 tb/reference/cross_check.py LOG``. The traces in ``tests/cases`` are small inputs of its own. The scripts
+``tests/cases/cross_check_four_banks.py`` and ``tests/cases/cross_check_shift_race.py`` write the four-bank traces
+and the two race traces.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +71,19 @@ and ``make eco_cross_check`` runs the patched copy's script. By hand the script 
    * - ``cross_check_four_banks_identity_eight``
      - 4
      - fails on an IDENTITY read of 0x4C325018
+   * - ``cross_check_shift_race``
+     - 8
+     - passes, with a BUCKET_SHIFT write that goes ahead of a COUNT_LOAD sent one edge after it, and one that goes
+       behind a load sent one edge before it
+   * - ``cross_check_shift_race_two_buckets``
+     - 8
+     - fails on a superblock left in bucket 31 after a second load moved it to bucket 5
+
+A drain packet and a COUNT_LOAD meet when neither has completed before the other was sent. The model then tries the
+packet after the load and ahead of it, in that order, and keeps the first that gives the packet's answer. Ahead of
+the load it takes the superblock back to its value and bucket before the load, performs the packet, and loads the
+count again under the shift that then stands. It does not follow commits of the same interval on that superblock,
+which no bench run sends.
 
 Power-up reset
 --------------

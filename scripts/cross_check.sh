@@ -55,6 +55,21 @@ else
   echo "cross_check bad case $bad_run: $verdict"
 fi
 
+# BUCKET SHIFT WRITE AGAINST A COUNT LOAD
+# Written by tests/cases/cross_check_shift_race.py. The model must take both orders of the race and refuse a
+# superblock left in two buckets.
+python3 tb/reference/cross_check.py tests/cases/cross_check_shift_race.trace > "$out/cross_check_shift_race.log" 2>&1
+if [ $? -ne 0 ]; then
+  echo "FAIL cross_check: tests/cases/cross_check_shift_race.trace was refused"
+  failed=1
+fi
+python3 tb/reference/cross_check.py tests/cases/cross_check_shift_race_two_buckets.trace \
+  > "$out/cross_check_shift_race_two_buckets.log" 2>&1
+if [ $? -ne 1 ]; then
+  echo "FAIL cross_check: tests/cases/cross_check_shift_race_two_buckets.trace was not refused"
+  failed=1
+fi
+
 # BAD TRACES
 # Each of these breaks the specification once, so the model must refuse it on every run of this check.
 for trace in tests/cases/cross_check_relocation_corrupt.trace tests/cases/cross_check_four_banks_absent_bank_served.trace \

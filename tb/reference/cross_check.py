@@ -73,6 +73,7 @@ class CrossCheck:
         self.segmap = deque()
         self.barrier_edge = -1
         self.line_requests = [[] for _ in range(self.banks)]
+        self.applied_loads = []
         self.streams = [[] for _ in range(self.banks)]
         self.free_seen = {}
         self.loads = []
@@ -127,7 +128,7 @@ class CrossCheck:
             superblock = packet["superblock"]
             if any(load["superblock"] == superblock for load in self.loads):
                 self.fail(f"two count loads of superblock {superblock} open")
-            self.loads.append({"superblock": superblock, "count": packet["count"], "frees": 0})
+            self.loads.append({"superblock": superblock, "count": packet["count"], "frees": 0, "sent": self.edge})
 
     # MAP ORDERS
     def extend(self, hypothesis, slot, source, actual, out):
@@ -220,7 +221,8 @@ class CrossCheck:
             self.stats["drains"] += 1
             request, _ = m.decode_request(lane, item["word"])
             self.drains.append({"request": request, "lane_seq": item["lane_seq"], "status": status, "data": data,
-                                "relocation_low": item["relocation_low"], "relocation_high": self.snap_relocation_next})
+                                "relocation_low": item["relocation_low"], "relocation_high": self.snap_relocation_next,
+                                "sent": item["edge"], "answered": self.edge})
             if status == m.DONE:
                 self.barriers.append((item["lane_seq"], item["watermark"]))
                 self.barrier_edge = self.edge
@@ -278,6 +280,9 @@ class CrossCheck:
                 self.fail(f"COUNT_LOAD_DONE for superblock {superblock} with no load open")
             else:
                 self.loads.remove(open_load)
+                counts = self.model.counts
+                self.applied_loads.append(dict(open_load, old=counts.values[superblock],
+                                               old_bucket=counts.bucket.get(superblock), done=self.edge))
                 events = self.model.count_load(superblock, open_load["count"])
                 frees = sum(1 for event in events if event[0] == m.SO_FREE_SUPERBLOCK)
                 if frees != open_load["frees"]:
@@ -319,6 +324,7 @@ class CrossCheck:
                     self.truth[m.line_of(unit)] = bits | mask if name == "set" else bits & ~mask
         self.commits = []
         self.drains = []
+        self.applied_loads = []
         self.free_seen = {}
         self.streams = [[] for _ in range(self.banks)]
         self.line_requests = [[] for _ in range(self.banks)]
@@ -343,18 +349,44 @@ class CrossCheck:
                     if commit["lane"] == HOST:
                         return commit["lane_seq"] < drain["lane_seq"]
                     return commit["lane_seq"] < drain["relocation_low"] + prefix
-                state = self.model.counts.copy()
-                for superblock, delta in self.deltas(include).items():
-                    state.change(superblock, delta)
-                answer = state.drain(drain["request"])
-                if answer == (drain["status"], drain["data"]):
-                    self.model.counts.shift = state.shift
+                if self.place_drain(drain, include, tried):
                     break
-                tried.append(answer)
             else:
                 expected = "; ".join(f"status {status} data {data:08x}" for status, data in sorted(set(tried)))
                 self.fail(f"drain kind {drain['request'].kind} answered status {drain['status']} data "
                           f"{drain['data']:08x}, model gives one of: {expected}")
+
+    def place_drain(self, drain, include, tried):
+        """Tries the drain after the count loads that it met and then ahead of each tail of them, in seg_in order."""
+        # A count load meets a drain packet when neither completed before the other was sent (Drain packets). The
+        # loads are taken back from the superblock's value and bucket before the load, so a superblock that commits of
+        # the same interval also change is not supported here.
+        met = [load for load in self.applied_loads if drain["sent"] < load["done"] and drain["answered"] > load["sent"]]
+        deltas = self.deltas(include)
+        for ahead in range(len(met) + 1):
+            later = met[len(met) - ahead:]
+            base = self.model.counts.copy()
+            for load in reversed(later):
+                base.values[load["superblock"]] = load["old"]
+                if load["old_bucket"] is None:
+                    base.bucket.pop(load["superblock"], None)
+                else:
+                    base.bucket[load["superblock"]] = load["old_bucket"]
+            state = base.copy()
+            for superblock, delta in deltas.items():
+                state.change(superblock, delta)
+            answer = state.drain(drain["request"])
+            if answer == (drain["status"], drain["data"]):
+                if later:
+                    base.shift = state.shift
+                    for load in later:
+                        base.load(load["superblock"], load["count"])
+                    self.model.counts = base
+                else:
+                    self.model.counts.shift = state.shift
+                return True
+            tried.append(answer)
+        return False
 
     def check_counts(self):
         # Each map bank's operations keep their order and may merge, the banks interleave freely.
