@@ -60,7 +60,7 @@
       "+test=config",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=shift_race"
     ]
   },
   "spec": "doc/interface.rst",

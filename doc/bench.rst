@@ -95,6 +95,53 @@ is not a known 0, and it only falls to 0 once every register with a reset has ta
 start state. The run exits 0 with no assertion failure in the four-state simulator at both bank counts. The resets in
 traffic and the reset before the line index pass keep the minimum length of four edges.
 
+Bucket shift write against a count load
+---------------------------------------
+
+The run ``+test=shift_race`` sends a BUCKET_SHIFT write at each offset from six edges before a COUNT_LOAD to eight
+after it, as the transfers on the ports count them, with each offset checked. The specification leaves their order
+free, so each outcome must be that of one of the two orders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift
+     - Written
+     - Load
+     - Load first
+     - Write first
+   * - 17
+     - 0
+     - 1,000,000 from zero
+     - refused, shift 17, bucket 7
+     - accepted with data 17, shift 0, bucket 31
+   * - 17
+     - 3
+     - 65,536 from zero
+     - refused, shift 17, bucket 0
+     - accepted with data 17, shift 3, bucket 31
+   * - 5
+     - 0
+     - zero from 300 (bucket 9)
+     - accepted with data 5, shift 0, no bucket
+     - refused, shift 5, no bucket
+
+- After each race the bench reads BUCKET_SHIFT, BUCKET_POPULATION and the word of the superblock in the buckets of
+  the loaded counts under both shifts. A second load to 5 follows, and reads of the same buckets and those of 5 under
+  both shifts must find the superblock in the bucket of 5 alone. A load to zero and a write of the old shift end the
+  offset.
+- Each offset uses its own superblock (645 to 689), so a superblock left in a bucket spoils no later offset, and the
+  bench checks only that superblock's bit in each word.
+- The bench judges these answers itself and leaves them out of the checks at the next sync point, which would take
+  the load first.
+- On the RTL as it stands the run fails at both bank counts. A write one or two edges after the load is accepted with
+  data 17 while the load files its superblock under shift 17 (bucket 7 at shift 0, bucket 0 at shift 3), and at shift
+  0 the second load leaves the superblock in buckets 7 and 5. The other 41 races give one of the two orders. The run
+  stands in ``tb/pending`` until the refusal counts loads that have taken their bucket.
+
+The sign-off bench takes at most twelve runs, so ``+test=shift_race`` took the place of the second random run
+(``+test=random +seed=2``).
+
 Four-bank phases
 ----------------
 

@@ -535,7 +535,7 @@ The RTL of both levels is frozen again at commit aa9755b, which made the changes
 180.9 um a side, is frozen with it and stands as a goal on ``die_area_um2`` in the derivative's limits.
 
 Every bench run starts with ``rst_n`` low from time zero, as at power-up, and all twelve exit 0 in the four-state
-simulator with no assertion failure.
+simulator with no assertion failure, except ``+test=shift_race``, which fails on the RTL as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -1123,8 +1123,10 @@ netlists, with these runs.
        the sweep
    * - ``+test=random +seed=1``
      - random mixed traffic against the reference model
-   * - ``+test=random +seed=2``
-     - the same with another seed
+   * - ``+test=shift_race``
+     - a BUCKET_SHIFT write at every offset from six edges before a COUNT_LOAD to eight after it, with shifts 0 and 3
+       and a load that takes a superblock out of its bucket, each outcome that of one of the two orders, then a
+       second load that would show a superblock in two buckets
 
 Mutants run from the first landing whose testbench passes, and a surviving mutant gets a better test. Coverage is
 collected from RTL freeze on. Beside the testbench we run:

@@ -268,6 +268,7 @@
     int        population;
     int        shift;
     int        free_seen[int];
+    bit        drains_judged_by_test;   // the test checks its own drain answers
 
     typedef struct {
       int        superblock;
@@ -381,6 +382,7 @@
     // Every bench variable is set here, because gate-level runs start them from random values.
     function automatic void init_bench();
       errors = 0;
+      drains_judged_by_test = 0;
       edge_count = 0;
       rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hD1B5_4A32_D192_ED03);
       if (rng_state == 0) rng_state = 1;
@@ -670,7 +672,9 @@
           line_outstanding++;
         end
         SI_COUNT_LOAD: begin
-          if (drains.size() != 0 || commits.size() != 0) fail("bench hazard: count load before the last sync point was processed");
+          if ((drains.size() != 0 && !drains_judged_by_test) || commits.size() != 0) begin
+            fail("bench hazard: count load before the last sync point was processed");
+          end
           foreach (loads[i]) begin
             if (loads[i].superblock == superblock) fail("bench hazard: two count loads of one superblock open");
           end

@@ -2000,6 +2000,224 @@
       sync(1);
     endtask
 
+    // BUCKET SHIFT WRITE AGAINST A COUNT LOAD
+    // A configuration write and a COUNT_LOAD sent without waiting for each other take either order (interface
+    // specification, Drain packets), so the write's answer and the state read back afterwards must be those of the
+    // load first or of the write first. The write's transfer is swept from six edges before the load's to eight after
+    // it. Each offset uses its own superblock, so that a superblock left behind in a bucket spoils no later offset.
+    typedef struct {
+      bit [1:0]  status;
+      bit [31:0] data;
+      int        shift;
+      int        bucket;    // -1 while the count is zero
+    } race_outcome_t;
+
+    // One drain packet sent alone on the host lane, and its answer.
+    task automatic race_drain(bit [3:0] opcode, bit [31:0] old_field, bit [31:0] new_field, string what,
+                              output bit [1:0] status, output bit [31:0] data);
+      int mark = drains.size();
+      status = ST_REJECTED;
+      data = '0;
+      push_drain(opcode, old_field, new_field);
+      wait_host(what);
+      if (drains.size() != mark + 1) begin
+        fail($sformatf("%s: drain packet not answered", what));
+        return;
+      end
+      status = drains[mark].status;
+      data = drains[mark].data;
+    endtask
+
+    // The buckets of the list whose word holds the superblock's bit.
+    task automatic buckets_holding(int superblock, int buckets[$], string what, output int holding[$]);
+      bit [1:0] status;
+      bit [31:0] word;
+      holding.delete();
+      foreach (buckets[i]) begin
+        race_drain(OP_READ_BUCKET, 0, 32'(buckets[i] * 32 + superblock / 32), what, status, word);
+        if (status != ST_DONE) fail($sformatf("%s: read bucket %0d answered status %0d", what, buckets[i], status));
+        if (word[superblock % 32]) holding.push_back(buckets[i]);
+      end
+    endtask
+
+    function automatic void add_bucket(ref int buckets[$], input int bucket);
+      foreach (buckets[i]) if (buckets[i] == bucket) return;
+      buckets.push_back(bucket);
+    endfunction
+
+    function automatic string bucket_list(int buckets[$]);
+      string text = "";
+      if (buckets.size() == 0) return "none";
+      foreach (buckets[i]) text = {text, i == 0 ? "" : " and ", $sformatf("%0d", buckets[i])};
+      return text;
+    endfunction
+
+    // The write refused or accepted by the population that it sees, then the load under the shift that stands.
+    function automatic race_outcome_t race_order(bit load_first, int old_shift, int new_shift, bit [31:0] held,
+                                                 bit [31:0] count);
+      race_outcome_t outcome;
+      bit [31:0] seen = load_first ? count : held;
+      if (seen == 0) begin
+        outcome.status = ST_DONE;
+        outcome.data = 32'(old_shift);
+        outcome.shift = new_shift;
+      end else begin
+        outcome.status = ST_REJECTED;
+        outcome.data = '0;
+        outcome.shift = old_shift;
+      end
+      outcome.bucket = count == 0 ? -1 : bucket_of(count, outcome.shift);
+      return outcome;
+    endfunction
+
+    function automatic bit race_fits(race_outcome_t expected, race_outcome_t seen, int population, int holding[$],
+                                     bit [31:0] count);
+      if (seen.status != expected.status || seen.data != expected.data || seen.shift != expected.shift) return 0;
+      if (population != (count != 0 ? 1 : 0)) return 0;
+      if (expected.bucket < 0) return holding.size() == 0;
+      return holding.size() == 1 && holding[0] == expected.bucket;
+    endfunction
+
+    function automatic string describe_order(race_outcome_t outcome);
+      return $sformatf("status %0d data %08h, shift %0d, bucket %s", outcome.status, outcome.data, outcome.shift,
+                       outcome.bucket < 0 ? "none" : $sformatf("%0d", outcome.bucket));
+    endfunction
+
+    // Shift old_shift stands and the superblock holds the count held (zero or in a bucket). The load of count and
+    // the write of new_shift then go in at the offset, and a second load to 5 shows whether the superblock was left in
+    // a bucket that its count no longer names.
+    task automatic shift_race(int old_shift, int new_shift, int superblock, bit [31:0] held, bit [31:0] count,
+                              int offset);
+      int distance = offset < 0 ? -offset : offset;
+      longint load_edge = -1;
+      longint write_edge = -1;
+      int limit = 64;
+      int buckets[$];
+      int holding[$];
+      bit [1:0] status;
+      bit [31:0] data;
+      bit [31:0] population_read;
+      bit [31:0] shift_read;
+      race_outcome_t seen;
+      race_outcome_t load_first;
+      race_outcome_t write_first;
+      string what = $sformatf("shift race %0d to %0d, superblock %0d loaded to %0d, write at %0d edges from the load",
+                              old_shift, new_shift, superblock, count, offset);
+
+      if (held != 0) begin
+        count_load(superblock, held);
+        wait_quiet(what);
+      end
+      if (shift != old_shift || population != (held != 0 ? 1 : 0)) begin
+        fail($sformatf("%s not built: shift %0d and population %0d before the race", what, shift, population));
+      end
+
+      // the race
+      for (int k = 0; k <= distance; k++) begin
+        if (k == (offset < 0 ? distance : 0)) count_load(superblock, count);
+        if (k == (offset < 0 ? 0 : distance)) write_register(REG_BUCKET_SHIFT, (rand32() & 32'hFFFF_FFE0) | 32'(new_shift));
+        tick();
+        if (seg_transfer) load_edge = edge_count + 1;
+        if (lane_transfer[HOST]) write_edge = edge_count + 1;
+      end
+      while ((load_edge < 0 || write_edge < 0) && limit > 0) begin
+        tick();
+        if (seg_transfer && load_edge < 0) load_edge = edge_count + 1;
+        if (lane_transfer[HOST] && write_edge < 0) write_edge = edge_count + 1;
+        limit--;
+      end
+      if (write_edge - load_edge != offset) begin
+        fail($sformatf("%s not built: load taken at edge %0d, write at edge %0d", what, load_edge, write_edge));
+      end
+      wait_quiet(what);
+      if (drains.size() != 1) begin
+        fail($sformatf("%s: %0d drain answers, expected the write's alone", what, drains.size()));
+        return;
+      end
+      seen.status = drains[0].status;
+      seen.data = drains[0].data;
+
+      // the state that the race left
+      race_drain(OP_CONFIG_READ, {24'd0, REG_BUCKET_SHIFT}, 0, what, status, shift_read);
+      race_drain(OP_CONFIG_READ, {24'd0, REG_BUCKET_POPULATION}, 0, what, status, population_read);
+      seen.shift = int'(shift_read);
+      if (held != 0) begin
+        add_bucket(buckets, bucket_of(held, old_shift));
+        add_bucket(buckets, bucket_of(held, new_shift));
+      end
+      if (count != 0) begin
+        add_bucket(buckets, bucket_of(count, old_shift));
+        add_bucket(buckets, bucket_of(count, new_shift));
+      end
+      buckets_holding(superblock, buckets, what, holding);
+      seen.bucket = holding.size() == 1 ? holding[0] : -1;
+
+      load_first = race_order(1, old_shift, new_shift, held, count);
+      write_first = race_order(0, old_shift, new_shift, held, count);
+      $display("NOTE %s: status %0d data %08h, shift %0d, population %0d, buckets %s", what, seen.status, seen.data,
+               seen.shift, population_read, bucket_list(holding));
+      if (race_fits(load_first, seen, int'(population_read), holding, count)) begin
+        shift = load_first.shift;
+      end else if (race_fits(write_first, seen, int'(population_read), holding, count)) begin
+        shift = write_first.shift;
+      end else begin
+        fail($sformatf("%s: status %0d data %08h, shift %0d, population %0d, buckets %s fits neither order (load first %s; write first %s)",
+                       what, seen.status, seen.data, seen.shift, population_read, bucket_list(holding),
+                       describe_order(load_first), describe_order(write_first)));
+        shift = seen.shift;
+      end
+
+      // Each answer above is judged here, so the checks of the next sync point leave them out.
+      drains.delete();
+
+      // a second load, which must leave the superblock in the bucket of 5 alone
+      count_load(superblock, 5);
+      wait_quiet(what);
+      race_drain(OP_CONFIG_READ, {24'd0, REG_BUCKET_POPULATION}, 0, what, status, population_read);
+      add_bucket(buckets, bucket_of(5, old_shift));
+      add_bucket(buckets, bucket_of(5, new_shift));
+      buckets_holding(superblock, buckets, what, holding);
+      if (population_read != 1 || holding.size() != 1 || holding[0] != bucket_of(5, shift)) begin
+        fail($sformatf("%s: after a second load to 5 the superblock is in buckets %s with population %0d, expected bucket %0d alone",
+                       what, bucket_list(holding), population_read, bucket_of(5, shift)));
+      end
+      drains.delete();
+
+      // back to an empty bucket and the old shift
+      count_load(superblock, 0);
+      wait_quiet(what);
+      if (shift != old_shift) begin
+        race_drain(OP_CONFIG_WRITE, {24'd0, REG_BUCKET_SHIFT}, 32'(old_shift), what, status, data);
+        if (status != ST_DONE || data != 32'(shift)) begin
+          fail($sformatf("%s: write of shift %0d with empty buckets answered status %0d data %08h, expected status 0 data %08h",
+                         what, old_shift, status, data, shift));
+        end
+        shift = old_shift;
+      end
+      drains.delete();
+    endtask
+
+    task automatic test_shift_race();
+      bit [1:0] status;
+      bit [31:0] data;
+      start_run(8);
+      drains_judged_by_test = 1;
+
+      // loads that add a superblock, against writes of shift 0 and 3 over the reset shift
+      for (int offset = -6; offset <= 8; offset++) shift_race(RESET_SHIFT, 0, 651 + offset, 0, 1_000_000, offset);
+      sync(0);
+      for (int offset = -6; offset <= 8; offset++) shift_race(RESET_SHIFT, 3, 666 + offset, 0, 65_536, offset);
+      sync(0);
+
+      // loads that take a superblock out of its bucket under shift 5
+      race_drain(OP_CONFIG_WRITE, {24'd0, REG_BUCKET_SHIFT}, 5, "shift 5 before the removal races", status, data);
+      if (status != ST_DONE || data != 32'(shift)) fail("shift 5 before the removal races not accepted");
+      shift = 5;
+      drains.delete();
+      for (int offset = -6; offset <= 8; offset++) shift_race(5, 0, 681 + offset, 300, 0, offset);
+      drains_judged_by_test = 0;
+    endtask
+
     task automatic run_test();
       host_cursor = unit_base(500, 0);
       rel_cursor = unit_base(501, 0);
@@ -2019,6 +2237,7 @@
         "config": test_config();
         "reset": test_reset();
         "random": test_random();
+        "shift_race": test_shift_race();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       sync(1);
