@@ -41,9 +41,14 @@ Reference model
 
 ``make cross_check`` (``LEVEL=l2p`` or ``l2p_b4``) runs the twelve runs of the level in the simulator with
 ``+trace`` and replays each log in ``tb/reference/cross_check.py``, which prints ``CROSS-CHECK PASS`` or each
-mismatch. It also feeds the model the three bad traces below and fails unless each is refused. CI runs it at both
-bank counts. By hand the script takes one log, ``python3 tb/reference/cross_check.py LOG``. The traces in ``tests/cases`` are small inputs of its own. The script
-``tests/cases/cross_check_four_banks.py`` writes the three four-bank traces.
+mismatch. A run counts as passed only when the simulator exits 0 and the log holds ``BENCH PASS``, so an RTL
+assertion that fails in four states fails the check. The case ``tests/cases/cross_check_failing_assertion.sv`` prints
+``BENCH PASS`` beside an assertion that fails on every edge, and the check fails unless that case is graded as failed.
+It also feeds the model the traces below and fails unless each passes or is refused as the table says. CI runs it at
+both bank counts, and ``make eco_cross_check`` runs the patched copy's script. By hand the script takes one log,
+``python3 tb/reference/cross_check.py LOG``. The traces in ``tests/cases`` are small inputs of its own. The scripts
+``tests/cases/cross_check_four_banks.py`` and ``tests/cases/cross_check_shift_race.py`` write the four-bank traces
+and the two race traces.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +71,76 @@ bank counts. By hand the script takes one log, ``python3 tb/reference/cross_chec
    * - ``cross_check_four_banks_identity_eight``
      - 4
      - fails on an IDENTITY read of 0x4C325018
+   * - ``cross_check_shift_race``
+     - 8
+     - passes, with a BUCKET_SHIFT write that goes ahead of a COUNT_LOAD sent one edge after it, and one that goes
+       behind a load sent one edge before it
+   * - ``cross_check_shift_race_two_buckets``
+     - 8
+     - fails on a superblock left in bucket 31 after a second load moved it to bucket 5
+
+A drain packet and a COUNT_LOAD meet when neither has completed before the other was sent. The model then tries the
+packet after the load and ahead of it, in that order, and keeps the first that gives the packet's answer. Ahead of
+the load it takes the superblock back to its value and bucket before the load, performs the packet, and loads the
+count again under the shift that then stands. It does not follow commits of the same interval on that superblock,
+which no bench run sends.
+
+Power-up reset
+--------------
+
+Every run starts with ``rst_n`` low from time zero, as at power-up. In ``+test=reset`` the first reset lasts 12 edges,
+and the other ports carry random valids, readies and data throughout it, whatever state the registers start in
+(unknown in four states, random in the netlist runs of sign-off). The RTL assertions are off while the internal reset
+is not a known 0, and it only falls to 0 once every register with a reset has taken it, so no assertion sees the
+start state. The run exits 0 with no assertion failure in the four-state simulator at both bank counts. The resets in
+traffic and the reset before the line index pass keep the minimum length of four edges.
+
+Bucket shift write against a count load
+---------------------------------------
+
+The run ``+test=shift_race`` sends a BUCKET_SHIFT write at each offset from six edges before a COUNT_LOAD to eight
+after it, as the transfers on the ports count them, with each offset checked. The specification leaves their order
+free, so each outcome must be that of one of the two orders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift
+     - Written
+     - Load
+     - Load first
+     - Write first
+   * - 17
+     - 0
+     - 1,000,000 from zero
+     - refused, shift 17, bucket 7
+     - accepted with data 17, shift 0, bucket 31
+   * - 17
+     - 3
+     - 65,536 from zero
+     - refused, shift 17, bucket 0
+     - accepted with data 17, shift 3, bucket 31
+   * - 5
+     - 0
+     - zero from 300 (bucket 9)
+     - accepted with data 5, shift 0, no bucket
+     - refused, shift 5, no bucket
+
+- After each race the bench reads BUCKET_SHIFT, BUCKET_POPULATION and the word of the superblock in the buckets of
+  the loaded counts under both shifts. A second load to 5 follows, and reads of the same buckets and those of 5 under
+  both shifts must find the superblock in the bucket of 5 alone. A load to zero and a write of the old shift end the
+  offset.
+- Each offset uses its own superblock (645 to 689), so a superblock left in a bucket spoils no later offset, and the
+  bench checks only that superblock's bit in each word.
+- The bench judges these answers itself and leaves them out of the checks at the next sync point, which would take
+  the load first.
+- On the RTL as it stands the run fails at both bank counts. A write one or two edges after the load is accepted with
+  data 17 while the load files its superblock under shift 17 (bucket 7 at shift 0, bucket 0 at shift 3), and at shift
+  0 the second load leaves the superblock in buckets 7 and 5. The other 41 races give one of the two orders. The run
+  stands in ``tb/pending`` until the refusal counts loads that have taken their bucket.
+
+The sign-off bench takes at most twelve runs, so ``+test=shift_race`` took the place of the second random run
+(``+test=random +seed=2``).
 
 Four-bank phases
 ----------------

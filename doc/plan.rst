@@ -542,9 +542,8 @@ four-bank derivative rename the eight count macros of ``l2p`` and change nothing
 The RTL of both levels is frozen again at commit 88f5c0e, which made the last change above. The derivative's
 outline, 180.9 um a side, stands as a goal on ``die_area_um2`` in the derivative's limits.
 
-The run ``+test=reset`` still exits with status 1 in the four-state simulator. It starts from an unknown state with
-``rst_n`` high, so the internal reset is a known 0 for 12 edges while the registers are still X, and the
-assertions fail on that state until the first reset. Its bench verdict is ``BENCH PASS``.
+Every bench run starts with ``rst_n`` low from time zero, as at power-up, and all twelve exit 0 in the four-state
+simulator with no assertion failure, except ``+test=shift_race``, which fails on the RTL as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -1132,8 +1131,10 @@ netlists, with these runs.
        the sweep
    * - ``+test=random +seed=1``
      - random mixed traffic against the reference model
-   * - ``+test=random +seed=2``
-     - the same with another seed
+   * - ``+test=shift_race``
+     - a BUCKET_SHIFT write at every offset from six edges before a COUNT_LOAD to eight after it, with shifts 0 and 3
+       and a load that takes a superblock out of its bucket, each outcome that of one of the two orders, then a
+       second load that would show a superblock in two buckets
 
 Mutants run from the first landing whose testbench passes, and a surviving mutant gets a better test. Coverage is
 collected from RTL freeze on. Beside the testbench we run:

@@ -268,6 +268,7 @@
     int        population;
     int        shift;
     int        free_seen[int];
+    bit        drains_judged_by_test;   // the test checks its own drain answers
 
     typedef struct {
       int        superblock;
@@ -381,6 +382,7 @@
     // Every bench variable is set here, because gate-level runs start them from random values.
     function automatic void init_bench();
       errors = 0;
+      drains_judged_by_test = 0;
       edge_count = 0;
       rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hD1B5_4A32_D192_ED03);
       if (rng_state == 0) rng_state = 1;
@@ -670,7 +672,9 @@
           line_outstanding++;
         end
         SI_COUNT_LOAD: begin
-          if (drains.size() != 0 || commits.size() != 0) fail("bench hazard: count load before the last sync point was processed");
+          if ((drains.size() != 0 && !drains_judged_by_test) || commits.size() != 0) begin
+            fail("bench hazard: count load before the last sync point was processed");
+          end
           foreach (loads[i]) begin
             if (loads[i].superblock == superblock) fail("bench hazard: two count loads of one superblock open");
           end
@@ -1392,9 +1396,9 @@
       repeat (n) tick();
     endtask
 
-    // Inputs at time zero, before any edge. The reset run starts from the random state with rst_n high.
+    // Inputs at time zero, before any edge. Every run starts with rst_n low, as at power-up.
     function automatic void drive_idle();
-      drive_rst_n = test_name == "reset";
+      drive_rst_n = 1'b0;
       drive_host_req_valid = 0;
       drive_host_req_data = '0;
       drive_host_rsp_ready = 0;
