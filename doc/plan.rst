@@ -778,18 +778,29 @@ are set by the south band, where each slice pair sends the pins of its two regis
 
    * - Layer
      - Direction
-     - Reserve
-   * - M2, M4, M6
+     - Placer
+     - Router
+   * - M2, M4
      - horizontal
      - 0.25
+     - 0.22
+   * - M6
+     - horizontal
+     - 0.25
+     - 0.10 at ``l2p``, 0.22 at ``l2p_b4``
    * - M3
      - vertical
+     - 0.10
      - 0.10
    * - M5, M7
      - vertical
      - 0
+     - 0
 
-The same reserves go to the placer, which swells cells where its estimate of the global routes crowds them.
+The placer swells cells where its estimate of the global routes crowds them. The router keeps a little less on the
+horizontal layers, since a quarter left gcell edges in the core one track over with free tracks beside them. Over
+the south band's macros M6 is the only horizontal layer, and at ``l2p`` the read data of bitmap banks 0 to 3 cross
+the slices there on their way to ``seg_out``. With no cell pins to reach under it, M6 keeps a tenth at ``l2p``.
 
 ``l2p_b4`` keeps these reserves. Each of its slice pairs holds four 128x64 register files of 210 signal pins, 840
 wires in the same 22.72 um. With the pocket above its tag stacks blocked (section Four-bank derivative above), its
