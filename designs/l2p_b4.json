@@ -60,7 +60,7 @@
       "+test=config",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=shift_race"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -98,9 +98,12 @@ traffic and the reset before the line index pass keep the minimum length of four
 Bucket shift write against a count load
 ---------------------------------------
 
-The run ``+test=shift_race`` sends a BUCKET_SHIFT write at each offset from six edges before a COUNT_LOAD to eight
-after it, as the transfers on the ports count them, with each offset checked. The specification leaves their order
-free, so each outcome must be that of one of the two orders.
+The last phase of ``+test=config`` sends a BUCKET_SHIFT write at each offset from six edges before a COUNT_LOAD to
+eight after it, as the transfers on the ports count them, with each offset checked. The specification leaves their
+order free, so each outcome must be that of one of the two orders. The phase follows a sync point and a reset of eight
+edges inside the run, in which the bench's model and readies go back to their values at the start of a run, so the
+races start from shift 17, population 0 and nothing in flight. The sign-off bench takes at most twelve runs, so the
+races are a phase of an existing run.
 
 .. list-table::
    :header-rows: 1
@@ -134,13 +137,22 @@ free, so each outcome must be that of one of the two orders.
   bench checks only that superblock's bit in each word.
 - The bench judges these answers itself and leaves them out of the checks at the next sync point, which would take
   the load first.
-- On the RTL as it stands the run fails at both bank counts. A write one or two edges after the load is accepted with
-  data 17 while the load files its superblock under shift 17 (bucket 7 at shift 0, bucket 0 at shift 3), and at shift
-  0 the second load leaves the superblock in buckets 7 and 5. The other 41 races give one of the two orders. The run
-  stands in ``tb/pending`` until the refusal counts loads that have taken their bucket.
 
-The sign-off bench takes at most twelve runs, so ``+test=shift_race`` took the place of the second random run
-(``+test=random +seed=2``).
+To see the phase fail, we ran ``+test=config`` in the four-state simulator on scratch copies of the RTL whose
+refusal reads BUCKET_POPULATION alone. At both bank counts, a write one or two edges after the load is accepted with
+data 17 while the load files its superblock under shift 17 (bucket 7 at shift 0, bucket 0 at shift 3), and at shift 0
+the second load leaves the superblock in buckets 7 and 5. The other 41 races give one of the two orders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Refusal in the scratch copy
+     - Outcome of ``+test=config``
+   * - the population alone, as in the RTL before the count banks reported pending bucket changes
+     - 4 of 45 races fail, 6 bench errors, exit 1
+   * - the population alone, with the count banks' ``bucket_change_pending`` still built
+     - the same 6 bench errors, and the count bank assertion that the shift holds after a pending bucket change
+       fails once in each failing race, exit 1
 
 Four-bank phases
 ----------------

@@ -1789,6 +1789,12 @@
       sync(1);
       read_register(REG_BUCKET_SHIFT);
       read_count(81);
+
+      // shift writes against count loads, from a reset
+      sync(1);
+      set_ready_modes(0, 100, 0, 100);
+      start_run(8);
+      shift_races();
     endtask
 
     // MAP BANKS THAT THE LEVEL LACKS
@@ -2197,10 +2203,10 @@
       drains.delete();
     endtask
 
-    task automatic test_shift_race();
+    // The phase starts from reset, with shift 17, population 0 and nothing in flight.
+    task automatic shift_races();
       bit [1:0] status;
       bit [31:0] data;
-      start_run(8);
       drains_judged_by_test = 1;
 
       // loads that add a superblock, against writes of shift 0 and 3 over the reset shift
@@ -2237,7 +2243,6 @@
         "config": test_config();
         "reset": test_reset();
         "random": test_random();
-        "shift_race": test_shift_race();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       sync(1);
