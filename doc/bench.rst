@@ -44,6 +44,8 @@ Reference model
 mismatch. A run counts as passed only when the simulator exits 0 and the log holds ``BENCH PASS``, so an RTL
 assertion that fails in four states fails the check. The case ``tests/cases/cross_check_failing_assertion.sv`` prints
 ``BENCH PASS`` beside an assertion that fails on every edge, and the check fails unless that case is graded as failed.
+A second bad case is a copy of the RTL whose BUCKET_SHIFT refusal reads the population alone, made by the script in
+its output folder. Its ``+test=config`` must exit non-zero with the count bank's assertion on the shift failing.
 It also feeds the model the traces below and fails unless each passes or is refused as the table says. CI runs it at
 both bank counts, and ``make eco_cross_check`` runs the patched copy's script. By hand the script takes one log,
 ``python3 tb/reference/cross_check.py LOG``. The traces in ``tests/cases`` are small inputs of its own. The scripts

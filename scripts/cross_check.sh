@@ -55,6 +55,31 @@ else
   echo "cross_check bad case $bad_run: $verdict"
 fi
 
+# SHIFT REFUSAL ON THE POPULATION ALONE
+# A copy of the RTL whose BUCKET_SHIFT refusal leaves out the count banks' pending bucket changes. The shift races of
+# +test=config must then fail the count bank's assertion, so the run must exit non-zero with that assertion in its log.
+bad_rtl=$out/refusal_on_population
+rm -rf "$bad_rtl"
+mkdir -p "$bad_rtl"
+cp -r rtl "$bad_rtl/"
+sed -i 's/(bucket_population == '\''0) & !bucket_change_pending;/(bucket_population == '\''0);/' "$bad_rtl/rtl/l2p_cfg.sv"
+sed "s|^rtl/|$bad_rtl/rtl/|" "$out/files.f" > "$bad_rtl/files.f"
+if cmp -s rtl/l2p_cfg.sv "$bad_rtl/rtl/l2p_cfg.sv"; then
+  echo "FAIL cross_check: the refusal in rtl/l2p_cfg.sv was not found, so the bad copy could not be made"
+  failed=1
+else
+  $SIMULATE -f "$bad_rtl/files.f" -I tb sim/models/*.v --top "$top" +test=config +period_ns="$period" \
+    > "$bad_rtl/config.log" 2>&1
+  status=$?
+  fired=$(grep -c 'l2p_count_bank.sv:[0-9]*:.*assertion failed' "$bad_rtl/config.log")
+  if [ "$status" -eq 0 ] || [ "$fired" -eq 0 ]; then
+    echo "FAIL cross_check: +test=config on $bad_rtl exited with status $status and $fired count bank assertion failures"
+    failed=1
+  else
+    echo "cross_check bad case $bad_rtl: +test=config exited with status $status, $fired count bank assertion failures"
+  fi
+fi
+
 # BUCKET SHIFT WRITE AGAINST A COUNT LOAD
 # Written by tests/cases/cross_check_shift_race.py. The model must take both orders of the race and refuse a
 # superblock left in two buckets.
