@@ -33,6 +33,8 @@ SIGNOFF = signoff
 # poppy sim compiles and runs at once, in four states, with the cells' timing off. Threads are pinned so that runs
 # repeat.
 SIMULATE = poppy sim -nospecify --threads 4 --build-threads 4
+# The text of poppy's line for each failed assertion, which the cross check counts.
+SIMULATE_ASSERTION_FAILED = assertion failed
 
 # NETLIST COMPARISON
 # tclsh tools/eqcheck_netlists.tcl WORK GOLDEN CANDIDATE: eqcheck compares two gate netlists register by register.
