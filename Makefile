@@ -192,7 +192,8 @@ eco_source: $(CHANGE)/design.json
 
 # The patched bench's runs against the patched model.
 eco_cross_check: $(CHANGE)/design.json
-	SIMULATE='$(SIMULATE)' $(CHANGE_SOURCE)/scripts/cross_check.sh design.json $(abspath $(CHANGE))/cross_check
+	SIMULATE='$(SIMULATE)' ASSERTION_FAILED='$(SIMULATE_ASSERTION_FAILED)' $(CHANGE_SOURCE)/scripts/cross_check.sh design.json \
+	  $(abspath $(CHANGE))/cross_check
 
 # GDS
 # The macros of the kit have no layout and stay empty cells.
@@ -281,7 +282,7 @@ model:
 # The reference model against every bench run of the level, on the RTL, and the bad traces it must refuse.
 .PHONY: cross_check
 cross_check:
-	SIMULATE='$(SIMULATE)' scripts/cross_check.sh $(DESIGN) $(BUILD)/cross_check
+	SIMULATE='$(SIMULATE)' ASSERTION_FAILED='$(SIMULATE_ASSERTION_FAILED)' scripts/cross_check.sh $(DESIGN) $(BUILD)/cross_check
 
 # CI
 # The full-size flow as far as it goes, then the checks that hold it to the plan.

@@ -25,6 +25,11 @@ if [ "${#runs[@]}" -eq 0 ]; then
   exit 1
 fi
 
+if [ -z "${ASSERTION_FAILED:-}" ]; then
+  echo "FAIL cross_check: ASSERTION_FAILED names no text for the simulator's failed assertions"
+  exit 1
+fi
+
 failed=0
 
 # RUN VERDICT
@@ -34,7 +39,7 @@ run_verdict() {
   local status=$1
   local log=$2
   if [ "$status" -ne 0 ]; then
-    echo "the simulator exited with status $status, $(grep -c 'assertion failed' "$log") assertion failures," \
+    echo "the simulator exited with status $status, $(grep -c -- "$ASSERTION_FAILED" "$log") assertion failures," \
       "$(grep -Em1 '^BENCH (PASS|FAIL)$' "$log" || echo 'no bench verdict')"
     return 1
   fi
@@ -71,7 +76,7 @@ else
   $SIMULATE -f "$bad_rtl/files.f" -I tb sim/models/*.v --top "$top" +test=config +period_ns="$period" \
     > "$bad_rtl/config.log" 2>&1
   status=$?
-  fired=$(grep -c 'l2p_count_bank.sv:[0-9]*:.*assertion failed' "$bad_rtl/config.log")
+  fired=$(grep -c -- "l2p_count_bank.sv:[0-9]*:.*$ASSERTION_FAILED" "$bad_rtl/config.log")
   if [ "$status" -eq 0 ] || [ "$fired" -eq 0 ]; then
     echo "FAIL cross_check: +test=config on $bad_rtl exited with status $status and $fired count bank assertion failures"
     failed=1
