@@ -10,6 +10,11 @@ sign-off figures come from the release run on R15 and equal those of R14, so the
 for R15. Figures that rest on the kit's typical-only SRAM and register-file models are marked (estimate). The ports'
 function is given in the Lampeter-L2P interface specification and the floorplan in the Lampeter-L2P floorplan note.
 
+These notes describe release 1.2, R15 and D1. Its RTL can accept a BUCKET_SHIFT write that meets a COUNT_LOAD and
+leave the loaded superblock in a bucket of the old shift. The main branch mends that and lays both levels out
+again as R18 and D2, with the same ports, pins, outline and budgets. Their figures stand in the README, and no
+views of them have been handed over.
+
 Ports and budgets
 -----------------
 
@@ -318,19 +323,21 @@ its island and kind, such as ``spare_center_07_nor2_1``, so a change finds them 
 low, their outputs are open, and the flip-flops are clocked from ``clk`` and sit in the scan chains with their
 data tied. Nothing in the block's function depends on them.
 
-A change is made as ours was:
+The first such change, register MAP_ERRORS and IDENTITY version 2, stands in ``eco/`` as a patch to the RTL,
+bench, model and specification. ``make eco_source`` applies it to a copy under ``build/eco``, and the copy's function
+checks run under ``eco/l2p_eco.toml``. The metal-only stage that made it on R16 also stands in ``eco/``, and the
+README names the commit whose Makefile runs it:
 
-- The RTL, bench, model and specification change stand as a patch in ``eco/``. ``make eco_source`` applies it to
-  a copy under ``build/eco``, and ``make eco_synth`` synthesizes the copy with the block's own script.
-- ``make eco_patch`` finds the logic that makes the routed netlist equal to the copy's synthesis and proves it with
-  a register-by-register comparison. ``make eco_edits`` maps that logic onto the spare kinds and chooses spares near
-  the logic it joins. A new register takes a spare flip-flop whose clock arrival at FF is near that of its
-  neighbours.
-- ``make eco_route`` reconnects the pins and routes only the changed nets, on M2 to M7, with every other net
-  held as special wiring. Every other net's wiring comes out byte for byte as it was. ``make eco_timing`` times
-  the paths through the changed nets.
-- The changed design has a sign-off configuration of its own, ``eco/l2p_eco.toml``, with the block's limits and a
-  frozen base. ``make eco_signoff`` runs it.
+- The patch search finds the logic that makes the routed netlist equal to the copy's synthesis and proves it with a
+  register-by-register comparison. The logic is mapped onto the spare kinds and placed on spares near the logic it
+  joins. A new register takes a spare flip-flop whose clock arrival at FF is near that of its neighbours.
+- The route reconnects the pins and routes only the changed nets, on M2 to M7, with every other net held as special
+  wiring, so every other net's wiring comes out byte for byte as it was. The paths through the changed nets are then
+  timed.
+- ``eco/l2p_eco.toml`` holds the block's limits and a frozen base for the changed design's sign-off.
+
+On R16 the change missed setup at SS by 305.9 ps on its new paths (record "R17, MAP_ERRORS in metal alone"), so the
+block as laid out now, R18, does not carry it.
 
 Four-bank derivative
 --------------------

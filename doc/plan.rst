@@ -939,6 +939,11 @@ R14 stays below that bound, and its lead grew from 14.0 ps at the stage to 29.6 
 (``make netlist_checks``). Its hold cells at the macro inputs grew from R13's 309 to 635. The hold cells at
 the macro inputs are the price of that choice.
 
+One buffer fewer ahead of the macro root is a step of about 27 ps, so a slow macro tree can also leave too little
+lead. Below 10 ps at SS the stage swaps the delay cell ahead of the macro root for the one, of six LVT and SLVT
+buffers, whose lead at SS comes nearest 20 ps. R18's tree led by 3.5 ps with BUFx2, and with BUFx12f SLVT by
+16.6 ps at the stage and 30.2 ps on the extracted layout.
+
 ``l2p_b4`` keeps the settings of R14. Its register tree has half the sinks, and the first layout of ``l2p_b4`` had
 the registers' mean insertion at SS at 217.5 ps at the clock-tree stage, against 254.8 ps in R14. The macros led by
 25.9 ps at SS and 10.4 ps at FF there, with no lead buffer, and by 34.8 ps on the extracted layout.
