@@ -232,7 +232,8 @@ $(IMAGE_PREFIX_$(LEVEL))_spares.png: $(RESULTS)/placed.def flow/image.tcl script
 # CHECKS
 # The placed design and the flow's settings against the floorplan and scan targets.
 check: $(RESULTS)/placed.odb
-	CHECK_DB=$(RESULTS)/placed.odb CHECK_NETLIST=$(SYNTH_NETLIST) $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(PASS|FAIL|CHECK)'; \
+	CHECK_DB=$(RESULTS)/placed.odb CHECK_NETLIST=$(SYNTH_NETLIST) CHECK_LIMITS=signoff/$(LEVEL).limits.toml \
+	  $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(PASS|FAIL|CHECK)'; \
 	  grep -q '^CHECK PASS' $(LOGS)/check_floorplan.log
 
 # The routed design: legal macros and cells, supplies, every net routed, no router marker, flow slack.

@@ -29,7 +29,9 @@ proc microns {value} {
 }
 
 # OUTLINE
-# The core holds the cells with their scan twins and the macros' LEF footprints at the planned utilization.
+# The core was sized at RTL freeze to hold the cells with their scan twins and the macros' LEF footprints at the
+# planned utilization. It is frozen since as rows and sites, and the starting utilization of the netlist at hand
+# is only reported and checked.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -52,10 +54,7 @@ foreach lib [$db getLibs] {
 }
 set row_height [microns [$site_master getHeight]]
 set site_width [microns [$site_master getWidth]]
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set rows [expr {int(ceil($side / $row_height))}]
-set sites [expr {int(ceil($side / $site_width))}]
-initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site $site
+initialize_floorplan -rows $core_rows -sites $core_sites -core_space $core_margin -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 align_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -19,6 +19,10 @@ set dont_use_cells {*DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R}
 
 # FLOORPLAN
 set utilization 0.57
+# Frozen outline: the cores of 241.11 um and 176.58 um a side that the netlists at RTL freeze gave at 57%. Sized
+# from the mended RTL's netlist instead, they grew to 241.16 x 241.38 um and 176.7 um a side.
+set core_rows [dict get {l2p 893 l2p_b4 654} $level]
+set core_sites [dict get {l2p 4465 l2p_b4 3270} $level]
 set core_margin 2.16
 set column_channel 6.0
 set pair_channel 6.0

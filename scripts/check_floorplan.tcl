@@ -60,6 +60,18 @@ set die_aspect [expr {($dx2 - $dx1) / ($dy2 - $dy1)}]
 result outline_square [expr {$die_aspect >= 1 / 1.1 && $die_aspect <= 1.1 && abs($core_width / $core_height - 1) < 0.01}] \
   [format "core %.2f x %.2f um, die aspect %.3f" $core_width $core_height $die_aspect]
 
+# The outline is frozen. Its die area must lie within the level's locked goal, which full sign-off alone judges.
+set limits_file [open $::env(CHECK_LIMITS)]
+set limits_text [read $limits_file]
+close $limits_file
+set die_area [expr {($dx2 - $dx1) * ($dy2 - $dy1)}]
+if {[regexp {figure = "die_area_um2"\s+min = ([0-9.]+)\s+max = ([0-9.]+)} $limits_text -> area_min area_max]} {
+  result outline_frozen [expr {$die_area >= $area_min && $die_area <= $area_max}] \
+    [format "die %.2f x %.2f um, %.1f um2, goal %s to %s" [expr {$dx2 - $dx1}] [expr {$dy2 - $dy1}] $die_area $area_min $area_max]
+} else {
+  result outline_frozen 0 "no die_area_um2 goal with min and max in $::env(CHECK_LIMITS)"
+}
+
 set db [ord::get_db]
 set start_area 0.0
 set netlist [open $::env(CHECK_NETLIST)]
