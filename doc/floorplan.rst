@@ -268,7 +268,7 @@ placement, and the ports' regions by the flip-flops behind the ports. The center
      - Islands
    * - center
      - X1, X2 and the configuration (``u_req_xbar``, ``u_rsp_xbar``, ``u_cfg``)
-     - 4,151
+     - 4,148
      - 52
    * - lanes
      - ``u_host_lane``, ``u_rel_lane``
@@ -276,7 +276,7 @@ placement, and the ports' regions by the flip-flops behind the ports. The center
      - 8
    * - south
      - bitmap and count banks in the lower half of the core
-     - 37,941
+     - 37,869
      - 16
    * - ``seg_in``, ``seg_out``
      - their units
