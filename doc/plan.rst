@@ -539,8 +539,10 @@ four-bank derivative rename the eight count macros of ``l2p`` and change nothing
        COUNT_LOAD could so be accepted after the load had taken its bucket from the old shift and before the victim
        unit counted it, which left the superblock in the old shift's bucket.
 
-The RTL of both levels is frozen again at commit 88f5c0e, which made the last change above. The derivative's
-outline, 180.9 um a side, stands as a goal on ``die_area_um2`` in the derivative's limits.
+The RTL of both levels is frozen again at commit 88f5c0e, which made the last change above. The outlines stay
+those of the first freezes. The flow settings hold each core as rows and sites, 893 of 4,465 at ``l2p`` and 654 of
+3,270 at ``l2p_b4``, so a netlist that grows with an RTL change no longer resizes it, and each level's locked
+limits hold its die area as a goal.
 
 Every bench run starts with ``rst_n`` low from time zero, as at power-up, and all twelve exit 0 in the four-state
 simulator with no assertion failure at both bank counts.
@@ -941,8 +943,10 @@ the macro inputs are the price of that choice.
 
 One buffer fewer ahead of the macro root is a step of about 27 ps, so a slow macro tree can also leave too little
 lead. Below 10 ps at SS the stage swaps the delay cell ahead of the macro root for the one, of six LVT and SLVT
-buffers, whose lead at SS comes nearest 20 ps. R18's tree led by 3.5 ps with BUFx2, and with BUFx12f SLVT by
-16.6 ps at the stage and 30.2 ps on the extracted layout.
+buffers, whose lead at SS comes nearest 20 ps. A first layout of the mended RTL, on an outline that had grown with
+its netlist, led by 3.5 ps at the stage with BUFx2 and by 14.1 ps extracted. BUFx12f SLVT in its place gave
+16.6 ps and 30.2 ps. R18, on the frozen outline, leads by 24.7 ps at the stage with BUFx2 and by 35.6 ps
+extracted, and D2 by 27.6 ps at the stage.
 
 ``l2p_b4`` keeps the settings of R14. Its register tree has half the sinks, and the first layout of ``l2p_b4`` had
 the registers' mean insertion at SS at 217.5 ps at the clock-tree stage, against 254.8 ps in R14. The macros led by
