@@ -340,27 +340,25 @@ set lead_buffers 0
 set lead [macro_lead slow]
 puts $lead_report [format "lead at SS %.1f ps, at FF %.1f ps, before" $lead [macro_lead fast]]
 
-# A slow macro tree can also leave too little lead, and one buffer fewer is a step of about 27 ps. Below
-# macro_lead_floor the delay cell ahead of the macro root is swapped for the one of macro_delay_cells whose lead at
-# SS comes nearest macro_lead_target. R18's tree led by 3.5 ps here with BUFx2 and 14.1 ps once extracted.
-if {$lead < $macro_lead_floor} {
-  set best_cell [[$delay_buffer getMaster] getName]
-  set best_lead $lead
-  foreach cell $macro_delay_cells {
-    $delay_buffer swapMaster [[ord::get_db] findMaster $cell]
-    estimate_parasitics -placement
-    set trial [macro_lead slow]
-    puts $lead_report [format "delay cell %s, lead at SS %.1f ps" $cell $trial]
-    if {abs($trial - $macro_lead_target) < abs($best_lead - $macro_lead_target)} {
-      set best_cell $cell
-      set best_lead $trial
-    }
-  }
-  $delay_buffer swapMaster [[ord::get_db] findMaster $best_cell]
+# The lead after the tree moves by up to 25 ps between placements, and one buffer ahead of the macro root is a
+# step of about 27 ps. The delay cell ahead of the root is therefore the one of macro_delay_cells whose lead at SS
+# comes nearest macro_lead_target, from delay cells that slow the macro tree to SLVT buffers that speed it.
+set best_cell [[$delay_buffer getMaster] getName]
+set best_lead $lead
+foreach cell $macro_delay_cells {
+  $delay_buffer swapMaster [[ord::get_db] findMaster $cell]
   estimate_parasitics -placement
-  set lead [macro_lead slow]
-  puts $lead_report [format "lead at SS %.1f ps, at FF %.1f ps, with %s" $lead [macro_lead fast] $best_cell]
+  set trial [macro_lead slow]
+  puts $lead_report [format "delay cell %s, lead at SS %.1f ps" $cell $trial]
+  if {abs($trial - $macro_lead_target) < abs($best_lead - $macro_lead_target)} {
+    set best_cell $cell
+    set best_lead $trial
+  }
 }
+$delay_buffer swapMaster [[ord::get_db] findMaster $best_cell]
+estimate_parasitics -placement
+set lead [macro_lead slow]
+puts $lead_report [format "lead at SS %.1f ps, at FF %.1f ps, with %s" $lead [macro_lead fast] $best_cell]
 
 while {$lead > $macro_lead_limit} {
   if {$lead_buffers == 8} {

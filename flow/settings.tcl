@@ -172,11 +172,11 @@ set macro_clock_max_skew 20
 set macro_clock_slew 40
 set macro_root_delay_cell BUFx2_ASAP7_75t_L
 set macro_lead_limit 28
-# The plan's 30 ps on the extracted layout is about 20 ps at the tree, and 10 ps there gives about 20 once extracted.
-set macro_lead_floor 10
+# The lead grew by 9 to 16 ps from the tree to the extracted layout in R14, D1, R18 and D2, so the plan's 30 ps
+# there is about 20 ps at the tree.
 set macro_lead_target 20
-set macro_delay_cells {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-  BUFx12f_ASAP7_75t_SL}
+set macro_delay_cells {HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_setup_margin 20
 set hold_margin 5
 
