@@ -941,12 +941,39 @@ R14 stays below that bound, and its lead grew from 14.0 ps at the stage to 29.6 
 (``make netlist_checks``). Its hold cells at the macro inputs grew from R13's 309 to 635. The hold cells at
 the macro inputs are the price of that choice.
 
-One buffer fewer ahead of the macro root is a step of about 27 ps, so a slow macro tree can also leave too little
-lead. Below 10 ps at SS the stage swaps the delay cell ahead of the macro root for the one, of six LVT and SLVT
-buffers, whose lead at SS comes nearest 20 ps. A first layout of the mended RTL, on an outline that had grown with
-its netlist, led by 3.5 ps at the stage with BUFx2 and by 14.1 ps extracted. BUFx12f SLVT in its place gave
-16.6 ps and 30.2 ps. R18, on the frozen outline, leads by 24.7 ps at the stage with BUFx2 and by 35.6 ps
-extracted, and D2 by 27.6 ps at the stage.
+One buffer ahead of the macro root is a step of about 27 ps, while the lead after the tree moves by up to 25 ps
+between placements, so a bound on one side alone can leave too little lead or too much. The stage therefore tries
+eight cells ahead of the macro root, from the delay cells HB2xp67 and HB1xp67 to SLVT buffers, and keeps the one
+whose lead at SS comes nearest 20 ps. The lead grew by 9 to 16 ps from the stage to the extracted layout in R14,
+D1, R18 and D2, so 20 ps at the stage gives about the plan's 30 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Cell ahead of the macro root
+     - Lead at SS, stage
+     - Lead at SS, extracted
+   * - a first R18, outline grown with the netlist
+     - BUFx2
+     - 3.5 ps
+     - 14.1 ps
+   * - the same, nearest 20 ps among SLVT buffers
+     - BUFx12f SLVT
+     - 16.6 ps
+     - 30.2 ps
+   * - a first D2, frozen outline
+     - BUFx2
+     - 27.6 ps
+     - 42.8 ps
+   * - R18
+     - BUFx2
+     - 24.7 ps
+     - 35.6 ps
+   * - D2
+     - HB1xp67
+     - 14.2 ps
+     - 27.4 ps
 
 ``l2p_b4`` keeps the settings of R14. Its register tree has half the sinks, and the first layout of ``l2p_b4`` had
 the registers' mean insertion at SS at 217.5 ps at the clock-tree stage, against 254.8 ps in R14. The macros led by
