@@ -20,7 +20,7 @@ set dont_use_cells {*DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R}
 # FLOORPLAN
 set utilization 0.57
 # Frozen outline: the cores of 241.11 um and 176.58 um a side that the netlists at RTL freeze gave at 57%. Sized
-# from the mended RTL's netlist instead, they grew to 241.16 x 241.38 um and 176.7 um a side.
+# from the mended RTL's netlist instead, they grew to 241.16 x 241.38 um and 176.63 x 176.85 um.
 set core_rows [dict get {l2p 893 l2p_b4 654} $level]
 set core_sites [dict get {l2p 4465 l2p_b4 3270} $level]
 set core_margin 2.16
@@ -189,8 +189,8 @@ set place_adjustments {M2 0.25 M3 0.10 M4 0.25 M5 0.0 M6 0.25 M7 0.0}
 # The router keeps 0.22 on the horizontal layers. With a quarter there, R13's global route left four gcell edges
 # in the core one track over, each with free tracks beside it. At l2p, M6 keeps a tenth. It is the only horizontal
 # layer over the south band's macros, where the read data of bitmap banks 0 to 3 cross the slices to seg_out, and
-# it has no cell pins to reach there. At 0.22 R18's global route left one gcell edge over bitmap bank 3's data
-# file one track over, with free tracks beside it.
+# it has no cell pins to reach there. At 0.22 a first layout of the mended RTL, on an outline grown with its
+# netlist, left one gcell edge over bitmap bank 3's data file one track over, with free tracks beside it.
 set route_m6_adjustment [dict get {l2p 0.10 l2p_b4 0.22} $level]
 set route_adjustments [list M2 0.22 M3 0.10 M4 0.22 M5 0.0 M6 $route_m6_adjustment M7 0.0]
 set route_setup_margin 10
