@@ -54,8 +54,9 @@ Three faults showed on the way, each in a layout that we then discarded.
   the plan's 20 to 40 ps. The clock-tree stage now picks the cell ahead of the macro root whose lead at SS comes
   nearest 20 ps (implementation plan, section Macro clock lead). R18 keeps BUFx2, D2 takes HB1xp67.
 
-Rebuilt from the final settings in a second build folder, R18's ``placed.odb``, ``final.def`` and ``final.v`` are
-byte for byte those that sign-off judged. D2's sign-off ran on the build of the final settings.
+Both levels rebuilt from commit 079ab57 in fresh build folders give ``placed.odb``, ``final.def`` and ``final.v``
+byte for byte as the builds that sign-off judged (``cmp``). The commits after 1d7ed96 change comments and documents
+only.
 
 Before and after
 ----------------
