@@ -531,13 +531,18 @@ four-bank derivative rename the eight count macros of ``l2p`` and change nothing
        the kit's largest two-port register file holds.
    * - ``l2p_b4`` is a new top. It holds one ``l2p`` at ``NUM_BANKS`` 4 and has the ports of ``l2p``.
      - The four-bank derivative is a level of its own (DR15).
-   * - Each ``l2p_count_bank`` reports ``bucket_change_pending`` while an operation is in its R, W or E stage or a
-       bucket move waits in its move queue. ``l2p_update`` ORs the banks' terms, and ``l2p_cfg`` refuses a
-       BUCKET_SHIFT write while the OR is high or BUCKET_POPULATION is not zero. An assertion in the count bank
-       checks that the shift never changes in the cycle after the bank reported a pending change.
+   * - Each ``l2p_count_bank`` reports ``bucket_change_pending`` while a bucket move is in its E stage or waits in
+       its move queue, or while an operation in its R or W stage can take a count from zero into a bucket, that is
+       a COUNT_LOAD of a value other than zero or a delta other than zero. ``l2p_update`` ORs the banks' terms, and
+       ``l2p_cfg`` refuses a BUCKET_SHIFT write while the OR is high or BUCKET_POPULATION is not zero. The count
+       bank asserts that the shift never changes in the cycle after it reported a pending change, and that an
+       operation in W that takes a count from zero into a bucket was reported.
      - The refusal read the population alone, and a drain packet does not wait for ``seg_in``. A write that met a
        COUNT_LOAD could so be accepted after the load had taken its bucket from the old shift and before the victim
-       unit counted it, which left the superblock in the old shift's bucket.
+       unit counted it, which left the superblock in the old shift's bucket. An operation on a count that is not
+       zero needs no term of its own, since the population stays above zero until the victim unit takes its move.
+       A load of zero on a count of zero takes no bucket, and holding the write back for it refused a write that
+       either order accepts.
 
 The RTL of both levels is frozen again at commit 88f5c0e, which made the last change above. The outlines stay
 those of the first freezes. The flow settings hold each core as rows and sites, 893 of 4,465 at ``l2p`` and 654 of

@@ -239,11 +239,14 @@ module l2p_count_bank
   logic                       r_valid;
   logic                       r_query;
   logic                       r_load;
+  logic                       r_load_nonzero;
+  logic                       r_adds;
   logic                       r_forward;
   logic [SUPERBLOCK_BITS-1:0] r_superblock;
   logic [7:0]                 r_delta;
   logic                       w_valid;
   logic                       w_load;
+  logic                       w_adds;
   logic [SUPERBLOCK_BITS-1:0] w_superblock;
   logic [31:0]                w_count;
   logic                       w_old_zero;
@@ -341,6 +344,7 @@ module l2p_count_bank
   always_ff @(posedge clk) begin
     r_query <= query_go;
     r_load <= load_go;
+    r_load_nonzero <= load_count != 32'd0;
     r_superblock <= select_superblock;
     r_delta <= pop_delta;
     r_forward <= r_valid & !r_query & (r_superblock == select_superblock);
@@ -351,6 +355,9 @@ module l2p_count_bank
   logic [31:0] old_count;
   logic [31:0] new_count;
   logic        write_enable;
+
+  // Only a load of a value other than zero, or a delta other than zero, can take a count from zero into a bucket.
+  assign r_adds = r_load ? r_load_nonzero : (r_delta != 8'd0);
 
   assign old_count = r_forward ? w_count : (r_superblock[0] ? read_data[63:32] : read_data[31:0]);
   // The delta is small: the low byte is added while the upper bits are incremented and decremented in parallel,
@@ -415,6 +422,7 @@ module l2p_count_bank
 
   always_ff @(posedge w_clock) begin
     w_load <= r_load;
+    w_adds <= r_adds;
     w_superblock <= r_superblock;
     w_count <= new_count;
     w_old_zero <= old_count == 32'd0;
@@ -572,8 +580,10 @@ module l2p_count_bank
 
   // BUCKET CHANGES PENDING
   // An operation in R, W or E, or a move not yet taken by the victim unit, has its bucket from the shift in force.
-  // A load still at the input has not, and follows a new shift.
-  assign bucket_change_pending = (in_flight != 3'd0) | push_move | (move_count != 2'd0);
+  // A load still at the input has not, and follows a new shift. An operation on a count that is not zero leaves the
+  // population above zero until its move is taken, which refuses the write already, so R and W count only
+  // operations that can take a count from zero into a bucket.
+  assign bucket_change_pending = (r_valid & !r_query & r_adds) | (w_valid & w_adds) | push_move | (move_count != 2'd0);
 
   // IDLE
   assign idle = (group_count == 3'd0) & !(|entry_valid) & !(r_valid & !r_query) & !w_valid & !push_move & (move_count == 2'd0);
@@ -586,5 +596,6 @@ module l2p_count_bank
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(event_strip && event_advance));
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (bucket_shift == shift) || !$past(bucket_change_pending));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(w_valid && w_old_zero && !new_zero && !w_adds));
 
 endmodule
