@@ -90,22 +90,28 @@ which no bench run sends.
 Power-up reset
 --------------
 
-Every run starts with ``rst_n`` low from time zero, as at power-up. In ``+test=reset`` the first reset lasts 12 edges,
-and the other ports carry random valids, readies and data throughout it, whatever state the registers start in
-(unknown in four states, random in the netlist runs of sign-off). The RTL assertions are off while the internal reset
-is not a known 0, and it only falls to 0 once every register with a reset has taken it, so no assertion sees the
-start state. The run exits 0 with no assertion failure in the four-state simulator at both bank counts. The resets in
-traffic and the reset before the line index pass keep the minimum length of four edges.
+Every run starts with ``rst_n`` low from time zero, as at power-up. In ``+test=reset`` the first reset lasts the
+minimum of four edges, and the other ports carry random valids, readies and data throughout it, whatever state the
+registers start in (unknown in four states, random in the netlist runs of sign-off). The RTL assertions are off while
+the internal reset is not a known 0, and it only falls to 0 once every register with a reset has taken it, so no
+assertion sees the start state. The run exits 0 with no assertion failure in the four-state simulator at both bank
+counts. The resets in traffic and the reset before the line index pass have the same length.
+
+- The clock's step from unknown to 0 at time zero is a falling edge, at which the bench already sets the inputs of
+  edge 1. A probe on the ports of a scratch copy of the bench saw ``rst_n`` low at edges 1 to 4 and high at edge 5, at
+  both bank counts.
+- The run fails unless the bench's own record of the reset names edges 1 to 4. A scratch copy that held the first
+  reset for five edges failed on that check.
 
 Bucket shift write against a count load
 ---------------------------------------
 
-The last phase of ``+test=config`` sends a BUCKET_SHIFT write at each offset from six edges before a COUNT_LOAD to
-eight after it, as the transfers on the ports count them, with each offset checked. The specification leaves their
-order free, so each outcome must be that of one of the two orders. The phase follows a sync point and a reset of eight
-edges inside the run, in which the bench's model and readies go back to their values at the start of a run, so the
-races start from shift 17, population 0 and nothing in flight. The sign-off bench takes at most twelve runs, so the
-races are a phase of an existing run.
+The last phase of ``+test=config`` sends a BUCKET_SHIFT write at each offset from six edges before a COUNT_LOAD to eight
+after it, as the transfers on the ports count them, with each offset checked. Four sweeps of 15 offsets make 60 races.
+The specification leaves their order free, so each outcome must be that of one of the two orders. The phase follows a
+sync point and a reset of eight edges inside the run, in which the bench's model and readies go back to their values at
+the start of a run, so the races start from shift 17, population 0 and nothing in flight. The sign-off bench takes at
+most twelve runs, so the races are a phase of an existing run.
 
 .. list-table::
    :header-rows: 1
@@ -125,17 +131,26 @@ races are a phase of an existing run.
      - 65,536 from zero
      - refused, shift 17, bucket 0
      - accepted with data 17, shift 3, bucket 31
+   * - 17
+     - 0
+     - zero from zero
+     - accepted with data 17, shift 0, no bucket
+     - accepted with data 17, shift 0, no bucket
    * - 5
      - 0
      - zero from 300 (bucket 9)
      - accepted with data 5, shift 0, no bucket
      - refused, shift 5, no bucket
 
-- After each race the bench reads BUCKET_SHIFT, BUCKET_POPULATION and the word of the superblock in the buckets of
-  the loaded counts under both shifts. A second load to 5 follows, and reads of the same buckets and those of 5 under
-  both shifts must find the superblock in the bucket of 5 alone. A load to zero and a write of the old shift end the
-  offset.
-- Each offset uses its own superblock (645 to 689), so a superblock left in a bucket spoils no later offset, and the
+- After each race the bench reads BUCKET_SHIFT, BUCKET_POPULATION and the word of the superblock in the buckets of the
+  counts before and after the load under both shifts. When both counts are zero it reads bucket 0, where a zero count
+  filed by mistake would land under any shift. A second load to 5 follows, and reads of the same buckets and those of
+  5 under both shifts must find the superblock in the bucket of 5 alone. A load to zero and a write of the old shift
+  end the offset.
+- A scratch copy of the count bank that filed a superblock loaded from zero to zero in bucket 0 passed the earlier
+  phases of ``+test=config`` and failed the first race of the sweep of loads of zero, with the superblock read in
+  bucket 0.
+- Each offset uses its own superblock (645 to 704), so a superblock left in a bucket spoils no later offset, and the
   bench checks only that superblock's bit in each word.
 - The bench judges these answers itself and leaves them out of the checks at the next sync point, which would take
   the load first.
@@ -143,7 +158,12 @@ races are a phase of an existing run.
 To see the phase fail, we ran ``+test=config`` in the four-state simulator on scratch copies of the RTL whose
 refusal reads BUCKET_POPULATION alone. At both bank counts, a write one or two edges after the load is accepted with
 data 17 while the load files its superblock under shift 17 (bucket 7 at shift 0, bucket 0 at shift 3), and at shift 0
-the second load leaves the superblock in buckets 7 and 5. The other 41 races give one of the two orders.
+the second load leaves the superblock in buckets 7 and 5. The other 56 races give one of the two orders.
+
+We also ran it on the RTL before the count banks left loads of zero and zero deltas out of their pending bucket
+changes. Its banks reported a pending change for every count operation in their R or W stage. At both bank counts a
+write one or two edges after a load of zero on a superblock at zero is refused and shift 17 stays, although the
+population is zero in both orders. The other 58 races give one of the two orders.
 
 .. list-table::
    :header-rows: 1
@@ -151,10 +171,13 @@ the second load leaves the superblock in buckets 7 and 5. The other 41 races giv
    * - Refusal in the scratch copy
      - Outcome of ``+test=config``
    * - the population alone, as in the RTL before the count banks reported pending bucket changes
-     - 4 of 45 races fail, 6 bench errors, exit 1
+     - 4 of 60 races fail, 6 bench errors, exit 1
    * - the population alone, with the count banks' ``bucket_change_pending`` still built
      - the same 6 bench errors, and the count bank assertion that the shift holds after a pending bucket change
        fails once in each failing race, exit 1
+   * - the population and a pending change for every count operation in R or W, as in the RTL before loads of zero
+       and zero deltas were left out
+     - 2 of 60 races fail, 2 bench errors, exit 1
 
 Four-bank phases
 ----------------

@@ -1178,11 +1178,13 @@ netlists, with these runs.
    * - ``+test=config``
      - configuration registers, the bucket shift rule, a bucket read during a relocation burst with its latency
        printed, rejected requests, then after a reset a BUCKET_SHIFT write at every offset from six edges before a
-       COUNT_LOAD to eight after it, with shifts 0 and 3 and a load that takes a superblock out of its bucket, each
-       outcome that of one of the two orders, and a second load that would show a superblock in two buckets
+       COUNT_LOAD to eight after it, with shifts 0 and 3, a load of zero on a superblock at zero, and a load that takes
+       a superblock out of its bucket, each outcome that of one of the two orders, and a second load that would show a
+       superblock in two buckets
    * - ``+test=reset``
-     - reset alone in mid-traffic, at its minimum length, from a random start, and an access in the first cycle after
-       the sweep
+     - the power-up reset at its minimum of four edges from an unknown state, with random inputs on the other ports,
+       resets of four edges in mid-traffic, an access in the first cycle after the sweep, and a reset that drops a
+       cached line at every index
    * - ``+test=random +seed=1``
      - random mixed traffic against the reference model
    * - ``+test=random +seed=2``

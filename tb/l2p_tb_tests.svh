@@ -1916,12 +1916,17 @@
       bit [31:0] cached;
       int limit = 600;
 
-      // power-up: rst_n low from time zero, with random inputs on every other port
+      // power-up: rst_n low from time zero for the minimum four edges, with random inputs on every other port
       prereset_noise = 1;
-      reset_left = 12;
-      wait_edges(12);
+      reset_left = 4;
+      wait_edges(4);
       prereset_noise = 0;
       while (reset_left > 0 || reset_low) tick();
+      // The clock's step from unknown to 0 at time zero is a falling edge, so the first service already drives edge 1
+      // and rst_n is low at the ports at edges 1 to 4 alone.
+      if (first_low != 1 || last_low != 4) begin
+        fail($sformatf("power-up reset low at edges %0d to %0d, expected 1 to 4", first_low, last_low));
+      end
       host_cursor = unit_base(110, 0);
       rel_cursor = unit_base(111, 0);
       old_superblock = 112;
@@ -2155,6 +2160,8 @@
         add_bucket(buckets, bucket_of(count, old_shift));
         add_bucket(buckets, bucket_of(count, new_shift));
       end
+      // Both counts zero name no bucket. A zero count filed by mistake lands in bucket 0 under any shift.
+      if (held == 0 && count == 0) add_bucket(buckets, 0);
       buckets_holding(superblock, buckets, what, holding);
       seen.bucket = holding.size() == 1 ? holding[0] : -1;
 
@@ -2213,6 +2220,10 @@
       for (int offset = -6; offset <= 8; offset++) shift_race(RESET_SHIFT, 0, 651 + offset, 0, 1_000_000, offset);
       sync(0);
       for (int offset = -6; offset <= 8; offset++) shift_race(RESET_SHIFT, 3, 666 + offset, 0, 65_536, offset);
+      sync(0);
+
+      // loads of zero on a superblock at zero, which leave the population at zero in both orders
+      for (int offset = -6; offset <= 8; offset++) shift_race(RESET_SHIFT, 0, 696 + offset, 0, 0, offset);
       sync(0);
 
       // loads that take a superblock out of its bucket under shift 5
