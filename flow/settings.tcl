@@ -187,12 +187,11 @@ set hold_margin 5
 # Routing capacity).
 set place_adjustments {M2 0.25 M3 0.10 M4 0.25 M5 0.0 M6 0.25 M7 0.0}
 # The router keeps 0.22 on the horizontal layers. With a quarter there, R13's global route left four gcell edges
-# in the core one track over, each with free tracks beside it. At l2p, M6 keeps a tenth. It is the only horizontal
-# layer over the south band's macros, where the read data of bitmap banks 0 to 3 cross the slices to seg_out, and
-# it has no cell pins to reach there. At 0.22 a first layout of the mended RTL, on an outline grown with its
-# netlist, left one gcell edge over bitmap bank 3's data file one track over, with free tracks beside it.
-set route_m6_adjustment [dict get {l2p 0.10 l2p_b4 0.22} $level]
-set route_adjustments [list M2 0.22 M3 0.10 M4 0.22 M5 0.0 M6 $route_m6_adjustment M7 0.0]
+# in the core one track over, each with free tracks beside it. M6 keeps a tenth. It is the only horizontal layer
+# over the macros and has no cell pins to reach there. At 0.22 the global route left gcell edges one track over
+# above a bitmap bank's data file, with free tracks beside them, at both levels (bank 3 at l2p, bank 1 at l2p_b4
+# by its pin edge).
+set route_adjustments {M2 0.22 M3 0.10 M4 0.22 M5 0.0 M6 0.10 M7 0.0}
 set route_setup_margin 10
 set macro_pin_keepout 0.06
 
