@@ -544,7 +544,7 @@ four-bank derivative rename the eight count macros of ``l2p`` and change nothing
        A load of zero on a count of zero takes no bucket, and holding the write back for it refused a write that
        either order accepts.
 
-The RTL of both levels is frozen again at commit 88f5c0e, which made the last change above. The outlines stay
+The RTL of both levels is frozen again at commit 440922b, which made the last change above. The outlines stay
 those of the first freezes. The flow settings hold each core as rows and sites, 893 of 4,465 at ``l2p`` and 654 of
 3,270 at ``l2p_b4``, so a netlist that grows with an RTL change no longer resizes it, and each level's locked
 limits hold its die area as a goal.
@@ -794,7 +794,7 @@ are set by the south band, where each slice pair sends the pins of its two regis
    * - M6
      - horizontal
      - 0.25
-     - 0.10 at ``l2p``, 0.22 at ``l2p_b4``
+     - 0.10
    * - M3
      - vertical
      - 0.10
@@ -807,11 +807,12 @@ are set by the south band, where each slice pair sends the pins of its two regis
 The placer swells cells where its estimate of the global routes crowds them. The router keeps a little less on the
 horizontal layers, since a quarter left gcell edges in the core one track over with free tracks beside them. Over
 the south band's macros M6 is the only horizontal layer, and at ``l2p`` the read data of bitmap banks 0 to 3 cross
-the slices there on their way to ``seg_out``. With no cell pins to reach under it, M6 keeps a tenth at ``l2p``.
+the slices there on their way to ``seg_out``. With no cell pins to reach under it, M6 keeps a tenth. At 0.22 the
+global route left gcell edges one track over on M6 above a bitmap bank's data file at both levels, above bank 3 at
+``l2p`` and above bank 1 by its pin edge at ``l2p_b4``.
 
 ``l2p_b4`` keeps these reserves. Each of its slice pairs holds four 128x64 register files of 210 signal pins, 840
-wires in the same 22.72 um. With the pocket above its tag stacks blocked (section Four-bank derivative above), its
-global route after the clock tree and repair has no gcell edge over capacity.
+wires in the same 22.72 um. Its pocket above the tag stacks is blocked (section Four-bank derivative above).
 
 Port budgets
 ------------
