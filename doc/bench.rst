@@ -91,17 +91,18 @@ Power-up reset
 --------------
 
 Every run starts with ``rst_n`` low from time zero, as at power-up. In ``+test=reset`` the first reset lasts the
-minimum of four edges, and the other ports carry random valids, readies and data throughout it, whatever state the
-registers start in (unknown in four states, random in the netlist runs of sign-off). The RTL assertions are off while
+minimum of four edges, whatever state the registers start in (unknown in four states, random in the netlist runs of
+sign-off), and the other ports carry random valids, readies and data from edge 2 on. The RTL assertions are off while
 the internal reset is not a known 0, and it only falls to 0 once every register with a reset has taken it, so no
-assertion sees the start state. The run exits 0 with no assertion failure in the four-state simulator at both bank
-counts. The resets in traffic and the reset before the line index pass have the same length.
+assertion sees the start state. The resets in traffic and the reset before the line index pass have the same length.
 
-- The clock's step from unknown to 0 at time zero is a falling edge, at which the bench already sets the inputs of
-  edge 1. A probe on the ports of a scratch copy of the bench saw ``rst_n`` low at edges 1 to 4 and high at edge 5, at
-  both bank counts.
+- The bench sets the inputs at each falling clock edge. It skips the clock's step from unknown to 0 at time zero,
+  which one simulator takes as a fall and another does not, so that every simulator drives the same inputs at every
+  edge. Edge 1 sees the inputs of time zero, ``rst_n`` low and the other ports idle, and counts as the first edge of
+  the reset that the run asks for at its start.
 - The run fails unless the bench's own record of the reset names edges 1 to 4. A scratch copy that held the first
   reset for five edges failed on that check.
+- The run exits 0 with no assertion failure in the four-state simulator and in sign-off's bench at both bank counts.
 
 Bucket shift write against a count load
 ---------------------------------------

@@ -361,6 +361,8 @@
 
     // MEASUREMENT
     bit     prereset_noise;
+    bit     first_service_done;
+    longint early_low;
     int     reset_on_transfer;
     int     rsp_watch_count[2];
     longint rsp_watch_first[2];
@@ -441,6 +443,8 @@
       recent.delete();
       recent_base = 0;
       prereset_noise = 0;
+      first_service_done = 0;
+      early_low = 0;
       reset_on_transfer = -1;
       rsp_watch_count = '{0, 0};
       rsp_watch_first = '{-1, -1};
@@ -1226,12 +1230,24 @@
         reset_left = 4;
         reset_at_edge = -1;
       end
+
+      // rst_n is low from time zero and the first service comes after edge 1, so the edges before it count toward
+      // the reset asked for then.
+      if (!first_service_done) begin
+        first_service_done = 1;
+        if (reset_left > e - 1) begin
+          reset_left = reset_left - int'(e - 1);
+          early_low = e - 1;
+        end
+      end
+
       if (reset_left > 0) begin
         reset_left--;
         drive_rst_n = 1'b0;
         if (!reset_low) begin
           reset_low = 1;
-          first_low = e;
+          first_low = e - early_low;
+          early_low = 0;
           sweep_pending = 1;
           ready_risen = '{0, 0, 0};
           any_ready_risen = 0;
@@ -1463,8 +1479,10 @@
     seg_out_tready = bench.drive_seg_out_tready;
   endfunction
 
+  // The clock's step from unknown to 0 at time zero is not a fall of the run. Some simulators wake this block there
+  // and others don't, so it is skipped, and every simulator drives the same inputs at every edge.
   always @(negedge clk) begin
-    if (bench != null && bench.started) begin
+    if (bench != null && bench.started && $time > 0) begin
       bench.service();
       apply_inputs();
       -> bench.serviced;

@@ -1843,6 +1843,10 @@
       lane_queue[HOST].delete();
       lane_queue[RELOCATION].delete();
       seg_queue.delete();
+      // Words still held on the ports were made before the reset, and the model forgot their fills with it. They
+      // go too, so the sources start again with the block and no later request meets a fill the model lost.
+      lane_hold_valid = '{0, 0};
+      seg_hold_valid = 0;
     endtask
 
     task automatic after_reset_checks(int slot, int superblock, bit [31:0] cached_unit);
