@@ -46,6 +46,8 @@ assertion that fails in four states fails the check. The case ``tests/cases/cros
 ``BENCH PASS`` beside an assertion that fails on every edge, and the check fails unless that case is graded as failed.
 A second bad case is a copy of the RTL whose BUCKET_SHIFT refusal reads the population alone, made by the script in
 its output folder. Its ``+test=config`` must exit non-zero with the count bank's assertion on the shift failing.
+A third copy has count banks that report a pending bucket change for every operation in R and W, loads of zero
+included. Its ``+test=config`` must exit non-zero with a write refused against a load of zero.
 It also feeds the model the traces below and fails unless each passes or is refused as the table says. CI runs it at
 both bank counts, and ``make eco_cross_check`` runs the patched copy's script. By hand the script takes one log,
 ``python3 tb/reference/cross_check.py LOG``. The traces in ``tests/cases`` are small inputs of its own. The scripts

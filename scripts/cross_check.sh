@@ -85,6 +85,32 @@ else
   fi
 fi
 
+# SHIFT WRITE HELD BACK BY EVERY COUNT OPERATION
+# A copy of the RTL whose count banks report a pending bucket change for every operation in R and W, loads of zero
+# included. The races of loads of zero in +test=config must then fail on a refused write.
+held_rtl=$out/held_by_every_operation
+rm -rf "$held_rtl"
+mkdir -p "$held_rtl"
+cp -r rtl "$held_rtl/"
+sed -i 's/(r_valid \& !r_query \& r_adds) | (w_valid \& w_adds)/(r_valid \& !r_query) | w_valid/' \
+  "$held_rtl/rtl/l2p_count_bank.sv"
+sed "s|^rtl/|$held_rtl/rtl/|" "$out/files.f" > "$held_rtl/files.f"
+if cmp -s rtl/l2p_count_bank.sv "$held_rtl/rtl/l2p_count_bank.sv"; then
+  echo "FAIL cross_check: the pending term in rtl/l2p_count_bank.sv was not found, so the bad copy could not be made"
+  failed=1
+else
+  $SIMULATE -f "$held_rtl/files.f" -I tb sim/models/*.v --top "$top" +test=config +period_ns="$period" \
+    > "$held_rtl/config.log" 2>&1
+  status=$?
+  refused=$(grep -c "^ERROR.*loaded to 0, write at .*: status 3 .*fits neither order" "$held_rtl/config.log")
+  if [ "$status" -eq 0 ] || [ "$refused" -eq 0 ]; then
+    echo "FAIL cross_check: +test=config on $held_rtl exited with status $status and $refused refused writes against a load of zero"
+    failed=1
+  else
+    echo "cross_check bad case $held_rtl: +test=config exited with status $status, $refused refused writes against a load of zero"
+  fi
+fi
+
 # BUCKET SHIFT WRITE AGAINST A COUNT LOAD
 # Written by tests/cases/cross_check_shift_race.py. The model must take both orders of the race and refuse a
 # superblock left in two buckets.
