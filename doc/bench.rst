@@ -280,6 +280,10 @@ as it stands, which added the count word pairs and the fills behind a held ``seg
    * - ``l2p_b4``
      - X1 pipeline occupancy bits not cleared by reset
      - survives, by our reading equivalent at the ports, see below
+   * - ``l2p_b4``
+     - bitmap bank 3 reservation set by any LINE_RESERVE packet type at its input, started or not
+     - caught by the cancel of a reservation by a miss in every bitmap bank in ``+test=fills``, where the fill after
+       the miss is installed instead of refused
 
 We checked each outcome with the mutant switched on in a scratch build of the bench against sign-off's mutated RTL.
 

@@ -1171,8 +1171,8 @@ netlists, with these runs.
    * - ``+test=backpressure``
      - random ``rsp_ready`` and ``seg_out_tready`` patterns and miss-log backpressure, no beat lost or repeated
    * - ``+test=fills``
-     - map fills and their completions, entry write-backs, line reserve, fill, refusal and flush, dirty eviction, count
-       loads
+     - map fills and their completions, entry write-backs, line reserve, fill, refusal and flush, a reservation
+       cancelled by a miss in every bitmap bank, dirty eviction, count loads
    * - ``+test=counts``
      - count and bucket boundaries, merged deltas across bucket boundaries and zero, free events, superblock 1023,
        first writes after reset, trims

@@ -1184,6 +1184,20 @@
       wait_quiet("cancelled reservation");
       line_flow(line4, SO_LINE_FILL_DONE, "retry after a refusal");
 
+      // the same cancel in every bitmap bank, since each holds its own reservation
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        bit [31:0] line_b = unit_base(88, 7) + 32'(bank);
+        mark = recent_mark();
+        send_line(SI_LINE_RESERVE, line_b, '0);
+        wait_packet(mark, SO_RESERVE_ACK, line_of(line_b), "reservation before a miss, every bank");
+        push_host(OP_WRITE, slot_of(6, 61 + bank), 0, line_b + 8);
+        wait_lanes();
+        barrier();
+        send_line(SI_LINE_FILL, line_b, dram.exists(line_of(line_b)) ? dram[line_of(line_b)] : 64'd0);
+        wait_packet(mark, SO_LINE_FILL_REFUSED, line_of(line_b), "fill after a miss on its line, every bank");
+        wait_quiet("cancelled reservation, every bank");
+      end
+
       // dirty eviction writes the victim back before the fill answers, clean eviction does not
       line_flow(line5, SO_LINE_FILL_DONE, "victim fill");
       push_host(OP_WRITE, slot_of(1, 70), 0, line5 + 24);
