@@ -218,12 +218,12 @@ Spare cells
 
 From R16 on, ``l2p`` carries islands of spare cells for later changes in metal alone. They go in after global
 placement, before the chains are stitched, and detailed placement legalizes them with the rest. The figures here
-are from R18's placement (``reports/spares.rpt``).
+are from R19's placement (``reports/spares.rpt``).
 
 .. image:: layout_spares.png
    :width: 320
 
-R18 placed, with the islands boxed by region: center red, lanes green, south white, ``seg_in`` magenta,
+R19 placed, with the islands boxed by region: center red, lanes green, south white, ``seg_in`` magenta,
 ``seg_out`` orange, host pins cyan, relocation pins yellow. North is up.
 
 An island is two rows of 3.67 um and holds 15 LVT cells:
@@ -268,19 +268,19 @@ placement, and the ports' regions by the flip-flops behind the ports. The center
      - Islands
    * - center
      - X1, X2 and the configuration (``u_req_xbar``, ``u_rsp_xbar``, ``u_cfg``)
-     - 4,148
+     - 4,158
      - 52
    * - lanes
      - ``u_host_lane``, ``u_rel_lane``
-     - 2,242
+     - 2,234
      - 8
    * - south
      - bitmap and count banks in the lower half of the core
-     - 37,869
+     - 38,572
      - 16
    * - ``seg_in``, ``seg_out``
      - their units
-     - 819, 4,675
+     - 816, 4,626
      - 3 each
    * - host, relocation pins
      - flip-flops behind the ports

@@ -12,7 +12,7 @@ function is given in the Lampeter-L2P interface specification and the floorplan 
 
 These notes describe release 1.2, R15 and D1. Its RTL can accept a BUCKET_SHIFT write that meets a COUNT_LOAD and
 leave the loaded superblock in a bucket of the old shift. The main branch mends that and lays both levels out
-again as R18 and D2, with the same ports, pins, outline and budgets. Their figures stand in the README, and no
+again as R19 and D3, with the same ports, pins, outline and budgets. Their figures stand in the README, and no
 views of them have been handed over.
 
 Ports and budgets
@@ -337,7 +337,7 @@ README names the commit whose Makefile runs it:
 - ``eco/l2p_eco.toml`` holds the block's limits and a frozen base for the changed design's sign-off.
 
 On R16 the change missed setup at SS by 305.9 ps on its new paths (record "R17, MAP_ERRORS in metal alone"), so the
-block as laid out now, R18, does not carry it.
+block as laid out now, R19, does not carry it.
 
 Four-bank derivative
 --------------------
