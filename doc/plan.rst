@@ -951,7 +951,7 @@ One buffer ahead of the macro root is a step of about 27 ps, while the lead afte
 between placements, so a bound on one side alone can leave too little lead or too much. The stage therefore tries
 eight cells ahead of the macro root, from the delay cells HB2xp67 and HB1xp67 to SLVT buffers, and keeps the one
 whose lead at SS comes nearest 20 ps. The lead grew by 9 to 16 ps from the stage to the extracted layout in R14,
-D1, R18 and D2, so 20 ps at the stage gives about the plan's 30 ps.
+D1, R18, D2, R19 and D3, so 20 ps at the stage gives about the plan's 30 ps.
 
 .. list-table::
    :header-rows: 1
@@ -980,6 +980,14 @@ D1, R18 and D2, so 20 ps at the stage gives about the plan's 30 ps.
      - HB1xp67
      - 14.2 ps
      - 27.4 ps
+   * - R19
+     - BUFx2
+     - 21.5 ps
+     - 31.7 ps
+   * - D3
+     - HB1xp67
+     - 18.1 ps
+     - 28.0 ps
 
 ``l2p_b4`` keeps the settings of R14. Its register tree has half the sinks, and the first layout of ``l2p_b4`` had
 the registers' mean insertion at SS at 217.5 ps at the clock-tree stage, against 254.8 ps in R14. The macros led by

@@ -30,6 +30,8 @@ R16     R15 with spare cells        GDS              +37.5      0.0         +3.5
 R17     R16 with MAP_ERRORS         metal route      -305.9     not run     +3.3      changed nets only          0         34,244
 R18     RTL 88f5c0e, 107,735 cells  GDS              +37.4      0.0         +3.6      route 0                    0         34,225
 D2      l2p_b4, 54,968 cells        GDS              +36.6      0.0         +3.1      route 0                    0         18,226
+R19     RTL 440922b, 107,495 cells  GDS              +36.1      0.0         +3.1      route 0                    0         34,235
+D3      l2p_b4, 54,686 cells        GDS              +56.5      0.0         +3.5      route 0                    0         18,244
 ======  ==========================  ===============  =========  ==========  ========  =========================  ========  ============
 
 Overflow is the global placer's final density overflow up to R6, and from R8 the global router's gcell edges
@@ -42,13 +44,14 @@ from R6's only in the names of the eight count macros. D1 is the first layout of
 placement with 86 islands of spare cells added, 1,290 cells. R17 is R16's routed database with the MAP_ERRORS
 change on its spares, routed on the changed nets alone. Its WNS is the worst path through a changed net, and its
 hold the whole design's at FF. R18 and D2 lay both levels out again from the RTL whose BUCKET_SHIFT refusal counts
-the count banks' pending bucket changes, on the frozen outlines.
+the count banks' pending bucket changes, on the frozen outlines. R19 and D3 do the same from the RTL whose count
+banks leave loads and deltas of zero out of those changes.
 
 R1 to R6 are recorded below. R7 to R17 and D1 each have a record of their own in this folder, under the run's name,
-R18 and D2 share one, and R12's record holds its trials, the failed ones too. The whole sign-off runs on R11, R12,
-R14, R15, R16, R18, D1 and D2, and the release runs on R12, R14, R15 and D1, each have their own record with the
-report's lines. ``runs/signoff.csv`` holds the main figures that the ``record`` check of later runs compares
-against, one set for each level under its name. The whole runs with ``--record`` on R18 and on D2 wrote the rows of
+R18 and D2 share one, as do R19 and D3, and R12's record holds its trials, the failed ones too. The whole sign-off
+runs on R11, R12, R14, R15, R16, R18, R19, D1, D2 and D3, and the release runs on R12, R14, R15 and D1, each have
+their own record with the report's lines. ``runs/signoff.csv`` holds the main figures that the ``record`` check of
+later runs compares against, one set for each level under its name. The whole runs with ``--record`` on R19 and on D3 wrote the rows of
 ``l2p`` and of ``l2p_b4``, and each run renews only its own level's rows.
 
 R1, flow bring-up and the power grid
