@@ -36,16 +36,16 @@ at both levels and in the MAP_ERRORS copy, whose patch applies to the mended RTL
 The power-up reset of ``+test=reset``
 -------------------------------------
 
-The power-up reset of ``+test=reset`` is four edges again. Sign-off's first runs on R19 and D3 then failed
-``bench`` and ``coverage`` on that run: the bench's new check read ``power-up reset low at edges 2 to 5, expected 1
-to 4``. Sign-off's simulator does not wake the bench's falling-edge block at the clock's step to 0 at time zero,
-and the four-state simulator does, so the first service came one edge later and ``rst_n`` was low at edges 1 to 5.
-The bench now skips that step in every simulator, and a reset asked for at the start counts the edges before the
-first service. Sign-off's simulator then met a bench hazard in the same run at ``l2p_b4``, ``request to slot 406
-while its map fill is open`` at edge 5270: a host word held on the port across a reset in traffic transferred after
-the sweep, into a slot whose fill the post-reset checks had opened. The bench now drops words held on the ports
-after such a reset, with its queues. All twelve runs then passed at both levels in both simulators before the
-whole runs below.
+The power-up reset of ``+test=reset`` is four edges again. Sign-off's first runs on R19 and D3 then failed ``bench``
+and ``coverage`` on that run: the bench's new check read ``power-up reset low at edges 2 to 5, expected 1 to 4``.
+Sign-off's simulator does not wake the bench's falling-edge block at the clock's step to 0 at time zero, and the
+four-state simulator does, so the first service came one edge later and ``rst_n`` was low at edges 1 to 5. The bench
+now skips that step in every simulator, and a reset asked for at the start counts the edges before the first
+service. Sign-off's simulator, built by hand as its bench builds it, then met a bench hazard in the same run at
+``l2p_b4``, ``request to slot 406 while its map fill is open`` at edge 5270: a host word held on the port across a
+reset in traffic transferred after the sweep, into a slot whose fill the post-reset checks had opened. The bench now
+drops words held on the ports after such a reset, with its queues. All twelve runs then passed at both levels in
+both simulators before the whole runs below.
 
 Layout
 ------
